@@ -1,0 +1,142 @@
+Interface of srr
+================
+
+The reconstructor has two links. Windows and configuration packets arrive on
+the echo link in ``clk``, and one 64-bit report a window leaves on the report
+link in ``host_clk``, in the order in which the windows' headers arrived. The
+packet and report formats, and the arithmetic that fills a report, are given in
+the plan (``doc/plan.rst``, sections Data formats and The fit).
+
+Ports
+-----
+
+==============  ====  =====  ========  ================================================
+Port            Dir   Width  Clock     Function
+==============  ====  =====  ========  ================================================
+``clk``         in    1                core clock, 7.30 ns
+``rst_n``       in    1      clk       core reset, active low
+``host_clk``    in    1                host clock, 10.0 ns, asynchronous to ``clk``
+``host_rst_n``  in    1      host_clk  host reset, active low
+``echo_valid``  in    1      clk       a beat is offered
+``echo_data``   in    64     clk       header or data beat
+``echo_ready``  out   1      clk       the block takes a beat at this edge
+``rpt_valid``   out   1      host_clk  a report is offered
+``rpt_data``    out   64     host_clk  report slot
+``rpt_ready``   in    1      host_clk  the host takes the report at this edge
+``scan_en``     in    1                scan shift enable, 0 in function
+``scan_mode``   in    1                scan test mode, 0 in function
+``scan_in``     in    8      clk       scan chain inputs (shift mode only)
+``scan_out``    out   8      clk       scan chain outputs (shift mode only)
+==============  ====  =====  ========  ================================================
+
+Echo link
+---------
+
+A beat is transferred at a rising edge of ``clk`` at which ``echo_valid`` and
+``echo_ready`` are both high. ``echo_ready`` comes from a flop and may rise or
+fall in any cycle. ``echo_valid`` may be raised without waiting for
+``echo_ready``, and a beat offered while ``echo_ready`` is low is simply not
+taken. The detector releases its next beat on ``echo_ready`` in the same cycle.
+
+``echo_ready`` is raised only while the input FIFO has room for every beat
+that may still arrive, so a beat that was transferred is never lost. It is low
+while either reset is in effect, and until both halves of the report queue have
+left reset.
+
+Report link
+-----------
+
+A report is transferred at a rising edge of ``host_clk`` at which ``rpt_valid``
+and ``rpt_ready`` are both high. ``rpt_valid`` and ``rpt_data`` come from flops.
+Once ``rpt_valid`` is high it stays high, with ``rpt_data`` unchanged, until
+the report is transferred, unless a reset empties the host half of the queue.
+
+Every window whose header was transferred produces exactly one report, unless a
+reset drops it (below). Reports leave in the order in which the window headers
+were transferred. Configuration packets and reserved headers produce no report.
+
+Configuration state
+-------------------
+
+The block has no register port. Its configuration is written in-band by the
+packets of the echo link.
+
+===============  ======  ===========================  =====================
+State            Bits    Written by                   Reset value
+===============  ======  ===========================  =====================
+clip level       10      clip-level packet            1023 (``rst_n`` only)
+value tables     256x16  table-load packet, table 0   none, kept by resets
+slope tables     256x16  table-load packet, table 1   none, kept by resets
+===============  ======  ===========================  =====================
+
+Every engine holds its own copy of both tables, and a table-load packet writes
+all copies. The tables' contents are undefined after power-up. A window fitted
+against unloaded tables has undefined amplitude, time and flags in its report,
+while its channel, its place in the order and the report's presence are defined.
+
+Where requests meet
+-------------------
+
+=========================================  ============================================
+Case                                       Outcome
+=========================================  ============================================
+Configuration packet behind windows        The packet waits until every engine is idle
+in flight                                  with an empty buffer. It applies exactly to
+                                           the windows that follow it on the link.
+Table write against an engine's reads      Cannot occur, because tables are written
+                                           only while every engine is idle.
+Engines reaching the solver in the same    The solver takes one request a cycle, round
+cycle                                      robin. The order among them is free and does
+                                           not change any result.
+Report write against the host's read of    Cannot occur. The host reads only committed
+the same slot                              slots, and a slot is written again only after
+                                           the host has read it and it was reallocated.
+Slot allocation with the queue full        The window header waits in the FIFO until the
+(256 reports not yet read)                 host takes a report. The FIFO fills and
+                                           ``echo_ready`` falls. No beat is lost.
+Engines' buffers full                      As above, the window waits in the FIFO.
+Two windows finish out of order            Each report goes into its own slot. The host
+                                           still sees arrival order.
+=========================================  ============================================
+
+Resets
+------
+
+``rst_n`` and ``host_rst_n`` are each held low for at least 16 ``clk`` periods
+and 4 ``host_clk`` periods. Both clocks run during a reset. A reset may
+start in any cycle, also during a transfer on either link.
+
+====================  ===========================================================
+Reset                 Seen at the ports
+====================  ===========================================================
+``rst_n`` alone       The core takes the reset at the third ``clk`` edge after
+                      ``rst_n`` falls. A beat transferred up to that edge is
+                      lost with the rest of its packet, and the detector restarts at a
+                      header once ``echo_ready`` rises again. The clip level
+                      returns to 1023 and the tables keep their contents. Within
+                      three ``host_clk`` edges after that the host half empties its side of
+                      the queue and ``rpt_valid`` falls at a ``host_clk`` edge.
+                      Reports transferred before then are valid reports of windows
+                      sent before the reset. No other report of those windows
+                      appears.
+``host_rst_n`` alone  ``rpt_valid`` falls at once and stays low during the reset.
+                      Every window whose header was transferred before
+                      ``echo_ready`` rises again after the reset is dropped and
+                      gives no report. Configuration packets, the tables, the clip
+                      level and the framing are kept: the detector continues where
+                      it stopped, and the remaining beats of an interrupted window
+                      are taken and dropped.
+Both together         As ``rst_n`` alone, and every window sent before the resets
+                      is dropped.
+====================  ===========================================================
+
+After either reset, ``echo_ready`` rises no earlier than both halves of the
+report queue have left reset, and the first beat can be transferred at the
+first edge at which it is high.
+
+Throughput
+----------
+
+With the tables and the clip level loaded and both links never stalled, the
+block sustains one window every 84 ``clk`` cycles or fewer. The testbench's
+sustained workload reports the measured figure as ``FIGURE cycles_per_echo``.

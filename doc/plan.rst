@@ -1,0 +1,386 @@
+Saturated-return reconstructor: plan
+=====================================
+
+The saturated-return reconstructor (level ``srr``) takes windows of 32 ten-bit
+samples from the pulse detector of our APD lidar receiver, fits each return's
+unclipped flanks to a stored pulse model with four Gauss-Newton iterations, and
+reports peak time and amplitude to the host in arrival order. One instance
+serves all sixteen receive channels. The block is one flat level on IHP SG13G2
+at 137 MHz, about 32,000 cells and 11 SRAM macros, signed off with spare cells
+so that two later changes can be made in metal only.
+
+This document is the specification. The port-level behaviour, registers and
+collision rules are in the interface notes (``doc/interface.rst``); this one
+holds the data formats, the arithmetic, the pipelines, resets, modes, and the
+floorplan with its derivation.
+
+Units
+-----
+
+========================  ===========  ==============================================
+Module                    Clock        Function
+========================  ===========  ==============================================
+``srr``                   both         ports, reset synchronizers, instances
+``srr_input``             clk          echo link capture, input FIFO, framing,
+                                       configuration packets, slot allocation,
+                                       window dispatch
+``srr_engine`` x ENGINES  clk          window buffer, initial estimate, value and
+                                       slope tables, five sums, iteration control
+``srr_solver``            clk          arbitration, 2x2 solve, two reciprocal
+                                       lanes, update, report formatting and write
+``srr_report_queue``      clk,         256 report slots, out-of-order fill,
+                          host_clk     in-order drain, report link
+wrappers                               ``srr_sram_1p_256x16``, ``srr_sram_2p_256x16``,
+                                       ``srr_sram_2p_256x32``, ``srr_clock_gate``,
+                                       ``srr_sync``, ``srr_reset_sync``
+========================  ===========  ==============================================
+
+``ENGINES`` lives in ``srr_pkg``. Three engines give the 11 macros of the
+floorplan. The count is chosen from the first synthesis (see Size).
+
+Data formats
+------------
+
+Echo link
+~~~~~~~~~
+
+The echo link is 64 bits wide with ``echo_valid`` and ``echo_ready``. A beat
+is transferred at a rising edge of ``clk`` where both are high. Every packet
+starts with a header beat whose bits 63:62 give its kind.
+
+=====  ===================  ==========================================  ============
+Kind   Packet               Header fields                               Data beats
+=====  ===================  ==========================================  ============
+0      window               59:56 channel, 31:0 timestamp               8
+1      table load           56 table (0 value, 1 slope),                1 to 64
+                            47:40 start address, 37:32 beats minus one
+2      clip level           9:0 clip level                              0
+3      reserved             none                                        0
+=====  ===================  ==========================================  ============
+
+Header bits not listed are ignored. A reserved header is dropped.
+
+A window's eight data beats carry 32 sample words, four to a beat. Sample
+``4j + m`` sits in bits ``16m + 15 : 16m`` of data beat ``j``. In each word,
+bits 9:0 hold the sample and bit 10 the detector's clip flag, and bits 15:11
+are ignored. The timestamp is the sample time of sample 0 in sample periods.
+
+A table-load packet writes ``4 x beats`` words into one table of every engine,
+at consecutive addresses from the start address (modulo 256), word 0 of a
+beat being bits 15:0. A clip-level packet sets the clip level that every engine
+uses from the next window on.
+
+Model tables
+~~~~~~~~~~~~
+
+Each engine holds a value table ``P`` and a slope table ``D``, 256 words of
+16 bits, two's complement, scaled by 2^14 (1.0 is 16384). The address is
+``{tap[3:0], phase[3:0]}``. For a pulse shape ``p(tau)`` with its peak at
+``tau = 0``, the host loads ``P[tap, phase] = p(tap - 7 - phase/16)`` and
+``D[tap, phase] = p'(tap - 7 - phase/16)``, with the derivative taken per
+sample period. Neither reset clears the tables. After power-up they must be
+loaded before the first window, and a window fitted against unloaded tables has
+undefined report data, while its control, status and order are defined.
+
+Report slot
+~~~~~~~~~~~
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+63       reserved, written 0
+62       time saturated: some update fell outside the window's time range
+61       degenerate: some iteration kept amplitude and time
+60       clipped: some sample of the window was clipped (as for the weights)
+59:56    channel
+55:40    amplitude in 1/8 LSB (unsigned)
+39:0     peak time in 1/256 sample period: timestamp x 256 + time
+=======  ==========================================================
+
+The peak time wraps modulo 2^40.
+
+The fit
+-------
+
+The reference model (``model/srr_model.py``) implements this section bit for
+bit. All arithmetic is on integers. ``x >> s`` is an arithmetic shift right
+(floor), ``sat(x, lo, hi)`` clamps, and ``shift(x, s)`` is ``floor(x * 2^s)``
+for any integer ``s``.
+
+Sample weights
+~~~~~~~~~~~~~~
+
+Sample ``n`` (0 to 31) is clipped when its flag is set or its value is at or
+above the clip level. The clip level resets to 1023, so after reset only
+full-scale samples and the detector's flag mark clipping. A clipped sample,
+or an index outside 0 to 31, has weight 0; every other sample has weight 1.
+
+Initial estimate
+~~~~~~~~~~~~~~~~
+
+Time ``T`` is kept in 1/16 sample (9 bits, 0 to 511) and amplitude ``A`` in
+1/8 LSB (16 bits).
+
+* If some sample is clipped, with ``first`` and ``last`` the lowest and highest
+  clipped indices and ``L = last - first + 1``:
+  ``T = 8 (first + last)`` and ``A = min(65535, clip_level (8 + 2L))``.
+* Otherwise, with ``m`` the lowest index of the largest sample:
+  ``T = 16 m`` and ``A = 8 y[m]``.
+
+Iteration
+~~~~~~~~~
+
+Each of the four iterations takes ``t = T >> 4`` and ``phase = T & 15``, and
+for ``k`` = 0 to 15 uses sample ``n = t - 7 + k`` with the table words at
+``{k, phase}``. With ``w`` the weight, ``y`` the sample, ``p`` and ``d`` the
+table words, the engine forms
+
+* ``S_pp = sum w p p``, ``S_pd = sum w p d``, ``S_dd = sum w d d``
+  (36-bit signed),
+* ``S_py = sum w p y``, ``S_dy = sum w d y`` (32-bit signed),
+* ``N`` = the number of samples with weight 1.
+
+The time is always read on the tables' grid of 1/16 sample. This keeps the
+correction consistent with the phase that the sums were taken at. The time
+carried between iterations is rounded to that grid, and the 1/256 fraction is
+kept only in the final report.
+
+Solve
+~~~~~
+
+The model is ``y = A' p - v d`` around the current time, where ``A'`` is the new
+amplitude and ``v = A dT``. Its normal equations are solved with a shared
+exponent for each pair of scales. ``nb(x)`` is the number of bits that ``x``
+needs beside its sign (``bit_length(x)`` for ``x >= 0``, ``bit_length(~x)``
+otherwise), and ``norm16`` shifts a group right by
+``s = max(0, max nb - 15)`` so that each fits 16 bits signed.
+
+#. ``(a, c, e), s1 = norm16(S_pp, S_pd, S_dd)`` and
+   ``(u, z), s2 = norm16(S_py, S_dy)``.
+#. ``det = a e - c c``, ``num_a = e u - c z``, ``num_v = c u - a z``.
+#. The fit is degenerate when ``N = 0``, ``det <= 0`` or ``A = 0``. It then
+   keeps ``A' = A`` and ``dT = 0``, and sets the degenerate flag.
+#. Reciprocal ``recip(x)`` for ``x > 0``: ``L = bit_length(x)``,
+   ``m = floor(x 2^(16 - L))`` (so ``2^15 <= m < 2^16``),
+   ``r0 = SEED[(m >> 9) & 63]`` with ``SEED[i] = floor(2^23 / (129 + 2i))``,
+   ``q = m r0`` (below 2^32), ``t = (~q)[31:16]``,
+   ``r = min(65535, (r0 t) >> 15)``. Then ``1/x`` is about ``r 2^(-15-L)``.
+#. ``(r_det, L_det) = recip(det)`` and ``(r_a, L_a) = recip(A)``.
+#. ``(n_a), e_a = norm16(num_a)``, ``(n_v), e_v = norm16(num_v)``,
+   ``(n_q), e_q = norm16(n_v r_a)``.
+#. ``A' = sat(shift(n_a r_det, 2 - L_det + s2 - s1 + e_a), 0, 65535)``.
+#. ``dT = sat(shift(n_q r_det, -5 - L_det - L_a + s2 - s1 + e_v + e_q), -32768, 32767)``
+   in 1/256 sample.
+
+Update
+~~~~~~
+
+``T256 = T x 16 + dT``. When it lies outside 0 to 8191 it is clamped there and
+the time-saturated flag is set. After iterations 1 to 3 the new time is
+``T = min(511, (T256 + 8) >> 4)`` and the amplitude ``A = A'``. After
+iteration 4 the report takes ``A'`` and ``T256``. The degenerate and
+time-saturated flags are the OR over the four iterations.
+
+Precision
+~~~~~~~~~
+
+On 2,000 noise-free echoes of a Gaussian pulse (sigma 1.6 samples) with peaks
+between samples 8 and 24 and amplitudes from 100 to 6,000 LSB (up to six times
+full scale), the model's worst peak-time error was 0.0078 sample and its worst
+amplitude error 0.30% (``model/check_precision.py``). The check holds the fit to
+0.015 sample and 1%. Below about 200 LSB the rounding of the samples alone moves
+an exact least-squares fit by up to 0.014 sample, so a tighter time bound would
+fail on the input data and not on the arithmetic.
+
+Pipelines
+---------
+
+Input unit
+~~~~~~~~~~
+
+Every echo input bit is registered at the pin with no logic in front of the
+flop. The pin register pushes beats into a FIFO of twelve beats. ``echo_ready``
+is a flop whose next value is
+
+``ready_next = (fifo_count + pin_valid + ready + 1 <= 12) and queue_active``
+
+so it counts the beats in the FIFO, the beat in the pin register, the beat that
+may be accepted in this cycle and the one in the next. ``echo_valid`` and the
+engines' buffer state never reach it except through the FIFO count.
+
+The framing counter sits at the FIFO's write side, so it follows every beat that
+was accepted even when the FIFO is flushed. Each FIFO entry carries its beat,
+its kind (window header, window data, configuration header, configuration data)
+and a live bit for window beats.
+
+At the FIFO's read side the dispatcher handles one packet at a time:
+
+* Window: it waits for a free report slot and for an engine with a free buffer
+  entry, chosen round robin after the last engine used. It then allocates the
+  slot and writes the 32 sample words into that engine's buffer at one word a
+  cycle. The window's slot, channel and timestamp are committed to the engine
+  with the last word.
+* Configuration: it waits until every engine is idle with an empty buffer, then
+  writes the table words one a cycle into the chosen table of every engine
+  (broadcast), or loads the clip level.
+
+Engine
+~~~~~~
+
+An engine holds eight windows in its buffer and fits the oldest. Reads of the
+window buffer and the tables return data at the second edge after the address
+register loads (the macro samples at the first, and the data is captured in a
+flop beside its pins at the second).
+
+=================================================  ========
+Step                                               Cycles
+=================================================  ========
+Read the window (32 words), clip mask and maxima   32
+Initial estimate                                   2
+Each iteration: 16 reads, read latency 2,          21
+multiplier 2 and accumulator 1
+Solve loop (below), after iterations 1 to 3        16 + w
+=================================================  ========
+
+The five products are 16x16 (value and slope) and 16x10 (with the sample)
+multipliers cut in two register stages, followed by the accumulators.
+
+Solver
+~~~~~~
+
+Each engine's request (five sums, ``N = 0``, ``A``, ``T``, last iteration) is
+registered at the engine edge and again at the solver's input. The solver
+grants one request a cycle, round robin, so a request waits ``w`` of 0 to 2
+cycles behind the other engines. Every stage below is one register stage, and
+no combinational path crosses two of them.
+
+=====  ==========================================================  ===============================
+Stage  Determinant lane                                            Amplitude lane
+=====  ==========================================================  ===============================
+1      grant, ``norm16`` of both groups                            ``L_a``, ``m_a``
+2      six products, first half                                    seed ``r0_a``
+3      six products complete                                       ``m_a r0_a`` half
+4      ``det``, ``num_a``, ``num_v``                               ``t_a``
+5      ``L_det``, ``m``, degenerate; ``norm16`` of the numerators  ``r0_a t_a`` half
+6      seed ``r0``                                                 ``r_a``
+7      ``m r0`` half                                               ``n_v r_a`` half
+8      ``t``                                                       ``n_v r_a``
+9      ``r0 t`` half                                               ``norm16`` to ``n_q``
+10     ``r_det``, shift counts
+11     ``n_a r_det`` and ``n_q r_det`` halves
+12     delta register: ``A'`` and ``dT`` shifted and saturated
+13     update register: ``T256``, next ``T``, flags and tags
+=====  ==========================================================  ===============================
+
+After the last iteration the report is written into the echo's slot at the
+edge after the update register loads. The report queue's write address, data
+and enable come from the update register through formatting logic only (the
+formatting adds the timestamp to the integer part of ``T256``). The solver is
+the only writer of the queue, so at most one report is written a cycle. Bit 63
+is driven by a tie cell of its own (``u_reserved_tie``) that the flow keeps for
+the later flag change.
+
+Solve loop
+~~~~~~~~~~
+
+The solve loop runs from the edge at which the last sample's terms enter the
+sums to the edge at which the next iteration's first model read returns data.
+
+==========================================================  ===================
+Step                                                        Edges
+==========================================================  ===================
+Sums into the engine's request register                     1
+Solver input register                                       1
+Arbitration wait ``w`` (three engines colliding)            0 to 2
+Solver stages 1 to 13                                       13
+Engine address register loads from the update register      1
+Table and buffer macros sample the address                  1
+Read data captured                                          1
+Total                                                       18 + w, at most 20
+==========================================================  ===================
+
+The stage between the delta register and the update register holds only the
+time adder, its clamp and the rounding, and keeps at least 2.0 ns of setup
+slack at the slow corner for the later clamp of the time update.
+
+Report queue
+~~~~~~~~~~~~
+
+The queue keeps 256 slots of 64 bits in ``u_ram_low`` (bits 31:0) and
+``u_ram_high`` (63:32). A slot is allocated at a window header, filled by the
+solver in any order, and marked done. The commit pointer advances by at most
+one done slot a cycle and clears its done flag, so its Gray code changes one bit
+at a time; it crosses to ``host_clk`` through a two-flop synchronizer. The host
+side reads committed slots in order and drives ``rpt_valid`` and ``rpt_data``
+from flops. Its read pointer returns to ``clk`` in Gray code for allocation.
+
+The protocol was model-checked before the queue's RTL was written (see the
+queue model's notes in ``model/README.rst``).
+
+Cycle budget
+~~~~~~~~~~~~
+
+An echo takes 34 cycles of load and estimate, four iterations of 21 cycles, and
+three solve loops of 16 + w cycles between them, plus the final solve of 16
+cycles to the report write: about 180 to 190 cycles. Three engines therefore
+sustain about one echo every 63 cycles, against the required 84. The sustained
+workload of the testbench measures it as ``FIGURE cycles_per_echo``.
+
+Clocks, resets and modes
+------------------------
+
+==========  ============  ======================  ===========================
+Clock       Port          Period                  Notes
+==========  ============  ======================  ===========================
+clk         ``clk``       7.30 ns func, 40 shift  core
+host_clk    ``host_clk``  10.0 ns func, 40 shift  asynchronous to clk in func
+==========  ============  ======================  ===========================
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+25 MHz from the tester, in phase. In ``func`` both are 0.
+
+Crossings in ``func`` are the two Gray pointers, the two resets entering the
+other domain and the host-active flag. Each passes through ``srr_sync`` and is
+bounded by ``set_max_delay 7.30`` with ``set_false_path -hold``. There is no
+clock group and no blanket false path.
+
+Resets
+~~~~~~
+
+The core reset is synchronized to ``clk`` in both assertion and release
+(``srr_reset_sync`` with synchronous assertion). Its early output drops the
+enables of the table macros one cycle before the late output clears the other
+core flops, and the flops that drive the table macros have no asynchronous
+clear. An asynchronous ``rst_n`` edge can therefore never reach a table macro's
+pins inside its hold window, and the tables survive the reset. ``clk`` must run
+while ``rst_n`` is low.
+
+The host reset is asserted asynchronously and released synchronously in
+``host_clk``. Each reset enters the other domain through a two-flop
+synchronizer and acts there at that domain's clock edge, so it never clears a
+port flop of the other link in mid-cycle. ``scan_mode`` bypasses the reset
+synchronizers.
+
+* ``rst_n`` alone resets the whole core domain: link framing, FIFO, engines,
+  solver, the core half of the queue, and the clip level (back to 1023). The
+  host half empties its side of the queue at a ``host_clk`` edge, so
+  ``rpt_valid`` falls synchronously. The detector restarts at a header.
+* ``host_rst_n`` alone resets the host half. The core domain empties its half of
+  the queue and drops every window already accepted (FIFO, buffers, engines,
+  solver), because their slot numbers would point into an emptied queue. It
+  keeps the link framing, configuration packets, the tables and the clip level,
+  and drops the remaining beats of an interrupted window.
+* ``echo_ready`` stays low until both halves of the queue are out of reset, and
+  ``rpt_valid`` stays low while the host half is in reset. No port accepts a
+  transfer while the logic behind it is in reset.
+* Neither reset clears the tables.
+
+Each reset must be held low for at least 16 ``clk`` periods and 4 ``host_clk``
+periods. This covers the two synchronizers in each direction, the early table
+disable and the core flush, and the host half's return to an empty queue.
+
+Size
+----
+
+The cell count of the first synthesis and the choice of ``ENGINES`` are
+recorded in the run table.
