@@ -314,8 +314,25 @@ at a time; it crosses to ``host_clk`` through a two-flop synchronizer. The host
 side reads committed slots in order and drives ``rpt_valid`` and ``rpt_data``
 from flops. Its read pointer returns to ``clk`` in Gray code for allocation.
 
-The protocol was model-checked before the queue's RTL was written (see the
-queue model's notes in ``model/README.rst``).
+The protocol was model-checked before the queue's RTL was written, with four
+slots and two engines (``make model``; its notes are in ``model/README.rst``).
+The model found two hazards, and the queue carries a fix for each:
+
+* The read pointer and the host-active flag cross to ``clk`` through
+  synchronizers of the same depth. After a host reset the core can see the
+  read pointer at 0 one cycle before it sees the flush, and with a full queue it
+  would hand out a slot that still holds a report. Slot allocation therefore
+  also needs the synchronized host-active flag, so ``alloc_ready`` falls one or
+  two cycles before the flush begins.
+* Under ``rst_n`` alone the host half, running on its own host-active flop,
+  could issue one read of an uncommitted slot. The host half therefore runs
+  only while its host-active flag and the synchronized core-active flag are
+  both set, and the binary commit pointer is registered after its
+  synchronizer.
+
+The model does not prove that the minimum reset lengths suffice. It takes them
+as conditions on each release, and the testbench runs the resets at exactly
+those lengths.
 
 Cycle budget
 ~~~~~~~~~~~~

@@ -1,0 +1,298 @@
+// Report queue: 256 x 64-bit slots in arrival order, filled out of order in
+// clk, drained in order in host_clk.
+//
+// Core half (clk, rst_n): allocation pointer, done flags, commit pointer
+// (advances at most one slot a cycle), registered Gray commit pointer.
+// Host half (host_clk, host_rst_n): read pointer, one port B read in flight,
+// capture flop fed straight from the macro pins, skid register, output
+// register (valid/ready).  One report every two host cycles.
+//
+// Crossings, all through srr_sync:
+//   commit Gray pointer  clk -> host_clk
+//   core_up (0 in core reset)  clk -> host_clk
+//   read Gray pointer    host_clk -> clk
+//   host_active          host_clk -> clk
+//
+// The host half runs only while host_active and the synchronized core_up
+// are both high, so it never acts on a commit pointer that the core reset
+// has already moved (the commit path has one more flop than the core_up
+// path).  alloc_ready is likewise gated by the synchronized host_active, so
+// the core never allocates on a read pointer that the host reset has moved
+// (model/README.rst, counterexamples 1 and 2).
+module srr_report_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        alloc,
+  output logic        alloc_ready,
+  output logic [7:0]  alloc_slot,
+  input  logic        write_enable,
+  input  logic [7:0]  write_slot,
+  input  logic [63:0] write_data,
+  output logic        core_flush,
+  output logic        rpt_valid,
+  output logic [63:0] rpt_data,
+  input  logic        rpt_ready
+);
+
+  function automatic logic [8:0] bin_to_gray(input logic [8:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [8:0] gray_to_bin(input logic [8:0] value);
+    logic [8:0] result;
+    result[8] = value[8];
+    for (int i = 7; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core half (clk, rst_n)
+  // ------------------------------------------------------------------
+
+  logic         core_up;
+  logic [8:0]   alloc_ptr;
+  logic [8:0]   commit_ptr;
+  logic [8:0]   commit_gray;
+  logic [255:0] done;
+  logic [8:0]   read_ptr_core;
+  logic [8:0]   read_gray_core;
+  logic         host_active_core;
+
+  logic [8:0]   in_use;
+  logic         alloc_take;
+  logic [8:0]   alloc_ptr_next;
+  logic         commit_step;
+  logic [8:0]   commit_ptr_next;
+  logic [255:0] done_set;
+  logic [255:0] done_clear;
+
+  // ------------------------------------------------------------------
+  // Host half (host_clk, host_rst_n)
+  // ------------------------------------------------------------------
+
+  logic         core_up_host;
+  logic [8:0]   commit_gray_host;
+  logic         host_active;
+  logic         host_run;
+  logic [8:0]   commit_host;
+  logic [8:0]   read_ptr;
+  logic [8:0]   read_ptr_next;
+  logic [8:0]   read_gray;
+  logic         read_enable;
+  logic         read_pending;
+  logic [31:0]  read_data_low;
+  logic [31:0]  read_data_high;
+  logic         capture_valid;
+  logic [63:0]  capture_data;
+  logic         skid_valid;
+  logic [63:0]  skid_data;
+  logic         stored_two;
+  logic         output_free;
+
+  // ------------------------------------------------------------------
+  // RAM: port A written by the solver in clk, port B read in host_clk
+  // ------------------------------------------------------------------
+
+  srr_sram_2p_256x32 u_ram_low (
+    .write_clk     (clk),
+    .write_enable  (write_enable),
+    .write_address (write_slot),
+    .write_data    (write_data[31:0]),
+    .read_clk      (host_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_ptr[7:0]),
+    .read_data     (read_data_low)
+  );
+
+  srr_sram_2p_256x32 u_ram_high (
+    .write_clk     (clk),
+    .write_enable  (write_enable),
+    .write_address (write_slot),
+    .write_data    (write_data[63:32]),
+    .read_clk      (host_clk),
+    .read_enable   (read_enable),
+    .read_address  (read_ptr[7:0]),
+    .read_data     (read_data_high)
+  );
+
+  // ------------------------------------------------------------------
+  // Crossings
+  // ------------------------------------------------------------------
+
+  srr_sync #(
+    .WIDTH       (9),
+    .RESET_VALUE (9'd0)
+  ) u_sync_read_gray (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_gray),
+    .q     (read_gray_core)
+  );
+
+  srr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_sync_host_active (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (host_active),
+    .q     (host_active_core)
+  );
+
+  srr_sync #(
+    .WIDTH       (9),
+    .RESET_VALUE (9'd0)
+  ) u_sync_commit_gray (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     (commit_gray),
+    .q     (commit_gray_host)
+  );
+
+  srr_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_sync_core_up (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     (core_up),
+    .q     (core_up_host)
+  );
+
+  // ------------------------------------------------------------------
+  // Core half: allocation, done flags, commit
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    in_use = alloc_ptr - read_ptr_core;
+    alloc_ready = !core_flush && host_active_core && (in_use < 9'd256);
+    alloc_slot = alloc_ptr[7:0];
+    alloc_take = alloc && alloc_ready;
+    alloc_ptr_next = alloc_ptr + 9'd1;
+    commit_step = (commit_ptr != alloc_ptr) && done[commit_ptr[7:0]];
+    commit_ptr_next = commit_ptr + 9'd1;
+    done_set = '0;
+    done_set[write_slot] = write_enable;
+    done_clear = '0;
+    done_clear[commit_ptr[7:0]] = commit_step;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up <= 1'b0;
+      core_flush <= 1'b1;
+      read_ptr_core <= 9'd0;
+    end else begin
+      core_up <= 1'b1;
+      core_flush <= !host_active_core;
+      read_ptr_core <= gray_to_bin(read_gray_core);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_ptr <= 9'd0;
+      commit_ptr <= 9'd0;
+      commit_gray <= 9'd0;
+      done <= '0;
+    end else if (core_flush) begin
+      alloc_ptr <= 9'd0;
+      commit_ptr <= 9'd0;
+      commit_gray <= 9'd0;
+      done <= '0;
+    end else begin
+      if (alloc_take) begin
+        alloc_ptr <= alloc_ptr_next;
+      end
+      if (commit_step) begin
+        commit_ptr <= commit_ptr_next;
+        commit_gray <= bin_to_gray(commit_ptr_next);
+      end
+      done <= (done | done_set) & ~done_clear;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Host half: read, capture, skid, output register
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    host_run = host_active && core_up_host;
+    stored_two = (rpt_valid && skid_valid) || (rpt_valid && capture_valid) || (skid_valid && capture_valid);
+    read_enable = host_run && !read_pending && (read_ptr != commit_host) && !stored_two;
+    read_ptr_next = read_ptr + 9'd1;
+    output_free = !rpt_valid || rpt_ready;
+  end
+
+  // Capture flop: D pins straight from the macro outputs, no logic between.
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= {read_data_high, read_data_low};
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      host_active <= 1'b0;
+    end else begin
+      host_active <= core_up_host;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      commit_host <= 9'd0;
+      read_ptr <= 9'd0;
+      read_gray <= 9'd0;
+      read_pending <= 1'b0;
+      capture_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rpt_valid <= 1'b0;
+    end else if (!host_run) begin
+      commit_host <= 9'd0;
+      read_ptr <= 9'd0;
+      read_gray <= 9'd0;
+      read_pending <= 1'b0;
+      capture_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rpt_valid <= 1'b0;
+    end else begin
+      commit_host <= gray_to_bin(commit_gray_host);
+      read_pending <= read_enable;
+      capture_valid <= read_pending;
+      if (read_pending) begin
+        read_ptr <= read_ptr_next;
+        read_gray <= bin_to_gray(read_ptr_next);
+      end
+      if (output_free) begin
+        rpt_valid <= skid_valid || capture_valid;
+        skid_valid <= skid_valid && capture_valid;
+      end else if (capture_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      skid_data <= '0;
+      rpt_data <= '0;
+    end else if (host_run) begin
+      if (output_free && skid_valid) begin
+        rpt_data <= skid_data;
+      end else if (output_free && capture_valid) begin
+        rpt_data <= capture_data;
+      end
+      if (capture_valid && (skid_valid || !output_free)) begin
+        skid_data <= capture_data;
+      end
+    end
+  end
+
+endmodule
