@@ -1,0 +1,128 @@
+include tools/tools.mk
+
+BUILD := build/flow
+RTL := rtl/srr_pkg.sv $(filter-out rtl/srr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SETTINGS := flow/settings.tcl flow/common.tcl
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := $(BUILD)
+export FLOW_SDC := constraints/func.sdc
+
+.PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci clean-flow FORCE
+.PHONY: model model-check bench signoff-ci early ci
+.DELETE_ON_ERROR:
+
+all: flow-ci
+
+# CONTENT SUMS
+# A stage runs again only when the content of its inputs changes. Each sum
+# holds the sums of its own inputs and the sum of the stage before it, and its
+# file is rewritten only when that text changes. The first synthesis and layout
+# sums also hold the tool versions.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(or $(1),true); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.sum: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(call content_sum,$(SYNTH_VERSION))
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum flow/floorplan.tcl $(SETTINGS) constraints/func.sdc FORCE
+	$(call content_sum,$(LAYOUT_VERSION))
+$(BUILD)/scan_swap.sum: $(BUILD)/floorplan.sum flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(content_sum)
+$(BUILD)/power.sum: $(BUILD)/scan_swap.sum flow/power.tcl $(SETTINGS) FORCE
+	$(content_sum)
+$(BUILD)/global_place.sum: $(BUILD)/power.sum flow/global_place.tcl $(SETTINGS) FORCE
+	$(content_sum)
+$(BUILD)/spares_scan.sum: $(BUILD)/global_place.sum flow/spares_scan.tcl $(SETTINGS) FORCE
+	$(content_sum)
+$(BUILD)/place.sum: $(BUILD)/spares_scan.sum flow/place.tcl $(SETTINGS) FORCE
+	$(content_sum)
+$(BUILD)/report.sum: $(BUILD)/place.sum flow/report_place.tcl constraints/func.sdc constraints/shift.sdc $(SETTINGS) FORCE
+	$(content_sum)
+
+# SYNTHESIS
+synth: $(BUILD)/synth/srr.v
+
+$(BUILD)/synth/srr.v: $(BUILD)/synth.sum
+	@mkdir -p $(@D)
+	/usr/bin/time -f %e -o $(BUILD)/synth.seconds $(SYNTHESIZE) $(@D) constraints/func.sdc $(RTL) > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the checkpoint of the one before and writes its own
+# database and DEF.
+floorplan: $(BUILD)/1_floorplan.odb
+scan-swap: $(BUILD)/2_scan_swap.odb
+power: $(BUILD)/3_power.odb
+global-place: $(BUILD)/4_global_place.odb
+spares-scan: $(BUILD)/5_spares_scan.odb
+place: $(BUILD)/6_place.odb
+
+define run_stage
+	$(LAYOUT) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
+	@tail -1 $(BUILD)/$(1).log
+endef
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.sum | $(BUILD)/synth/srr.v
+	$(call run_stage,floorplan)
+$(BUILD)/2_scan_swap.odb: $(BUILD)/scan_swap.sum | $(BUILD)/1_floorplan.odb
+	$(call run_stage,scan_swap)
+$(BUILD)/3_power.odb: $(BUILD)/power.sum | $(BUILD)/2_scan_swap.odb
+	$(call run_stage,power)
+$(BUILD)/4_global_place.odb: $(BUILD)/global_place.sum | $(BUILD)/3_power.odb
+	$(call run_stage,global_place)
+$(BUILD)/5_spares_scan.odb: $(BUILD)/spares_scan.sum | $(BUILD)/4_global_place.odb
+	$(call run_stage,spares_scan)
+$(BUILD)/6_place.odb: $(BUILD)/place.sum | $(BUILD)/5_spares_scan.odb
+	$(call run_stage,place)
+
+# CHECKS
+# The placement report runs in each mode and fails on an unconstrained end, a
+# constraint that matches nothing, an illegal macro or an open supply.
+report: $(BUILD)/reports/passed
+
+$(BUILD)/reports/passed: $(BUILD)/report.sum | $(BUILD)/6_place.odb
+	@rm -f $@
+	FLOW_MODE=func FLOW_SDC=constraints/func.sdc $(LAYOUT) flow/report_place.tcl > $(BUILD)/report_func.log 2>&1 \
+	  || { tail -20 $(BUILD)/report_func.log; exit 1; }
+	FLOW_MODE=shift FLOW_SDC=constraints/shift.sdc $(LAYOUT) flow/report_place.tcl > $(BUILD)/report_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/report_shift.log; exit 1; }
+	@touch $@
+
+check-floorplan: $(BUILD)/6_place.odb
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(BUILD)/6_place.def
+
+flow-ci: report check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# MODEL
+# The queue's protocol model runs outside CI. Its C is compiled with -mcx16
+# for the checker's atomic state table.
+MODEL_BUILD := build/model
+
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	rumur model/report_queue.m -o $(MODEL_BUILD)/report_queue.c
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/report_queue $(MODEL_BUILD)/report_queue.c -lpthread
+	$(MODEL_BUILD)/report_queue
+
+model-check:
+	python3 model/check_precision.py
+	python3 model/gen_cases.py --check
+
+# SIGN-OFF
+# Each partial run gets its own folder, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/srr.toml
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci

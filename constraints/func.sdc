@@ -1,0 +1,95 @@
+# CLOCKS
+create_clock -name clk -period 7.30 [get_ports clk]
+create_clock -name host_clk -period 10.0 [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.30 [get_clocks host_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# The scan controls are static in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Low scan_mode selects the reset synchronizers over their bypass.
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ECHO LINK
+set outside [at_mean_arrival clk]
+set echo_inputs [get_ports {echo_valid echo_data[*]}]
+set_input_delay {*}$outside -max 4.75 $echo_inputs
+set_input_delay {*}$outside -min 0.0 $echo_inputs
+set_output_delay {*}$outside -max 4.75 [get_ports echo_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports echo_ready]
+
+# REPORT LINK
+set host_outside [at_mean_arrival host_clk]
+set_input_delay {*}$host_outside -max 4.5 [get_ports rpt_ready]
+set_input_delay {*}$host_outside -min 0.0 [get_ports rpt_ready]
+set report_outputs [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay {*}$host_outside -max 4.5 $report_outputs
+set_output_delay {*}$host_outside -min 0.0 $report_outputs
+
+# RESET INPUTS
+# Both resets are asynchronous to the clocks and enter through reset
+# synchronizers. Each is given a delay on its own clock so that its paths are
+# traced, and the exceptions below then bound it instead of timing it to an edge.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_input_delay {*}$host_outside 0.0 [get_ports host_rst_n]
+set reset_ports [get_ports {rst_n host_rst_n}]
+# Asynchronous input: a bound on the way into its synchronizer.
+set_max_delay 7.30 -ignore_clock_latency -from $reset_ports
+# The synchronizer absorbs a hold miss at its first stage.
+set_false_path -hold -from $reset_ports
+
+# SCAN PORTS
+# A chain may begin or end in either clock domain, so the scan ports are traced
+# on clk and then bounded like asynchronous ports.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside 0.0 $scan_inputs
+set_output_delay {*}$outside 0.0 $scan_outputs
+# Only shift reads the chains, so a bound replaces the clock relation here.
+set_max_delay 7.30 -ignore_clock_latency -from $scan_inputs
+# The same bound toward the tester on the chain outputs.
+set_max_delay 7.30 -ignore_clock_latency -to $scan_outputs
+# Hold into a chain matters only in shift, which times it there.
+set_false_path -hold -from $scan_inputs
+# Hold at the tester matters only in shift, which times it there.
+set_false_path -hold -to $scan_outputs
+
+# CLOCK CROSSINGS
+# Each synchronizer of the report queue takes its data from the other clock:
+# the two Gray pointers and the reset state of each half.
+set first_stages [get_pins {*.u_sync_*.stage1*/D}]
+# Bounded, not timed, because clk and host_clk are asynchronous.
+set_max_delay 7.30 -ignore_clock_latency -from [all_clocks] -to $first_stages
+# A hold miss at a first stage is only a later sample.
+set_false_path -hold -to $first_stages
+
+# SCAN LOCKUP
+# The stitcher puts one lockup latch where a chain passes from clk to host_clk,
+# so this exists only after stitching.
+set lockups [get_cells -quiet {scan_lockup_*}]
+if {[llength $lockups]} {
+  # The hop through the lockup is live only in shift, so here it is bounded
+  # like a crossing.
+  set_max_delay 7.30 -ignore_clock_latency -from $lockups
+  # Hold across the lockup is timed in shift, where the hop is used.
+  set_false_path -hold -from $lockups
+}

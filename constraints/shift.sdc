@@ -1,0 +1,49 @@
+# CLOCKS
+# The tester drives both clocks at 25 MHz in phase.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name host_clk -period 40.0 [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.30 [get_clocks host_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Every register shifts, and the clock gates are held open by scan_en.
+set_case_analysis 1 [get_ports scan_en]
+# High scan_mode routes both resets around their synchronizers to the tester.
+set_case_analysis 1 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# TESTER PORTS ON CLK
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n echo_valid echo_data[*] scan_in[*]}]
+set_input_delay {*}$outside -max 10.0 $core_inputs
+set_input_delay {*}$outside -min 0.0 $core_inputs
+set core_outputs [get_ports {echo_ready scan_out[*]}]
+set_output_delay {*}$outside -max 10.0 $core_outputs
+set_output_delay {*}$outside -min 0.0 $core_outputs
+
+# TESTER PORTS ON HOST_CLK
+set host_outside [at_mean_arrival host_clk]
+set host_inputs [get_ports {host_rst_n rpt_ready}]
+set_input_delay {*}$host_outside -max 10.0 $host_inputs
+set_input_delay {*}$host_outside -min 0.0 $host_inputs
+set host_outputs [get_ports {rpt_valid rpt_data[*]}]
+set_output_delay {*}$host_outside -max 10.0 $host_outputs
+set_output_delay {*}$host_outside -min 0.0 $host_outputs

@@ -1,0 +1,152 @@
+Floorplan
+=========
+
+The reconstructor is one flat block with eleven SRAM macros: per engine a value
+table and a slope table (RM_IHPSG13_1P_256x16_c2_bm_bist, 236.8 x 118.78 um)
+and a window buffer (RM_IHPSG13_2P_256x16_c2_bm_bist, 419.95 x 136.97 um), and
+the two report queue halves (RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x
+136.97 um). The macros block Metal1 to Metal4, have their pins on one long edge
+and let only horizontal Metal5 across, so nothing can be routed over a macro
+from north to south. We therefore put them on the north and south edges, or
+facing each other across a channel, with the pins toward the logic. Only R0
+and MX are used.
+
+The floorplan script finds each macro by its master and a pattern on its
+instance name, so it serves any engine count.
+
+Outline
+-------
+
+The core holds the routed layout at 52% utilization, counting standard cells
+with spares, clock tree and repair buffers, and the macros. Fill, decap and
+taps are not counted.
+
+- Macro area is 533,858 um2 with three engines, taken from the LEF sizes.
+- The plan gives 650,000 um2 of cells from synthesis and 800,000 um2 after the
+  tree, repair and spares, a growth of 1.23. Each engine beyond three adds 22%
+  of the cell area.
+- The script takes the larger of the planned routed area and the netlist area,
+  with its flops counted as scan flops, times 1.23.
+- Core area is that cell area plus the macros, over 0.52. The core is 1.6:1,
+  with its height rounded to rows (3.78 um) and its width to sites (0.48 um).
+
+With the planned figures this gives a core of 2026 x 1266 um. The first
+synthesis of the full RTL is larger than planned (see below), and the script
+grows the core to match. The outline is fixed from the first routed layout.
+
+The core sits 10.08 um inside the die in x and 11.34 um in y, so that its
+corner lies on the site and row grid and the pins have room at the edge.
+
+North band
+----------
+
+Each engine has a tile 474 um wide, holding the two tables side by side
+(473.6 um). The tiles stand 60 um apart for the routes around the window
+buffers, and the band of three tiles (1542 um) is centred in the core width.
+
+- Both tables sit in R0 with their top edge 18.9 um (five rows) below the north
+  core edge. The plan asks for 20 um, which is rounded to whole rows.
+- The window buffer sits in MX, centred in its tile, with its pin edge 400 um
+  below the pin edge of the tables. The channel holds the multipliers,
+  accumulators and sample registers of the engine, about 90,000 um2 of cells
+  before repair, so table and buffer data reach them in under 200 um.
+- A tile is 674.65 um tall from the core edge to the bottom of the buffer.
+
+South-east
+----------
+
+``u_ram_low`` sits in MX with its bottom edge 18.9 um above the south core edge,
+and ``u_ram_high`` above it in R0. Both are flush with the east core edge and
+face each other across the report channel of 100 um, rounded up to rows
+(101.17 um). The report link, ``host_clk`` and ``host_rst_n`` leave the east
+edge in that channel, beside the host half of the queue.
+
+Pins and units
+--------------
+
+======================================  =====  ===================================
+Ports                                   Edge   Place
+======================================  =====  ===================================
+``echo_valid``, ``echo_data``,          west   200 um centred on the core middle
+``echo_ready``
+``rpt_valid``, ``rpt_data``,            east   report channel, inside the halos
+``rpt_ready``, ``host_clk``,
+``host_rst_n``
+``clk``, ``rst_n``, ``scan_en``,        south  300 um west of the report RAMs
+``scan_mode``, ``scan_in``,
+``scan_out``
+======================================  =====  ===================================
+
+Pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
+
+The units are not fenced. In the first placement the registers of
+``srr_input`` gathered at the west centre beside the echo pins (their mean at
+x = 266 um, y = 718 um), as planned. Those of ``srr_solver`` settled at
+x = 1448 um, y = 572 um, below the gap between the second and third tiles and
+toward the report queue that the solver writes, about 280 um east of the planned
+place below the second tile. The engine registers spread beyond their tiles. A
+region for the solver and the engines is the next step if routing or the solve
+loop asks for it.
+
+Keep-outs
+---------
+
+Every macro side that faces the logic has a 10 um placement blockage, which
+leaves room for the pin escapes and the halo rings of the grid. The side toward
+the core edge has none. The rows under the macros are removed, so that no
+Metal1 rail runs across a macro.
+
+The strips between the core edge and the tables, and between the south edge
+and ``u_ram_low``, are five rows high. A point on the edge behind a macro 119
+to 137 um tall would otherwise be more than 150 um from any spare. They are
+blocked during global placement and opened again for the spares.
+
+Power
+-----
+
+TopMetal1 and TopMetal2 carry a mesh of 2.2 um straps at a 75.6 um pitch over
+the whole core, and the TopMetal2 straps are the block's supply pins. Metal1
+rails run in the rows and join TopMetal1. Over each SRAM, Metal5 straps of
+2 um at a 20 um pitch cross the Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` and join the TopMetal1 mesh. Both array and periphery supplies of the
+SRAMs are tied to the core ``VDD``. Signals use Metal2 to Metal5, with Metal1
+inside the cells.
+
+Scan and spares
+---------------
+
+The floorplan stage is followed by the scan swap, before the power grid, since
+the layout tool can crash on such edits once the grid exists. Every
+``sg13g2_dfrbp*`` flop becomes its ``sg13g2_sdfrbp*`` twin with ``SCE`` on
+``scan_en``. After the first global placement the chains are stitched by
+place:
+
+- Eight chains differ by one flop at most.
+- The ``host_clk`` flops fill the tail of the easternmost chain, behind one
+  lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, gated by the clock
+  of the last ``clk`` flop), so a chain passes between clocks at most once.
+- No chain ends on the first stage of a synchronizer.
+
+Spare clusters hold one each of nand2, nor2, inv, xor2, xnor2, mux2, a21oi,
+o21ai, and2, or2 and buf, and one scan flop on ``clk`` with its data tied. The
+sites start on a 200 um grid, move off the macros to their edges, line the
+edge strips, and are added where a core point is still out of reach. The grid
+shrinks until the spares reach 3% of the cell area. The stage fails if any
+core point lies more than 150 um from a spare of any type. Spare gates are
+dont_touch and spare flops are not, since the tree builder refuses a flop that
+it may not touch.
+
+First layout
+------------
+
+The first syntheses of the full RTL with three engines give about 55,000
+cells (55,485 in the latest run, 8,244 of them registers) and 852,000 um2 of
+cells, against 32,000 cells and 650,000 um2 in the plan. With scan flops the
+cells take 972,000 um2. The core grew to 2304.48 x 1440.18 um, and placement
+reached 47.8% utilization before the clock tree, which leaves about 4 points
+for tree and hold buffers.
+
+``flow/check_floorplan.py`` holds the placed DEF and ``flow/settings.tcl`` to
+this plan: utilization, keep-outs, pin sides, macro orientation and positions,
+eight balanced chains and the routing layers. It was seen to fail on a DEF with
+one value table turned to R180, and on settings with seven chains.

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER = "TopMetal2"
+ORIENTATIONS = {"N": "R0", "FS": "MX"}
+
+
+# SETTINGS
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\{.*?\}|\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def number(settings, name):
+    return float(settings[name])
+
+
+# LIBRARY SIZES
+def read_sizes():
+    sizes = {}
+    lefs = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    sram = os.path.join(KIT, "sg13g2_sram", "lef")
+    lefs += [os.path.join(sram, name) for name in os.listdir(sram) if name.endswith(".lef")]
+    for path in lefs:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# DEF
+class Layout:
+    def __init__(self, path, row_height):
+        text = open(path).read()
+        self.scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(value) / self.scale for value in die.groups()]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+            self.rows.append((x / self.scale, y / self.scale,
+                              (x + count_x * step_x) / self.scale, y / self.scale + count_y * row_height))
+        self.components = {}
+        for match in re.finditer(r"^\s*- (\S+) (\S+)((?: \+ [^;]*?)?) ;", section(text, "COMPONENTS"), re.M):
+            name, master, rest = match.groups()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            if place:
+                status, x, y, orientation = place.groups()
+                self.components[name] = (master, status, int(x) / self.scale, int(y) / self.scale, orientation)
+            else:
+                self.components[name] = (master, "UNPLACED", None, None, None)
+        self.pins = {}
+        for block in section(text, "PINS").split(";"):
+            match = re.search(r"- (\S+) \+ NET (\S+)", block)
+            if not match:
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", block)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            use = re.search(r"\+ USE (\S+)", block)
+            self.pins[match.group(1)] = (
+                layer.group(1) if layer else None,
+                (int(place.group(1)) / self.scale, int(place.group(2)) / self.scale) if place else None,
+                use.group(1) if use else "SIGNAL")
+        self.blockages = []
+        for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
+            self.blockages.append([int(value) / self.scale for value in match.groups()])
+        self.nets = {}
+        for block in section(text, "NETS").split(";"):
+            match = re.match(r"\s*- (\S+)", block)
+            if not match:
+                continue
+            head = block.split("+")[0]
+            self.nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", head)
+        self.net_of = {}
+        for net, pins in self.nets.items():
+            for owner, pin in pins:
+                self.net_of[(owner, pin)] = net
+
+    def core(self):
+        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+
+
+def section(text, name):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def box_of(layout, sizes, name):
+    master, status, x, y, orientation = layout.components[name]
+    width, height = sizes[master]
+    return (x, y, x + width, y + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+# CHECKS
+class Checks:
+    def __init__(self):
+        self.misses = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.misses.append(message)
+        return condition
+
+
+def check_settings(settings, checks):
+    checks.expect(int(settings["scan_chains"]) == 8, "settings: %s scan chains, not 8" % settings["scan_chains"])
+    checks.expect(number(settings, "chain_balance") <= 0.10, "settings: chain balance above 10%")
+    checks.expect(abs(number(settings, "utilization") - 0.52) < 1e-6, "settings: utilization is not 52%")
+    checks.expect(abs(number(settings, "aspect_ratio") - 1.6) < 1e-6, "settings: aspect ratio is not 1.6")
+    low, high = settings["signal_layers"].split("-")
+    checks.expect(low in METALS and high in METALS, "settings: signal layers %s leave Metal1 to Metal5" % settings["signal_layers"])
+    checks.expect(settings["top_signal_layer"] in METALS, "settings: top signal layer %s" % settings["top_signal_layer"])
+
+
+def check_outline(layout, sizes, settings, checks):
+    x0, y0, x1, y1 = layout.core()
+    width, height = x1 - x0, y1 - y0
+    checks.expect(abs(width / height - 1.6) < 0.02, "outline: core %.1f x %.1f um is not 1.6:1" % (width, height))
+    die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    checks.expect(die_width > die_height, "outline: the die is not landscape")
+    macro_area = 0.0
+    cell_area = 0.0
+    for master, status, x, y, orientation in layout.components.values():
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("RM_IHPSG13"):
+            macro_area += area
+        elif not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += area
+    placed = (cell_area + macro_area) / (width * height)
+    checks.expect(placed <= number(settings, "utilization"),
+                  "utilization: %.1f%% at placement, over the routed target" % (100 * placed))
+    print("outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%% placed (target %.0f%% routed)"
+          % (width, height, die_width, die_height, 100 * placed, 100 * number(settings, "utilization")))
+
+
+def macro_role(name):
+    for role in ("u_value_table", "u_slope_table", "u_window_buffer", "u_ram_low", "u_ram_high"):
+        if role in name:
+            engine = re.search(r"u_engine\\?[\[_](\d+)", name)
+            return role, int(engine.group(1)) if engine else None
+    return None, None
+
+
+def check_macros(layout, sizes, settings, checks):
+    x0, y0, x1, y1 = layout.core()
+    halo = number(settings, "macro_halo")
+    strip = number(settings, "edge_strip")
+    macros = {name: value for name, value in layout.components.items() if value[0].startswith("RM_IHPSG13")}
+    boxes = {name: box_of(layout, sizes, name) for name in macros}
+    roles = defaultdict(dict)
+    for name, (master, status, x, y, orientation) in macros.items():
+        role, engine = macro_role(name)
+        checks.expect(role is not None, "macro %s has no role" % name)
+        roles[role][engine] = name
+        checks.expect(status in ("FIXED", "FIRM", "COVER"), "macro %s is %s" % (name, status))
+        checks.expect(orientation in ORIENTATIONS, "macro %s is turned %s" % (name, orientation))
+        box = boxes[name]
+        checks.expect(box[0] >= x0 and box[1] >= y0 and box[2] <= x1 + 0.01 and box[3] <= y1 + 0.01,
+                      "macro %s leaves the core" % name)
+    for first in boxes:
+        for second in boxes:
+            if first < second:
+                checks.expect(not overlaps(boxes[first], boxes[second]), "macros %s and %s overlap" % (first, second))
+
+    # North band: tables at the top edge in R0, buffers below them in MX, engines west to east
+    engines = sorted(roles["u_window_buffer"])
+    checks.expect(len(engines) >= 3, "floorplan: %d engines" % len(engines))
+    previous = None
+    for engine in engines:
+        for role, wanted in (("u_value_table", "N"), ("u_slope_table", "N"), ("u_window_buffer", "FS")):
+            name = roles[role].get(engine)
+            if not checks.expect(name is not None, "engine %d has no %s" % (engine, role)):
+                continue
+            checks.expect(macros[name][4] == wanted, "%s is %s, not %s" % (name, macros[name][4], ORIENTATIONS[wanted]))
+        value, buffer = roles["u_value_table"].get(engine), roles["u_window_buffer"].get(engine)
+        if value and buffer:
+            gap = y1 - boxes[value][3]
+            checks.expect(abs(gap - strip) <= 3.0, "%s is %.1f um below the north edge" % (value, gap))
+            channel = boxes[value][1] - boxes[buffer][3]
+            checks.expect(abs(channel - number(settings, "table_channel")) <= 4.0,
+                          "engine %d channel is %.1f um" % (engine, channel))
+            checks.expect(boxes[buffer][1] > (y0 + y1) / 2 - 100, "%s is not in the north band" % buffer)
+            if previous is not None:
+                checks.expect(boxes[value][0] > previous, "engine %d is not east of engine %d" % (engine, engine - 1))
+            previous = boxes[value][0]
+
+    # South-east: the report RAMs against the east edge, facing each other
+    low, high = roles["u_ram_low"].get(None), roles["u_ram_high"].get(None)
+    if checks.expect(low and high, "report queue RAMs missing"):
+        checks.expect(macros[low][4] == "FS" and macros[high][4] == "N", "report RAMs are not MX below R0")
+        checks.expect(abs(boxes[low][1] - y0 - strip) <= 3.0, "u_ram_low is not at the south edge strip")
+        checks.expect(abs(boxes[low][2] - x1) <= 1.0 and abs(boxes[high][2] - x1) <= 1.0,
+                      "report RAMs are not against the east edge")
+        channel = boxes[high][1] - boxes[low][3]
+        checks.expect(abs(channel - number(settings, "report_channel")) <= 4.0, "report channel is %.1f um" % channel)
+
+    # Keep-outs: no cell inside a halo, and a blockage on each side that faces the logic
+    cells = [box_of(layout, sizes, name) for name, value in layout.components.items()
+             if not value[0].startswith("RM_IHPSG13") and value[2] is not None]
+    for name, box in boxes.items():
+        role, engine = macro_role(name)
+        sides = {"west": (box[0] - halo, box[1], box[0], box[3]), "east": (box[2], box[1], box[2] + halo, box[3]),
+                 "south": (box[0], box[1] - halo, box[2], box[1]), "north": (box[0], box[3], box[2], box[3] + halo)}
+        if role in ("u_value_table", "u_slope_table"):
+            del sides["north"]
+        if role == "u_ram_low":
+            del sides["south"]
+        for side, area in sides.items():
+            area = (max(area[0], x0), max(area[1], y0), min(area[2], x1), min(area[3], y1))
+            if area[2] - area[0] < 0.5 or area[3] - area[1] < 0.5:
+                continue
+            inner = (area[0] + 0.1, area[1] + 0.1, area[2] - 0.1, area[3] - 0.1)
+            covered = any(blockage[0] <= area[0] + 0.01 and blockage[1] <= area[1] + 0.01 and
+                          blockage[2] >= area[2] - 0.01 and blockage[3] >= area[3] - 0.01
+                          for blockage in layout.blockages)
+            checks.expect(covered or any(overlaps(inner, other) for other in boxes.values()),
+                          "no keep-out on the %s side of %s" % (side, name))
+            intruders = sum(1 for cell in cells if overlaps(inner, cell))
+            checks.expect(intruders == 0, "%d cells in the %s halo of %s" % (intruders, side, name))
+    print("macros: %d checked" % len(macros))
+    return boxes, roles
+
+
+# PINS
+def check_pins(layout, boxes, roles, checks):
+    die_x0, die_y0, die_x1, die_y1 = layout.die
+    sides = {}
+    for name, (layer, place, use) in layout.pins.items():
+        if use in ("POWER", "GROUND"):
+            checks.expect(layer == SUPPLY_LAYER, "supply pin %s on %s" % (name, layer))
+            continue
+        checks.expect(layer in METALS, "pin %s on %s" % (name, layer))
+        if not checks.expect(place is not None, "pin %s is not placed" % name):
+            continue
+        x, y = place
+        side = ("west" if abs(x - die_x0) < 1 else "east" if abs(x - die_x1) < 1 else
+                "south" if abs(y - die_y0) < 1 else "north" if abs(y - die_y1) < 1 else "inside")
+        sides[name] = (side, x, y)
+    low = boxes.get(roles["u_ram_low"].get(None))
+    high = boxes.get(roles["u_ram_high"].get(None))
+    for name, (side, x, y) in sides.items():
+        base = re.sub(r"\[\d+\]$", "", name)
+        if base in ("echo_valid", "echo_data", "echo_ready"):
+            checks.expect(side == "west", "pin %s is on the %s edge" % (name, side))
+            checks.expect(abs(y - (die_y0 + die_y1) / 2) < 200, "pin %s is not at the west centre" % name)
+        elif base in ("rpt_valid", "rpt_data", "rpt_ready", "host_clk", "host_rst_n"):
+            checks.expect(side == "east", "pin %s is on the %s edge" % (name, side))
+            if low and high:
+                checks.expect(low[3] < y < high[1], "pin %s is outside the report channel" % name)
+        elif base in ("clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out"):
+            checks.expect(side == "south", "pin %s is on the %s edge" % (name, side))
+            if low:
+                checks.expect(x < low[0], "pin %s is not west of the report RAMs" % name)
+        else:
+            checks.misses.append("pin %s has no planned side" % name)
+    print("pins: %d checked" % len(sides))
+
+
+# SCAN CHAINS
+def follow_chain(layout, chain, lockup_cell, checks):
+    net = layout.net_of.get(("PIN", "scan_in[%d]" % chain))
+    if not checks.expect(net is not None, "scan_in[%d] is not connected" % chain):
+        return None
+    order = []
+    seen = set()
+    while True:
+        pending = [net]
+        step = None
+        visited = set()
+        while pending and step is None:
+            current = pending.pop(0)
+            visited.add(current)
+            for owner, pin in layout.nets[current]:
+                if owner == "PIN" and pin == "scan_out[%d]" % chain:
+                    return order
+                if owner == "PIN":
+                    continue
+                master = layout.components[owner][0]
+                if pin == "SCD" or (master == lockup_cell and pin == "D"):
+                    step = owner
+                    break
+                if re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A":
+                    following = layout.net_of.get((owner, "X")) or layout.net_of.get((owner, "Y"))
+                    if following and following not in visited:
+                        pending.append(following)
+        if not checks.expect(step is not None and step not in seen, "chain %d breaks after %d cells" % (chain, len(order))):
+            return None
+        seen.add(step)
+        order.append(step)
+        net = layout.net_of.get((step, "Q"))
+        if not checks.expect(net is not None, "chain %d stops at %s" % (chain, step)):
+            return None
+
+
+def check_chains(layout, settings, checks):
+    lockup_cell = settings["lockup_cell"]
+    patterns = settings["first_stage_patterns"].replace("} {", "\n").strip("{}").split("\n")
+    lengths = []
+    chain = 0
+    while ("PIN", "scan_in[%d]" % chain) in layout.net_of or "scan_in[%d]" % chain in layout.pins:
+        order = follow_chain(layout, chain, lockup_cell, checks)
+        if order is None:
+            chain += 1
+            continue
+        lockups = [name for name in order if layout.components[name][0] == lockup_cell]
+        flops = len(order) - len(lockups)
+        lengths.append(flops)
+        checks.expect(len(lockups) <= 1, "chain %d crosses clocks %d times" % (chain, len(lockups)))
+        if order:
+            last = order[-1]
+            checks.expect(not any(re.search(pattern, last) for pattern in patterns),
+                          "chain %d ends on the synchronizer stage %s" % (chain, last))
+        chain += 1
+    checks.expect(len(lengths) == int(settings["scan_chains"]),
+                  "%d chains traced, settings ask for %s" % (len(lengths), settings["scan_chains"]))
+    checks.expect(len(lengths) == 8, "%d chains traced, not 8" % len(lengths))
+    if lengths and min(lengths) > 0:
+        spread = max(lengths) / min(lengths) - 1
+        checks.expect(spread <= 0.10, "chains of %d to %d flops differ by %.1f%%" % (min(lengths), max(lengths), 100 * spread))
+    scan_flops = sum(1 for value in layout.components.values() if value[0].startswith("sg13g2_sdfrbp"))
+    checks.expect(sum(lengths) == scan_flops, "chains hold %d of %d scan flops" % (sum(lengths), scan_flops))
+    plain = sum(1 for value in layout.components.values() if re.match(r"sg13g2_(dfrbp|dfrbpq)_", value[0]))
+    checks.expect(plain == 0, "%d flops are not scan flops" % plain)
+    print("chains: %s flops" % lengths)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    sizes = read_sizes()
+    layout = Layout(arguments.layout, sizes["CoreSite"][1])
+    checks = Checks()
+    check_settings(settings, checks)
+    check_outline(layout, sizes, settings, checks)
+    boxes, roles = check_macros(layout, sizes, settings, checks)
+    check_pins(layout, boxes, roles, checks)
+    check_chains(layout, settings, checks)
+
+    for miss in checks.misses:
+        print("MISS " + miss)
+    if checks.misses:
+        print("floorplan check failed: %d misses" % len(checks.misses))
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

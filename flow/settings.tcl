@@ -1,0 +1,61 @@
+# DESIGN
+set design srr
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set thread_count 4
+set macro_masters {
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+# FLOORPLAN
+set utilization 0.52             ;# of the routed layout, macros included
+set aspect_ratio 1.6             ;# core width over height
+set planned_cell_area 650000     ;# um2 with three engines, as synthesized
+set routed_cell_area 800000      ;# um2 with three engines, after tree, repair and spares
+set engine_cell_share 0.22       ;# of the standard-cell area, for each engine
+set core_margin 10.0             ;# um from die to core on every side
+set tile_width 474.0
+set tile_gap 60.0
+set edge_strip 20.0              ;# rows between the core edge and the edge macros
+set table_channel 400.0          ;# table pins to window-buffer pins
+set report_channel 100.0         ;# u_ram_low pins to u_ram_high pins
+set macro_halo 10.0              ;# keep-out on the sides that face the core
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set echo_pin_span 200.0          ;# um of the west edge, centred
+
+# POWER
+set mesh_pitch 75.6
+set mesh_width 2.2
+set macro_strap_pitch 20.0
+set macro_strap_width 2.0
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# SCAN
+set scan_chains 8
+set chain_balance 0.10           ;# longest over shortest, less one
+set lockup_cell sg13g2_dllrq_1
+set scan_swaps {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set first_stage_patterns {{\.stage1\\?\[} {_reset\.stage\\?\[0\\?\]}}
+
+# SPARES
+set spare_share 0.03             ;# of the standard-cell area
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_gates {nand2 nor2 inv xor2 xnor2 mux2 a21oi o21ai and2 or2 buf}
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops_per_cluster 1
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
