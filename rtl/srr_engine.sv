@@ -1,0 +1,712 @@
+// Fit engine: window buffer, model tables, initial estimate and the five sums.
+module srr_engine (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        table_rst_n,
+  input  logic        flush,
+  input  logic        scan_en,
+  input  logic [9:0]  clip_level,
+
+  input  logic        buffer_write,
+  input  logic [4:0]  buffer_word,
+  input  logic [15:0] buffer_data,
+  input  logic        window_commit,
+  input  logic [7:0]  window_slot,
+  input  logic [3:0]  window_channel,
+  input  logic [31:0] window_timestamp,
+  output logic        buffer_free,
+  output logic        idle,
+
+  input  logic        table_write,
+  input  logic        table_select,
+  input  logic [7:0]  table_address,
+  input  logic [15:0] table_data,
+
+  output logic        request_valid,
+  output logic [35:0] sum_pp,
+  output logic [35:0] sum_pd,
+  output logic [35:0] sum_dd,
+  output logic [31:0] sum_py,
+  output logic [31:0] sum_dy,
+  output logic        no_weight,
+  output logic [15:0] request_amplitude,
+  output logic [8:0]  request_time,
+  output logic        request_last,
+
+  output logic [7:0]  tag_slot,
+  output logic [3:0]  tag_channel,
+  output logic [31:0] tag_timestamp,
+  output logic        tag_clipped,
+  output logic [1:0]  tag_flags,
+
+  input  logic        response_valid,
+  input  logic [15:0] response_amplitude,
+  input  logic [8:0]  response_time,
+  input  logic [1:0]  response_flags,
+  input  logic        response_last
+);
+
+  // WINDOW INTAKE
+  logic        intake_write;
+  logic [4:0]  intake_word;
+  logic [15:0] intake_data;
+  logic        intake_commit;
+  logic [7:0]  intake_slot;
+  logic [3:0]  intake_channel;
+  logic [31:0] intake_timestamp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_write <= 1'b0;
+      intake_commit <= 1'b0;
+    end else begin
+      intake_write <= buffer_write && !flush;
+      intake_commit <= window_commit && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    intake_word <= buffer_word;
+    intake_data <= buffer_data;
+    intake_slot <= window_slot;
+    intake_channel <= window_channel;
+    intake_timestamp <= window_timestamp;
+  end
+
+  // HELD WINDOWS
+  logic [2:0] write_entry;
+  logic [2:0] read_entry;
+  logic [3:0] held_count;
+  logic [3:0] held_next;
+  logic       retire;
+
+  always_comb begin
+    if (flush) begin
+      held_next = 4'd0;
+    end else begin
+      held_next = held_count + {3'd0, intake_commit} - {3'd0, retire};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_entry <= 3'd0;
+      read_entry <= 3'd0;
+      held_count <= 4'd0;
+      buffer_free <= 1'b1;
+      idle <= 1'b1;
+    end else begin
+      held_count <= held_next;
+      buffer_free <= !held_next[3];
+      idle <= held_next == 4'd0;
+      if (flush) begin
+        write_entry <= 3'd0;
+        read_entry <= 3'd0;
+      end else begin
+        if (intake_commit) begin
+          write_entry <= write_entry + 3'd1;
+        end
+        if (retire) begin
+          read_entry <= read_entry + 3'd1;
+        end
+      end
+    end
+  end
+
+  // TAG STORE
+  logic [7:0]  store_slot      [8];
+  logic [3:0]  store_channel   [8];
+  logic [31:0] store_timestamp [8];
+
+  always_ff @(posedge clk) begin
+    if (intake_commit) begin
+      store_slot[write_entry] <= intake_slot;
+      store_channel[write_entry] <= intake_channel;
+      store_timestamp[write_entry] <= intake_timestamp;
+    end
+  end
+
+  // FIT CONTROL
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_LOAD,
+    PHASE_ESTIMATE,
+    PHASE_ITERATE,
+    PHASE_SOLVE
+  } phase_t;
+
+  phase_t      phase;
+  logic [1:0]  iteration;
+  logic [3:0]  term;              // table tap of the read in the address registers
+  logic [6:0]  read_index;        // sample index, two's complement, -7 to 39
+  logic [8:0]  fit_time;
+  logic [15:0] fit_amplitude;
+  logic        start_load;
+  logic        start_iteration;
+  logic        response_accept;
+  logic        load_next;
+  logic        term_next;
+  logic [8:0]  start_time;
+  logic [15:0] start_amplitude;
+  logic [6:0]  start_index;
+  logic [8:0]  estimate_time;
+  logic [15:0] estimate_amplitude;
+  logic        estimate_ready;
+
+  // Flush acts through the phase, the held count and the read flags alone,
+  // which keeps the late flush input off the wide loads below.
+  always_comb begin
+    response_accept = response_valid && phase == PHASE_SOLVE;
+    retire = response_accept && response_last;
+    start_load = phase == PHASE_IDLE && held_count != 4'd0;
+    start_iteration = (phase == PHASE_ESTIMATE && estimate_ready)
+                      || (response_accept && !response_last);
+    load_next = start_load || (phase == PHASE_LOAD && read_index[4:0] != 5'd31);
+    term_next = start_iteration || (phase == PHASE_ITERATE && term != 4'd15);
+  end
+
+  always_comb begin
+    if (response_accept) begin
+      start_time = response_time;
+      start_amplitude = response_amplitude;
+    end else begin
+      start_time = estimate_time;
+      start_amplitude = estimate_amplitude;
+    end
+    start_index = {2'd0, start_time[8:4]} - 7'd7;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+    end else if (flush) begin
+      phase <= PHASE_IDLE;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (start_load) begin
+            phase <= PHASE_LOAD;
+          end
+        end
+        PHASE_LOAD: begin
+          if (read_index[4:0] == 5'd31) begin
+            phase <= PHASE_ESTIMATE;
+          end
+        end
+        PHASE_ESTIMATE: begin
+          if (start_iteration) begin
+            phase <= PHASE_ITERATE;
+          end
+        end
+        PHASE_ITERATE: begin
+          if (term == 4'd15) begin
+            phase <= PHASE_SOLVE;
+          end
+        end
+        PHASE_SOLVE: begin
+          if (retire) begin
+            phase <= PHASE_IDLE;
+          end else if (start_iteration) begin
+            phase <= PHASE_ITERATE;
+          end
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term <= 4'd0;
+      read_index <= 7'd0;
+      iteration <= 2'd0;
+      fit_time <= 9'd0;
+      fit_amplitude <= 16'd0;
+    end else begin
+      if (start_load) begin
+        read_index <= 7'd0;
+      end else if (start_iteration) begin
+        read_index <= start_index;
+      end else if (load_next || term_next) begin
+        read_index <= read_index + 7'd1;
+      end
+
+      if (start_iteration) begin
+        term <= 4'd0;
+        fit_time <= start_time;
+        fit_amplitude <= start_amplitude;
+      end else if (term_next) begin
+        term <= term + 4'd1;
+      end
+
+      if (start_load) begin
+        iteration <= 2'd0;
+      end else if (response_accept && !response_last) begin
+        iteration <= iteration + 2'd1;
+      end
+    end
+  end
+
+  assign request_amplitude = fit_amplitude;
+  assign request_time = fit_time;
+
+  // WINDOW TAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_slot <= 8'd0;
+      tag_channel <= 4'd0;
+      tag_timestamp <= 32'd0;
+      tag_flags <= 2'd0;
+    end else begin
+      if (start_load) begin
+        tag_slot <= store_slot[read_entry];
+        tag_channel <= store_channel[read_entry];
+        tag_timestamp <= store_timestamp[read_entry];
+      end
+
+      if (start_load) begin
+        tag_flags <= 2'd0;
+      end else if (response_accept && !response_last) begin
+        tag_flags <= tag_flags | response_flags;
+      end
+    end
+  end
+
+  // WINDOW BUFFER
+  logic        buffer_read_enable;
+  logic [15:0] buffer_read_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_read_enable <= 1'b0;
+    end else begin
+      buffer_read_enable <= load_next || term_next;
+    end
+  end
+
+  srr_sram_2p_256x16 u_window_buffer (
+    .write_clk     (clk),
+    .write_enable  (intake_write),
+    .write_address ({write_entry, intake_word}),
+    .write_data    (intake_data),
+    .read_clk      (clk),
+    .read_enable   (buffer_read_enable),
+    .read_address  ({read_entry, read_index[4:0]}),
+    .read_data     (buffer_read_data)
+  );
+
+  // MODEL TABLES
+  // The pin registers have no asynchronous clear. They are cleared by the early
+  // reset one cycle before the core reset, so a reset edge never falls inside a
+  // macro's hold window and the tables keep their contents.
+  logic        value_enable;
+  logic        value_write;
+  logic [7:0]  value_address;
+  logic [15:0] value_write_data;
+  logic [15:0] value_read_data;
+  logic        slope_enable;
+  logic        slope_write;
+  logic [7:0]  slope_address;
+  logic [15:0] slope_write_data;
+  logic [15:0] slope_read_data;
+  logic [7:0]  model_address;
+
+  always_comb begin
+    if (start_iteration) begin
+      model_address = {4'd0, start_time[3:0]};
+    end else begin
+      model_address = {term + 4'd1, fit_time[3:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      value_enable <= 1'b0;
+      value_write <= 1'b0;
+      value_address <= 8'd0;
+      value_write_data <= 16'd0;
+      slope_enable <= 1'b0;
+      slope_write <= 1'b0;
+      slope_address <= 8'd0;
+      slope_write_data <= 16'd0;
+    end else begin
+      value_enable <= (table_write && !table_select) || term_next;
+      value_write <= table_write && !table_select;
+      value_write_data <= table_data;
+      slope_enable <= (table_write && table_select) || term_next;
+      slope_write <= table_write && table_select;
+      slope_write_data <= table_data;
+      if (table_write) begin
+        value_address <= table_address;
+        slope_address <= table_address;
+      end else begin
+        value_address <= model_address;
+        slope_address <= model_address;
+      end
+    end
+  end
+
+  srr_sram_1p_256x16 u_value_table (
+    .clk        (clk),
+    .enable     (value_enable),
+    .write      (value_write),
+    .address    (value_address),
+    .write_data (value_write_data),
+    .read_data  (value_read_data)
+  );
+
+  srr_sram_1p_256x16 u_slope_table (
+    .clk        (clk),
+    .enable     (slope_enable),
+    .write      (slope_write),
+    .address    (slope_address),
+    .write_data (slope_write_data),
+    .read_data  (slope_read_data)
+  );
+
+  // READ CAPTURE
+  // Macro outputs settle late in the cycle, so they go straight into flops.
+  logic signed [15:0] value_word;
+  logic signed [15:0] slope_word;
+  logic [10:0]        sample_word;
+  logic [4:0]         unused_buffer_bits;
+
+  always_ff @(posedge clk) begin
+    value_word <= value_read_data;
+    slope_word <= slope_read_data;
+    sample_word <= buffer_read_data[10:0];
+  end
+
+  assign unused_buffer_bits = buffer_read_data[15:11];
+
+  // READ PIPELINE FLAGS
+  logic load_issue;
+  logic load_sampled;
+  logic load_captured;
+  logic term_issue;
+  logic term_sampled;
+  logic first_sampled;
+  logic last_sampled;
+  logic weight_sampled;
+  logic term_captured;
+  logic first_captured;
+  logic last_captured;
+  logic weight_captured;
+  logic term_partial;
+  logic first_partial;
+  logic last_partial;
+  logic weight_partial;
+  logic term_product;
+  logic first_product;
+  logic last_product;
+  logic weight_product;
+  logic sums_done;
+  logic datapath_enable;
+  logic [31:0] clip_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_issue <= 1'b0;
+      load_sampled <= 1'b0;
+      load_captured <= 1'b0;
+      term_issue <= 1'b0;
+      term_sampled <= 1'b0;
+      first_sampled <= 1'b0;
+      last_sampled <= 1'b0;
+      weight_sampled <= 1'b0;
+      term_captured <= 1'b0;
+      first_captured <= 1'b0;
+      last_captured <= 1'b0;
+      weight_captured <= 1'b0;
+      term_partial <= 1'b0;
+      first_partial <= 1'b0;
+      last_partial <= 1'b0;
+      weight_partial <= 1'b0;
+      term_product <= 1'b0;
+      first_product <= 1'b0;
+      last_product <= 1'b0;
+      weight_product <= 1'b0;
+      sums_done <= 1'b0;
+      datapath_enable <= 1'b0;
+      request_valid <= 1'b0;
+    end else if (flush) begin
+      load_issue <= 1'b0;
+      load_sampled <= 1'b0;
+      load_captured <= 1'b0;
+      term_issue <= 1'b0;
+      term_sampled <= 1'b0;
+      first_sampled <= 1'b0;
+      last_sampled <= 1'b0;
+      weight_sampled <= 1'b0;
+      term_captured <= 1'b0;
+      first_captured <= 1'b0;
+      last_captured <= 1'b0;
+      weight_captured <= 1'b0;
+      term_partial <= 1'b0;
+      first_partial <= 1'b0;
+      last_partial <= 1'b0;
+      weight_partial <= 1'b0;
+      term_product <= 1'b0;
+      first_product <= 1'b0;
+      last_product <= 1'b0;
+      weight_product <= 1'b0;
+      sums_done <= 1'b0;
+      datapath_enable <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      // Window words
+      load_issue <= load_next;
+      load_sampled <= load_issue;
+      load_captured <= load_sampled;
+
+      // Model terms
+      term_issue <= term_next;
+      term_sampled <= term_issue;
+      first_sampled <= term_issue && term == 4'd0;
+      last_sampled <= term_issue && term == 4'd15;
+      weight_sampled <= term_issue && read_index[6:5] == 2'd0 && !clip_mask[read_index[4:0]];
+
+      term_captured <= term_sampled;
+      first_captured <= first_sampled;
+      last_captured <= last_sampled;
+      weight_captured <= weight_sampled;
+
+      term_partial <= term_captured;
+      first_partial <= first_captured;
+      last_partial <= last_captured;
+      weight_partial <= weight_captured;
+
+      term_product <= term_partial;
+      first_product <= first_partial;
+      last_product <= last_partial;
+      weight_product <= weight_partial;
+
+      // Request
+      sums_done <= last_product;
+      request_valid <= sums_done;
+
+      // The gate opens for the edges that load the partial products, the
+      // products and the sums, which follow the captures by one to three cycles.
+      datapath_enable <= term_sampled || term_captured || term_partial;
+    end
+  end
+
+  // CLIP MASK AND MAXIMA
+  logic [9:0] clip_register;
+  logic [4:0] fold_word;
+  logic       window_clipped;
+  logic [4:0] first_clipped;
+  logic [4:0] last_clipped;
+  logic [6:0] clipped_factor;     // 8 + 2 x clipped length
+  logic [9:0] peak_value;
+  logic [4:0] peak_index;
+  logic [9:0] captured_sample;
+  logic       sample_clipped;
+
+  always_comb begin
+    captured_sample = sample_word[9:0];
+    sample_clipped = sample_word[10] || captured_sample >= clip_register;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_register <= 10'd1023;
+      fold_word <= 5'd0;
+      window_clipped <= 1'b0;
+      first_clipped <= 5'd0;
+      last_clipped <= 5'd0;
+      clipped_factor <= 7'd0;
+      peak_value <= 10'd0;
+      peak_index <= 5'd0;
+      clip_mask <= 32'd0;
+      estimate_ready <= 1'b0;
+    end else begin
+      clip_register <= clip_level;
+      estimate_ready <= load_captured && fold_word == 5'd31 && !flush;
+      if (start_load) begin
+        fold_word <= 5'd0;
+        window_clipped <= 1'b0;
+      end else if (load_captured) begin
+        fold_word <= fold_word + 5'd1;
+        clip_mask <= {sample_clipped, clip_mask[31:1]};
+        if (sample_clipped) begin
+          if (!window_clipped) begin
+            first_clipped <= fold_word;
+            clipped_factor <= 7'd10;
+          end else begin
+            clipped_factor <= {1'b0, fold_word - first_clipped, 1'b0} + 7'd10;
+          end
+          last_clipped <= fold_word;
+          window_clipped <= 1'b1;
+        end
+        if (fold_word == 5'd0 || captured_sample > peak_value) begin
+          peak_value <= captured_sample;
+          peak_index <= fold_word;
+        end
+      end
+    end
+  end
+
+  assign tag_clipped = window_clipped;
+
+  // INITIAL ESTIMATE
+  logic [16:0] clipped_amplitude;
+  logic [5:0]  clipped_center;
+
+  always_comb begin
+    clipped_amplitude = clip_register * clipped_factor;
+    clipped_center = {1'b0, first_clipped} + {1'b0, last_clipped};
+    if (window_clipped) begin
+      estimate_time = {clipped_center, 3'd0};
+      if (clipped_amplitude[16]) begin
+        estimate_amplitude = 16'hffff;
+      end else begin
+        estimate_amplitude = clipped_amplitude[15:0];
+      end
+    end else begin
+      estimate_time = {peak_index, 4'd0};
+      estimate_amplitude = {3'd0, peak_value, 3'd0};
+    end
+  end
+
+  // DATAPATH CLOCKS
+  logic datapath_clock;
+  logic request_clock;
+
+  srr_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clock)
+  );
+
+  srr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (sums_done),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  // PARTIAL PRODUCTS
+  // A 16x16 multiply does not fit in one cycle at the slow corner. Each product
+  // is therefore split on its second operand, and the two halves are added in
+  // the next stage.
+  logic [9:0]         sample_value;
+  logic signed [23:0] pp_low;
+  logic signed [23:0] pp_high;
+  logic signed [23:0] pd_low;
+  logic signed [23:0] pd_high;
+  logic signed [23:0] dd_low;
+  logic signed [23:0] dd_high;
+  logic signed [20:0] py_low;
+  logic signed [20:0] py_high;
+  logic signed [20:0] dy_low;
+  logic signed [20:0] dy_high;
+
+  assign sample_value = sample_word[9:0];
+
+  always_ff @(posedge datapath_clock) begin
+    pp_low <= 24'(value_word) * 24'($signed({1'b0, value_word[7:0]}));
+    pp_high <= 24'(value_word) * 24'($signed(value_word[15:8]));
+    pd_low <= 24'(value_word) * 24'($signed({1'b0, slope_word[7:0]}));
+    pd_high <= 24'(value_word) * 24'($signed(slope_word[15:8]));
+    dd_low <= 24'(slope_word) * 24'($signed({1'b0, slope_word[7:0]}));
+    dd_high <= 24'(slope_word) * 24'($signed(slope_word[15:8]));
+    py_low <= 21'(value_word) * 21'($signed({1'b0, sample_value[4:0]}));
+    py_high <= 21'(value_word) * 21'($signed({1'b0, sample_value[9:5]}));
+    dy_low <= 21'(slope_word) * 21'($signed({1'b0, sample_value[4:0]}));
+    dy_high <= 21'(slope_word) * 21'($signed({1'b0, sample_value[9:5]}));
+  end
+
+  // PRODUCTS
+  logic signed [31:0] product_pp;
+  logic signed [31:0] product_pd;
+  logic signed [31:0] product_dd;
+  logic signed [25:0] product_py;
+  logic signed [25:0] product_dy;
+
+  always_ff @(posedge datapath_clock) begin
+    if (weight_partial) begin
+      product_pp <= (32'(pp_high) <<< 8) + 32'(pp_low);
+      product_pd <= (32'(pd_high) <<< 8) + 32'(pd_low);
+      product_dd <= (32'(dd_high) <<< 8) + 32'(dd_low);
+      product_py <= (26'(py_high) <<< 5) + 26'(py_low);
+      product_dy <= (26'(dy_high) <<< 5) + 26'(dy_low);
+    end else begin
+      product_pp <= 32'sd0;
+      product_pd <= 32'sd0;
+      product_dd <= 32'sd0;
+      product_py <= 26'sd0;
+      product_dy <= 26'sd0;
+    end
+  end
+
+  // SUMS
+  logic signed [35:0] accumulator_pp;
+  logic signed [35:0] accumulator_pd;
+  logic signed [35:0] accumulator_dd;
+  logic signed [31:0] accumulator_py;
+  logic signed [31:0] accumulator_dy;
+  logic [4:0]         weight_count;
+
+  // The sums need no enable because the products are zero outside the terms.
+  always_ff @(posedge datapath_clock) begin
+    if (first_product) begin
+      accumulator_pp <= 36'(product_pp);
+      accumulator_pd <= 36'(product_pd);
+      accumulator_dd <= 36'(product_dd);
+      accumulator_py <= 32'(product_py);
+      accumulator_dy <= 32'(product_dy);
+      weight_count <= {4'd0, weight_product};
+    end else begin
+      accumulator_pp <= accumulator_pp + 36'(product_pp);
+      accumulator_pd <= accumulator_pd + 36'(product_pd);
+      accumulator_dd <= accumulator_dd + 36'(product_dd);
+      accumulator_py <= accumulator_py + 32'(product_py);
+      accumulator_dy <= accumulator_dy + 32'(product_dy);
+      weight_count <= weight_count + {4'd0, weight_product};
+    end
+  end
+
+  // REQUEST
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_pp <= 36'd0;
+      sum_pd <= 36'd0;
+      sum_dd <= 36'd0;
+      sum_py <= 32'd0;
+      sum_dy <= 32'd0;
+      no_weight <= 1'b0;
+      request_last <= 1'b0;
+    end else begin
+      sum_pp <= accumulator_pp;
+      sum_pd <= accumulator_pd;
+      sum_dd <= accumulator_dd;
+      sum_py <= accumulator_py;
+      sum_dy <= accumulator_dy;
+      no_weight <= weight_count == 5'd0;
+      request_last <= iteration == 2'd3;
+    end
+  end
+
+  // CHECKS
+  // The engine waits on the solver with complete sums from the last
+  // accumulation until the response. A loop of 21 cycles or more therefore
+  // shows as that wait 21 edges before the first read is captured.
+  // verilator lint_off TICKCOUNT
+  solve_loop_bound : assert property (@(posedge clk) disable iff (flush)
+    first_captured |-> !$past(phase == PHASE_SOLVE && !term_product, 21))
+    else $error("solve loop longer than 20 cycles");
+  // verilator lint_on TICKCOUNT
+
+  tables_written_idle : assert property (@(posedge clk)
+    table_write |-> idle)
+    else $error("table written while the engine is busy");
+
+  response_after_request : assert property (@(posedge clk) disable iff (flush)
+    response_valid |-> phase == PHASE_SOLVE && !term_product && response_last == (iteration == 2'd3))
+    else $error("response without an outstanding request");
+
+endmodule
