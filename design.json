@@ -16,20 +16,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "host_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "host_rst_n", "active": "low", "sync": false}
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "srr_tb",
-    "files": ["tb/srr_tb.sv"],
+    "files": [
+      "tb/srr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=vectors"]
+    "plusargs": [
+      "+test=vectors",
+      "+test=random +seed=1",
+      "+test=config",
+      "+test=fill",
+      "+test=stall",
+      "+test=edge",
+      "+test=workload",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=both_resets",
+      "+test=reset_cdc",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/srr_model.py",
@@ -39,7 +72,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_echo", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_echo",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
