@@ -399,5 +399,14 @@ disable and the core flush, and the host half's return to an empty queue.
 Size
 ----
 
-The cell count of the first synthesis and the choice of ``ENGINES`` are
-recorded in the run table.
+The first synthesis of the full RTL gave 55,485 cells with three engines and
+64,975 with four (``runs/first_synthesis.rst``). Three lie nearer the planned
+32,000, so ``ENGINES`` is 3 and the floorplan holds 11 macros. Four engines
+would also let a request wait three cycles at the solver and break the 20-cycle
+solve loop.
+
+The count is well above the plan's estimate and below the specification's
+ceiling of 64,000 cells. Most of the excess is in the solver (22,700 cells
+against 5,500), whose 13 multipliers each register two partial products. The
+standard-cell area is about 972,000 um2 after the scan swap, so the core grows
+to 2304 x 1440 um to keep 52% utilization.

@@ -143,6 +143,23 @@ def case_noclip():
     # unclipped and flagged echoes
     for peak, amplitude in ((9.4, 200), (13.8, 560), (24.1, 870), (16.3, 2000), (19.9, 5000)):
         build.echo(peak, amplitude)
+
+    # Clip flags scattered over the window, as from a noisy detector. Each
+    # window goes out three times in a row, so that round robin gives one copy
+    # to every engine.
+    for _ in range(45):
+        samples, flags = model.gaussian_echo(build.random.uniform(8.0, 24.0),
+                                             build.random.uniform(300, 3000), SIGMA)
+        flags = [flag or build.random.random() < 0.4 for flag in flags]
+        for _ in range(3):
+            build.window(samples, flags)
+
+    # two or three samples left under the support, the rest flagged
+    for kept in ((14, 17), (12, 13), (15, 16, 19), (10, 20)):
+        samples, _ = model.gaussian_echo(15.7, 3000, SIGMA)
+        flags = [n not in kept for n in range(model.SAMPLES)]
+        samples = [min(sample, 1022) if n in kept else sample for n, sample in enumerate(samples)]
+        build.window(samples, flags)
     return build
 
 
@@ -207,6 +224,20 @@ def case_phase():
     for fraction in (0, 4, 64, 120, 128, 136, 200, 248, 252):
         build.echo(16 + fraction / 256, 900)
         build.echo(12 + fraction / 256, 3500)
+
+    # An intermediate time that lands one step from the rounding point of the
+    # 1/16 grid shows an error of one in the low bit of the update.
+    found = 0
+    while found < 12:
+        peak = build.random.uniform(6.0, 26.0)
+        amplitude = build.random.uniform(150, 5000)
+        samples, flags = model.gaussian_echo(peak, amplitude, SIGMA)
+        samples = [max(0, min(1023, sample + round(build.random.gauss(0, 2.0))))
+                   if not flag else sample for sample, flag in zip(samples, flags)]
+        result = model.fit_window(samples, flags, build.clip_level, build.values, build.slopes)
+        if any(step["time256"] % 16 in (7, 8) for step in result.steps[:3]):
+            build.window(samples, flags)
+            found += 1
     return build
 
 
