@@ -1,0 +1,1008 @@
+`timescale 1ns/1ps
+
+module srr_tb;
+
+  // CONSTANTS AND TYPES
+  localparam int MAX_WORDS         = 32768;
+  localparam int RESET_CLK_PERIODS = 16;
+  localparam int RESET_HOST_EDGES  = 4;
+  localparam int CORE_RESET_EDGE   = 3;       // clk edge at which the core takes rst_n
+  localparam int HOST_RESET_EDGE   = 4;       // two synchronizer flops, the acting edge and one of margin
+  localparam int REPORT_SLOTS      = 256;
+  localparam int CYCLE_LIMIT       = 84;
+  localparam int IDLE_LIMIT        = 20000;   // clk cycles with no transfer on either link
+  localparam int QUEUE_AHEAD       = 24;      // beats queued ahead of the driver
+
+  localparam logic [1:0] WINDOW_HEADER = 2'd0;
+  localparam logic [1:0] WINDOW_DATA   = 2'd1;
+  localparam logic [1:0] CONFIG_HEADER = 2'd2;
+  localparam logic [1:0] CONFIG_DATA   = 2'd3;
+
+  localparam int HOST_ALWAYS = 0;
+  localparam int HOST_RANDOM = 1;
+  localparam int HOST_HOLD   = 2;
+  localparam int HOST_MANUAL = 3;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [63:0] report;        // expected report of a window header
+    logic [31:0] position;      // stream position of the packet header
+    logic [7:0]  index;         // beat number within the packet
+    logic [1:0]  kind;
+    logic        from_stream;
+  } beat_t;
+
+  typedef struct packed {
+    logic [63:0] report;
+    logic [31:0] position;
+    logic        old;           // sent before rst_n, may still leave until the host half empties
+  } expect_t;
+
+  // CLOCKS
+  real clk_period  = 7.3;
+  real host_period = 10.0;
+  logic clk      = 1'b0;
+  logic host_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.3;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The host clock starts 1.013 ns late, so that no bench action falls on an edge of the other clock.
+  initial begin
+    if (!$value$plusargs("host_ns=%f", host_period)) host_period = 10.0;
+    #1.013;
+    forever #(host_period / 2.0) host_clk = ~host_clk;
+  end
+
+  // DESIGN
+  logic        rst_n      = 1'b1;
+  logic        host_rst_n = 1'b1;
+  logic        echo_valid = 1'b0;
+  logic [63:0] echo_data  = '0;
+  logic        echo_ready;
+  logic        rpt_valid;
+  logic [63:0] rpt_data;
+  logic        rpt_ready  = 1'b0;
+  logic [7:0]  scan_out;
+
+  srr dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .host_clk   (host_clk),
+    .host_rst_n (host_rst_n),
+    .echo_valid (echo_valid),
+    .echo_data  (echo_data),
+    .echo_ready (echo_ready),
+    .rpt_valid  (rpt_valid),
+    .rpt_data   (rpt_data),
+    .rpt_ready  (rpt_ready),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // RUN STATE
+  string       test_name  = "";
+  string       case_dir   = "tests/cases";
+  string       case_name  = "";
+  int          seed       = 1;
+  logic [31:0] random_state = 32'h1;
+  logic        armed      = 1'b0;       // reset has acted, outputs are judged
+  real         time_limit = 2.0e6;      // ns
+  logic        verbose    = 1'b0;
+
+  // CASE DATA
+  logic [63:0] stream_words [0:MAX_WORDS-1];
+  logic [63:0] report_words [0:MAX_WORDS-1];
+  int          window_number [0:MAX_WORDS-1];
+  int          clip_before [0:MAX_WORDS-1];
+  int          table_positions [$];
+  int          stream_length   = 0;
+  int          report_count    = 0;
+  int          wrap_position   = 0;     // first window after the last configuration packet
+  logic        stream_loaded   = 1'b0;
+  logic [15:0] shadow_table [0:1][0:255];
+  logic        shadow_loaded [0:1][0:255];
+
+  // ECHO SIDE
+  beat_t       tx_queue [$];
+  beat_t       offered;
+  logic        offer_active      = 1'b0;
+  logic        feeding           = 1'b0;
+  logic        wrap_enable       = 1'b0;
+  logic        retag             = 1'b0;
+  logic        scramble          = 1'b0;  // random values in the bits that the block ignores
+  int          window_budget     = 0;
+  int          windows_queued    = 0;
+  int          stream_cursor     = 1;
+  int          gap_percent       = 0;
+  int          epoch             = 0;
+  logic        drop_headers      = 1'b0;
+  logic        ready_low_seen    = 1'b0;
+  logic        resume_enable     = 1'b1;
+  logic        expect_ready_low  = 1'b0;
+  logic        force_offer       = 1'b0;
+  int          core_edges        = 0;
+  int          host_reset_edges  = 0;
+  int          idle_cycles       = 0;
+
+  logic        echo_transfer   = 1'b0;
+  logic        edge_core_rst_n = 1'b1;
+  logic        edge_host_rst_n_core = 1'b1;
+  realtime     last_clk_edge   = 0;
+  longint      clk_cycle       = 0;
+
+  // trigger on a taken beat
+  logic        trigger_armed  = 1'b0;
+  logic        trigger_hit    = 1'b0;
+  logic        trigger_config = 1'b0;
+  logic        trigger_bench  = 1'b0;
+  int          trigger_index  = 0;
+  longint      trigger_cycle  = 0;
+
+  // REPORT SIDE
+  expect_t     expected_queue [$];
+  int          host_mode          = HOST_ALWAYS;
+  int          host_ready_percent = 100;
+  int          hold_burst         = 0;
+  logic        edge_rpt_valid     = 1'b0;
+  logic        edge_rpt_ready     = 1'b0;
+  logic [63:0] edge_rpt_data      = '0;
+  logic        edge_host_rst_n    = 1'b1;
+  logic        edge_rst_n         = 1'b1;
+  realtime     last_host_edge     = 0;
+  logic        core_took_pending  = 1'b0;
+  realtime     core_took_time     = 0;
+  int          host_edges_after   = 0;
+  int          last_reported_position = 0;
+  longint      report_cycles [$];
+  longint      rise_cycle         = 0;
+  logic        rise_seen          = 1'b0;
+
+  // COUNTS
+  int beats_taken       = 0;
+  int headers_taken     = 0;
+  int windows_dropped   = 0;
+  int reports_taken     = 0;
+  int old_reports       = 0;
+  int resets_done       = 0;
+  int stalled_cycles    = 0;
+  int config_behind     = 0;
+  int max_outstanding   = 0;
+  int valid_falls_reset = 0;
+
+  // UTILITIES
+  task automatic fail(input string message);
+    $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+    $error("bench check failed");
+    $finish;
+  endtask
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int packet_length(input logic [63:0] header);
+    case (header[63:62])
+      2'd0:    return 9;
+      2'd1:    return 2 + int'(header[37:32]);
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] retagged(input logic [63:0] report, input logic [31:0] tag);
+    logic [63:0] result;
+    result = report;
+    result[39:0] = report[39:0] + {tag, 8'h00};
+    return result;
+  endfunction
+
+  task automatic clk_wait(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #2.0;
+  endtask
+
+  task automatic host_wait(input int cycles);
+    repeat (cycles) @(posedge host_clk);
+    #2.0;
+  endtask
+
+  // CASE LOADING
+  task automatic read_words(input string path, input logic reports, output int count);
+    int fd;
+    int lines;
+    string line;
+    logic [63:0] first;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) fail({"cannot open ", path});
+    lines = 0;
+    while ($fgets(line, fd) > 0)
+      if (line.len() > 1) lines++;
+    $fclose(fd);
+
+    if (reports) begin
+      $readmemh(path, report_words);
+      first = report_words[0];
+    end else begin
+      $readmemh(path, stream_words);
+      first = stream_words[0];
+    end
+    if ($isunknown(first) || first >= 64'(MAX_WORDS - 2)) fail({"bad entry count in ", path});
+    count = int'(first);
+    if (count == 0 || lines != count + 1)
+      fail($sformatf("%s holds %0d entries but its count says %0d", path, lines - 1, count));
+  endtask
+
+  task automatic load_case(input string name);
+    int position;
+    int windows;
+    int last_clip;
+    int last_config;
+    logic [63:0] header;
+
+    case_name = name;
+    read_words({case_dir, "/", name, ".stream.hex"}, 1'b0, stream_length);
+    read_words({case_dir, "/", name, ".reports.hex"}, 1'b1, report_count);
+
+    table_positions.delete();
+    position = 1;
+    windows = 0;
+    last_clip = 0;
+    last_config = 0;
+    while (position <= stream_length) begin
+      header = stream_words[position];
+      clip_before[position] = last_clip;
+      window_number[position] = -1;
+      case (header[63:62])
+        2'd0: window_number[position] = windows++;
+        2'd1: begin
+          table_positions.push_back(position);
+          last_config = position;
+        end
+        2'd2: begin
+          last_clip = position;
+          last_config = position;
+        end
+        default: last_config = position;
+      endcase
+      position += packet_length(header);
+    end
+    if (position != stream_length + 1) fail({name, ": stream ends inside a packet"});
+    clip_before[position] = last_clip;
+    if (windows != report_count)
+      fail($sformatf("%s: %0d windows in the stream but %0d reports", name, windows, report_count));
+
+    wrap_position = 0;
+    position = (last_config == 0) ? 1 : last_config + packet_length(stream_words[last_config]);
+    if (position <= stream_length) wrap_position = position;
+
+    stream_cursor = 1;
+    last_reported_position = 0;
+    windows_queued = 0;
+    stream_loaded = 1'b1;
+  endtask
+
+  // table contents that the stream leaves before a position
+  task automatic build_shadow(input int upto);
+    int position;
+    int address;
+    logic [63:0] header;
+    for (int t = 0; t < 2; t++)
+      for (int a = 0; a < 256; a++) shadow_loaded[t][a] = 1'b0;
+    position = 1;
+    while (position < upto && position <= stream_length) begin
+      header = stream_words[position];
+      if (header[63:62] == 2'd1)
+        for (int b = 0; b <= int'(header[37:32]); b++)
+          for (int w = 0; w < 4; w++) begin
+            address = (int'(header[47:40]) + 4 * b + w) % 256;
+            shadow_table[header[56]][address] = stream_words[position + 1 + b][16 * w +: 16];
+            shadow_loaded[header[56]][address] = 1'b1;
+          end
+      position += packet_length(header);
+    end
+  endtask
+
+  // PACKET QUEUEING
+  function automatic logic [63:0] ignored_bits(input logic [63:0] header, input int index);
+    if (index == 0)
+      case (header[63:62])
+        2'd0:    return 64'h30FF_FFFF_0000_0000;
+        2'd1:    return 64'h3EFF_00C0_FFFF_FFFF;
+        2'd2:    return 64'h3FFF_FFFF_FFFF_FC00;
+        default: return 64'h3FFF_FFFF_FFFF_FFFF;
+      endcase
+    return (header[63:62] == 2'd0) ? 64'hF800_F800_F800_F800 : 64'h0;
+  endfunction
+
+  task automatic enqueue_packet(input int position, input int resume_position, input logic from_stream);
+    beat_t beat;
+    logic [63:0] header;
+    logic [31:0] tag;
+    int length;
+
+    header = stream_words[position];
+    length = packet_length(header);
+    tag = retag ? 32'(epoch % 256) << 24 : 32'h0;
+    for (int i = 0; i < length; i++) begin
+      beat = '0;
+      beat.data = stream_words[position + i];
+      if (scramble) beat.data = beat.data ^ ({random_word(), random_word()} & ignored_bits(header, i));
+      beat.position = 32'(resume_position);
+      beat.index = 8'(i);
+      beat.from_stream = from_stream;
+      if (header[63:62] == 2'd0) begin
+        beat.kind = (i == 0) ? WINDOW_HEADER : WINDOW_DATA;
+        if (i == 0) begin
+          beat.data[31:0] = beat.data[31:0] + tag;
+          beat.report = retagged(report_words[1 + window_number[position]], tag);
+        end
+      end else begin
+        beat.kind = (i == 0) ? CONFIG_HEADER : CONFIG_DATA;
+      end
+      tx_queue.push_back(beat);
+    end
+    if (header[63:62] == 2'd0) windows_queued++;
+  endtask
+
+  // a table-load packet of 64 beats for one whole table, from the given words
+  task automatic enqueue_table(input int table_select, input logic invert);
+    beat_t beat;
+    beat = '0;
+    beat.kind = CONFIG_HEADER;
+    beat.data = {2'd1, 5'd0, 1'(table_select), 8'd0, 8'd0, 2'd0, 6'd63, 32'd0};
+    beat.position = 32'(stream_cursor);
+    tx_queue.push_back(beat);
+    for (int b = 0; b < 64; b++) begin
+      beat = '0;
+      beat.kind = CONFIG_DATA;
+      beat.index = 8'(b + 1);
+      beat.position = 32'(stream_cursor);
+      for (int w = 0; w < 4; w++)
+        beat.data[16 * w +: 16] = invert ? ~shadow_table[table_select][4 * b + w] : shadow_table[table_select][4 * b + w];
+      tx_queue.push_back(beat);
+    end
+  endtask
+
+  function automatic logic stream_exhausted();
+    if (window_budget > 0 && windows_queued >= window_budget) return 1'b1;
+    if (stream_cursor > stream_length) return !(wrap_enable && wrap_position != 0 && window_budget > 0);
+    return 1'b0;
+  endfunction
+
+  task automatic enqueue_next();
+    if (stream_cursor > stream_length) stream_cursor = wrap_position;
+    enqueue_packet(stream_cursor, stream_cursor, 1'b1);
+    stream_cursor += packet_length(stream_words[stream_cursor]);
+  endtask
+
+  // queue packets up to and including the next n windows
+  task automatic enqueue_windows(input int count);
+    int target;
+    target = windows_queued + count;
+    while (windows_queued < target) begin
+      if (stream_cursor > stream_length && !(wrap_enable && wrap_position != 0))
+        fail("stream ran out of windows");
+      enqueue_next();
+    end
+  endtask
+
+  // CORE RESET RESUME
+  // A packet cut by rst_n is sent again from its header. The clip level is sent again, and so is
+  // every table load that no reported window has yet proved applied. The tables themselves are not.
+  task automatic resume_after_core_reset();
+    int positions [$];
+    int resume_position;
+    int previous;
+
+    if (!stream_loaded || !resume_enable) begin
+      tx_queue.delete();
+      offer_active = 1'b0;
+      return;
+    end
+
+    previous = -1;
+    if (offer_active && offered.from_stream) begin
+      positions.push_back(int'(offered.position));
+      previous = int'(offered.position);
+    end
+    foreach (tx_queue[i])
+      if (tx_queue[i].from_stream && int'(tx_queue[i].position) != previous) begin
+        previous = int'(tx_queue[i].position);
+        positions.push_back(previous);
+      end
+    tx_queue.delete();
+    offer_active = 1'b0;
+
+    resume_position = (positions.size() > 0) ? positions[0] : stream_cursor;
+    if (resume_position > stream_length + 1) resume_position = stream_length + 1;
+    if (clip_before[resume_position] != 0)
+      enqueue_packet(clip_before[resume_position], resume_position, 1'b0);
+    foreach (table_positions[i])
+      if (table_positions[i] > last_reported_position && table_positions[i] < resume_position)
+        enqueue_packet(table_positions[i], resume_position, 1'b0);
+    foreach (positions[i]) begin
+      enqueue_packet(positions[i], positions[i], 1'b1);
+      if (stream_words[positions[i]][63:62] == 2'd0) windows_queued--;
+    end
+    force_offer = 1'b1;
+  endtask
+
+  // RESET CONTROL
+  task automatic assert_resets(input logic core, input logic host);
+    epoch++;
+    resets_done++;
+    if (verbose) $display("%0.3f ns: reset%s%s", $realtime, core ? " rst_n" : "", host ? " host_rst_n" : "");
+    drop_headers = 1'b1;
+    ready_low_seen = 1'b0;
+    if (host) begin
+      windows_dropped += expected_queue.size();
+      expected_queue.delete();
+    end else foreach (expected_queue[i]) expected_queue[i].old = 1'b1;
+    if (core) rst_n = 1'b0;
+    if (host) host_rst_n = 1'b0;
+    if (host) begin
+      #0.1;
+      if (armed && rpt_valid !== 1'b0) fail("rpt_valid did not fall at once with host_rst_n");
+    end
+  endtask
+
+  task automatic release_resets();
+    rst_n = 1'b1;
+    host_rst_n = 1'b1;
+  endtask
+
+  // called at clk edge + 2 ns, holds the reset for exactly the minimum of 16 clk periods
+  task automatic pulse_reset(input logic core, input logic host);
+    assert_resets(core, host);
+    clk_wait(RESET_CLK_PERIODS);
+    release_resets();
+  endtask
+
+  // called at host_clk edge + 2.6 ns, holds it for whole host_clk periods covering the minimum
+  task automatic pulse_reset_host_aligned(input logic core, input logic host);
+    int periods;
+    periods = RESET_HOST_EDGES;
+    while (periods * host_period < RESET_CLK_PERIODS * clk_period) periods++;
+    assert_resets(core, host);
+    repeat (periods) @(posedge host_clk);
+    #2.6;
+    release_resets();
+  endtask
+
+  // ECHO DRIVER
+  // Transfers are taken here, in the time step of the edge, so that a reset asserted just after
+  // an edge never sees the edge's transfer as later than itself.
+  always @(posedge clk) begin
+    edge_core_rst_n = rst_n;
+    edge_host_rst_n_core = host_rst_n;
+    last_clk_edge = $realtime;
+    clk_cycle++;
+    echo_transfer = armed && offer_active && echo_valid && echo_ready;
+    if (armed && echo_valid && !echo_ready && rst_n && host_rst_n) stalled_cycles++;
+    if (echo_transfer) begin
+      beat_taken(offered);
+      offer_active = 1'b0;
+    end
+  end
+
+  task automatic beat_taken(input beat_t beat);
+    beats_taken++;
+    if (beat.kind == WINDOW_HEADER) begin
+      headers_taken++;
+      if (drop_headers) windows_dropped++;
+      else expected_queue.push_back('{report: beat.report, position: beat.position, old: 1'b0});
+      if (verbose) $display("%0.3f ns: header of window at %0d taken%s, expecting %h", $realtime, beat.position,
+                            drop_headers ? " and dropped" : "", beat.report);
+      if (expected_queue.size() > max_outstanding) max_outstanding = expected_queue.size();
+    end
+    if (beat.kind == CONFIG_HEADER && !drop_headers && expected_queue.size() > 0) config_behind++;
+    if (trigger_armed && int'(beat.index) == trigger_index &&
+        (beat.kind == WINDOW_HEADER || beat.kind == WINDOW_DATA) != trigger_config &&
+        beat.from_stream != trigger_bench) begin
+      trigger_armed = 1'b0;
+      trigger_hit = 1'b1;
+      trigger_cycle = clk_cycle;
+    end
+  endtask
+
+  task automatic clk_step();
+    // resets seen from the core side
+    core_edges = edge_core_rst_n ? 0 : core_edges + 1;
+    host_reset_edges = edge_host_rst_n_core ? 0 : host_reset_edges + 1;
+    if (armed && $isunknown(echo_ready)) fail("echo_ready is unknown");
+    if (armed && core_edges >= CORE_RESET_EDGE && echo_ready !== 1'b0)
+      fail($sformatf("echo_ready high %0d clk edges into rst_n", core_edges));
+    if (armed && host_reset_edges >= HOST_RESET_EDGE && echo_ready !== 1'b0)
+      fail($sformatf("echo_ready high %0d clk edges into host_rst_n", host_reset_edges));
+    if (armed && expect_ready_low && echo_ready !== 1'b0)
+      fail("echo_ready rose while every report slot is taken");
+    if (core_edges == CORE_RESET_EDGE) begin
+      core_took_time = last_clk_edge;
+      core_took_pending = 1'b1;
+      host_edges_after = 0;
+      resume_after_core_reset();
+    end
+
+    // echo_ready rising again ends the dropping
+    if (drop_headers) begin
+      if (echo_ready !== 1'b1) ready_low_seen = 1'b1;
+      else if (ready_low_seen && rst_n && host_rst_n) drop_headers = 1'b0;
+    end
+
+    // progress
+    if (echo_transfer) idle_cycles = 0;
+    else if (++idle_cycles > IDLE_LIMIT)
+      fail($sformatf("no transfer for %0d clk cycles (%0d reports outstanding, %0d beats queued, echo_ready %b, feeding %b, stream word %0d, %0d windows queued)",
+                     IDLE_LIMIT, expected_queue.size(), tx_queue.size() + offer_active, echo_ready, feeding, stream_cursor, windows_queued));
+    if ($realtime > time_limit) fail("run time limit reached");
+
+    // next beat
+    while (feeding && tx_queue.size() < QUEUE_AHEAD && !stream_exhausted()) enqueue_next();
+    if (!offer_active && tx_queue.size() > 0 &&
+        (force_offer || gap_percent == 0 || random_below(100) >= gap_percent)) begin
+      offered = tx_queue.pop_front();
+      offer_active = 1'b1;
+      force_offer = 1'b0;
+    end
+    echo_valid = offer_active;
+    echo_data = offer_active ? offered.data : {random_word(), random_word()};
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #1.0;
+      clk_step();
+    end
+  end
+
+  // REPORT SIDE
+  always @(posedge host_clk) begin
+    edge_rpt_valid = rpt_valid;
+    edge_rpt_ready = rpt_ready;
+    edge_rpt_data = rpt_data;
+    edge_host_rst_n = host_rst_n;
+    edge_rst_n = rst_n;
+    last_host_edge = $realtime;
+    if (armed && rpt_valid && rpt_ready) begin
+      if (!host_rst_n) fail("report transferred while host_rst_n is low");
+      report_taken(rpt_data);
+    end
+  end
+
+  task automatic report_taken(input logic [63:0] data);
+    expect_t expected;
+    reports_taken++;
+    report_cycles.push_back(clk_cycle);
+    if (expected_queue.size() == 0)
+      fail($sformatf("report %0d (%h) with no window outstanding", reports_taken, data));
+    expected = expected_queue.pop_front();
+    if (verbose) $display("%0.3f ns: report %h", $realtime, data);
+    if (data !== expected.report)
+      fail($sformatf("report %0d of %s: got %h, expected %h (window at stream word %0d)",
+                     reports_taken, case_name, data, expected.report, expected.position));
+    if (expected.old) old_reports++;
+    if (int'(expected.position) > last_reported_position) last_reported_position = int'(expected.position);
+    idle_cycles = 0;
+  endtask
+
+  task automatic host_step();
+    // rst_n reaches the host half within three host_clk edges of the core taking it
+    if (core_took_pending && last_host_edge > core_took_time) begin
+      host_edges_after++;
+      if (host_edges_after == 3) begin
+        while (expected_queue.size() > 0 && expected_queue[0].old) begin
+          void'(expected_queue.pop_front());
+          windows_dropped++;
+        end
+        if (armed && rpt_valid !== 1'b0) fail("rpt_valid still high three host_clk edges after the core took rst_n");
+        core_took_pending = 1'b0;
+      end
+    end
+
+    // report link protocol
+    if (armed && $isunknown(rpt_valid)) fail("rpt_valid is unknown");
+    if (armed && !host_rst_n && rpt_valid !== 1'b0) fail("rpt_valid high during host_rst_n");
+    if (armed && edge_rpt_valid && !edge_rpt_ready && edge_host_rst_n && host_rst_n && edge_rst_n && rst_n) begin
+      if (rpt_valid !== 1'b1) fail("rpt_valid fell without a transfer");
+      if (rpt_data !== edge_rpt_data) fail($sformatf("rpt_data changed from %h to %h while waiting", edge_rpt_data, rpt_data));
+    end
+    if (armed && !edge_rpt_valid && rpt_valid === 1'b1 && !rise_seen) begin
+      rise_seen = 1'b1;
+      rise_cycle = clk_cycle;
+    end
+
+    // ready for the next edge
+    case (host_mode)
+      HOST_ALWAYS: rpt_ready = 1'b1;
+      HOST_HOLD:   rpt_ready = 1'b0;
+      HOST_RANDOM: begin
+        if (hold_burst > 0) begin
+          hold_burst--;
+          rpt_ready = 1'b0;
+        end else if (random_below(100) < 2) begin
+          hold_burst = 10 + random_below(120);
+          rpt_ready = 1'b0;
+        end else begin
+          rpt_ready = random_below(100) < host_ready_percent;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge host_clk);
+      #1.3;
+      host_step();
+    end
+  end
+
+  // OUTPUT CHANGES BETWEEN EDGES
+  // Zero-delay models change flop outputs in the time step of their clock edge, so any other
+  // time means a change that no clock edge caused.
+  always @(echo_ready)
+    if (armed && $realtime != last_clk_edge) fail("echo_ready changed between clk edges");
+
+  always @(rpt_valid)
+    if (armed && $realtime != last_host_edge && !(host_rst_n === 1'b0 && rpt_valid === 1'b0))
+      fail("rpt_valid changed between host_clk edges");
+
+  always @(rpt_data)
+    if (armed && $realtime != last_host_edge && host_rst_n !== 1'b0)
+      fail("rpt_data changed between host_clk edges");
+
+  always @(negedge rpt_valid)
+    if (armed && (rst_n === 1'b0 || host_rst_n === 1'b0)) valid_falls_reset++;
+
+  // WAITING
+  function automatic logic link_idle();
+    return !offer_active && tx_queue.size() == 0 && expected_queue.size() == 0 && (!feeding || stream_exhausted());
+  endfunction
+
+  task automatic wait_idle();
+    do clk_wait(1); while (!link_idle());
+  endtask
+
+  task automatic wait_reports(input int count);
+    int target;
+    target = reports_taken + count;
+    while (reports_taken < target) clk_wait(1);
+  endtask
+
+  // leaves at clk edge + 2 ns of the cycle in which the chosen beat was taken
+  task automatic wait_beat(input logic config_beat, input logic bench_beat, input int index);
+    trigger_config = config_beat;
+    trigger_bench = bench_beat;
+    trigger_index = index;
+    trigger_hit = 1'b0;
+    trigger_armed = 1'b1;
+    wait (trigger_hit);
+    #2.0;
+  endtask
+
+  task automatic wait_echo_ready();
+    do clk_wait(1); while (echo_ready !== 1'b1);
+  endtask
+
+  task automatic run_stream(input string name);
+    load_case(name);
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+  endtask
+
+  // clip level back to 1023 between cases, with nothing in flight
+  task automatic reset_between_cases();
+    wait_idle();
+    resume_enable = 1'b0;
+    pulse_reset(1'b1, 1'b0);
+    wait_echo_ready();
+    resume_enable = 1'b1;
+  endtask
+
+  task automatic require(input logic condition, input string message);
+    if (!condition) fail({"stimulus did not reach its case: ", message});
+  endtask
+
+  // TESTS
+  task automatic test_vectors();
+    run_stream("basic");
+  endtask
+
+  task automatic test_random();
+    scramble = 1'b1;
+    gap_percent = 30;
+    host_mode = HOST_RANDOM;
+    host_ready_percent = 60;
+    run_stream("basic");
+    reset_between_cases();
+    run_stream("config_mix");
+    require(stalled_cycles > 0, "echo_ready low with a beat offered");
+  endtask
+
+  task automatic test_config();
+    run_stream("config_mix");
+    require(config_behind >= 3, "configuration packets behind windows in flight");
+  endtask
+
+  task automatic test_fill();
+    int windows_before;
+    host_mode = HOST_HOLD;
+    load_case("fill");
+    require(report_count > REPORT_SLOTS + 8, "fill case longer than the queue");
+    feeding = 1'b1;
+
+    // the queue fills, the FIFO backs up and echo_ready stays low
+    while (idle_cycles < 3000) clk_wait(1);
+    if (headers_taken <= REPORT_SLOTS)
+      fail($sformatf("echo_ready stayed low after only %0d window headers", headers_taken));
+    // Beside the slots, the FIFO holds at most two headers and the host half a few reports already
+    // read out of their slots.
+    if (headers_taken > REPORT_SLOTS + 8)
+      fail($sformatf("%0d window headers taken with %0d report slots", headers_taken, REPORT_SLOTS));
+    $display("fill: echo_ready held low after %0d window headers", headers_taken);
+    if (!offer_active) fail("no beat offered during the fill");
+    if (rpt_valid !== 1'b1) fail("no report offered with every slot full");
+    windows_before = headers_taken;
+    expect_ready_low = 1'b1;
+    clk_wait(600);
+    expect_ready_low = 1'b0;
+    if (headers_taken != windows_before) fail("a window was taken with every slot full");
+
+    // drain
+    host_mode = HOST_RANDOM;
+    host_ready_percent = 80;
+    wait_idle();
+    feeding = 1'b0;
+  endtask
+
+  task automatic test_stall();
+    run_stream("config_mix");
+    require(config_behind >= 3, "configuration packets behind busy engines");
+    reset_between_cases();
+    load_case("workload");
+    window_budget = 120;
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+    require(max_outstanding > 24, "every engine buffer full");
+    require(stalled_cycles > 500, "echo_ready low with a beat offered");
+  endtask
+
+  task automatic test_edge();
+    run_stream("noclip");
+    reset_between_cases();
+    gap_percent = 10;
+    run_stream("phase");
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+    longint span;
+    int cycles_per_echo;
+    run_stream("workload");
+    if (report_cycles.size() != report_count) fail("workload report count");
+    first = report_count / 4;
+    last = report_count - report_count / 10;
+    span = longint'(last) - longint'(first);
+    cycles_per_echo = int'((report_cycles[last - 1] - report_cycles[first - 1] + span - 1) / span);
+    $display("FIGURE cycles_per_echo %0d", cycles_per_echo);
+    if (cycles_per_echo > CYCLE_LIMIT)
+      fail($sformatf("%0d clk cycles per echo, limit %0d", cycles_per_echo, CYCLE_LIMIT));
+  endtask
+
+  task automatic test_core_reset();
+    gap_percent = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_percent = 50;
+    retag = 1'b1;
+    wrap_enable = 1'b1;
+    load_case("basic");
+    window_budget = 100000;
+    feeding = 1'b1;
+    // every other reset comes with reports waiting, so rpt_valid is high when it acts
+    for (int i = 0; i < 6; i++) begin
+      wait_reports(1 + random_below(3));
+      clk_wait(random_below(400));
+      if (i % 2 == 0) begin
+        host_mode = HOST_HOLD;
+        clk_wait(200 + random_below(200));
+      end
+      pulse_reset(1'b1, 1'b0);
+      host_mode = HOST_RANDOM;
+    end
+    window_budget = windows_queued + 8;
+    wait_idle();
+    feeding = 1'b0;
+    require(resets_done >= 5, "several core resets in traffic");
+    require(valid_falls_reset >= 1, "rpt_valid high when rst_n acts");
+  endtask
+
+  task automatic test_host_reset();
+    retag = 1'b1;
+    wrap_enable = 1'b1;
+    load_case("basic");
+    window_budget = 6;
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+
+    // in every beat of a window
+    for (int index = 0; index < 9; index++) begin
+      enqueue_windows(3);
+      wait_beat(1'b0, 1'b0, index);
+      pulse_reset(1'b0, 1'b1);
+      check_after_reset(2);
+    end
+
+    // in every beat of a table load
+    // The table is first loaded inverted, so that a lost word of the real load shows in later reports.
+    build_shadow(wrap_position);
+    for (int t = 0; t < 2; t++)
+      for (int a = 0; a < 256; a++)
+        if (!shadow_loaded[t][a]) fail("host_reset needs both tables loaded in full");
+    for (int index = 0; index < 65; index++) begin
+      enqueue_table(index % 2, 1'b1);
+      enqueue_table(index % 2, 1'b0);
+      enqueue_windows(2);
+      wait_beat(1'b1, 1'b1, index);
+      wait_beat(1'b1, 1'b1, index);
+      pulse_reset(1'b0, 1'b1);
+      check_after_reset(3);
+    end
+  endtask
+
+  task automatic test_both_resets();
+    gap_percent = 25;
+    host_mode = HOST_RANDOM;
+    host_ready_percent = 60;
+    retag = 1'b1;
+    wrap_enable = 1'b1;
+    load_case("basic");
+    window_budget = 100000;
+    feeding = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      wait_reports(1 + random_below(3));
+      clk_wait(random_below(400));
+      pulse_reset(1'b1, 1'b1);
+    end
+    window_budget = windows_queued + 8;
+    wait_idle();
+    feeding = 1'b0;
+    require(resets_done >= 4, "several resets in traffic");
+  endtask
+
+  // after the reset has settled, a few more windows must come through
+  task automatic check_after_reset(input int windows);
+    wait_idle();
+    enqueue_windows(windows);
+    wait_idle();
+  endtask
+
+  task automatic test_reset_cdc();
+    int latency;
+    retag = 1'b1;
+    wrap_enable = 1'b1;
+    load_case("basic");
+    window_budget = 4;
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+
+    // latency from the last beat to rpt_valid, on an idle design
+    enqueue_windows(1);
+    wait_beat(1'b0, 1'b0, 8);
+    rise_seen = 1'b0;
+    wait (rise_seen);
+    latency = int'(rise_cycle - trigger_cycle);
+    $display("window latency %0d clk cycles from last beat to rpt_valid", latency);
+    wait_idle();
+
+    // around the report crossing into host_clk
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -10; offset <= 2; offset++) begin
+        enqueue_windows(1);
+        wait_beat(1'b0, 1'b0, 8);
+        clk_wait(latency + offset);
+        pulse_reset(kind == 0, kind == 1);
+        check_after_reset(1);
+      end
+
+    // around a report transfer and the read pointer's return to clk
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -3; offset <= 3; offset++) begin
+        host_mode = HOST_HOLD;
+        enqueue_windows(1);
+        do host_wait(1); while (rpt_valid !== 1'b1);
+        host_mode = HOST_MANUAL;
+        fork
+          begin
+            host_wait(3);
+            rpt_ready = 1'b1;
+          end
+          begin
+            repeat (4 + offset) @(posedge host_clk);
+            #2.6;
+            pulse_reset_host_aligned(kind == 0, kind == 1);
+          end
+        join
+        host_mode = HOST_ALWAYS;
+        check_after_reset(1);
+      end
+
+    // around the beats of a window on the echo link
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -2; offset <= 9; offset++) begin
+        clk_wait(1);
+        enqueue_windows(1);
+        if (offset + 2 > 0) clk_wait(offset + 2);
+        pulse_reset(kind == 0, kind == 1);
+        check_after_reset(1);
+      end
+    require(old_reports > 0, "a report leaving while rst_n takes effect");
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "vectors";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9e3779b9 ^ 32'(seed * 7919);
+    if (random_state == 0) random_state = 32'h1;
+
+    // power-up reset
+    #0.5;
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    resume_enable = 1'b0;
+    clk_wait(8);
+    armed = 1'b1;
+    if (echo_ready !== 1'b0 || rpt_valid !== 1'b0) fail("echo_ready or rpt_valid high during reset");
+    clk_wait(12);
+    release_resets();
+    resume_enable = 1'b1;
+
+    case (test_name)
+      "vectors":     begin time_limit = 0.5e6;  test_vectors();     end
+      "random":      begin time_limit = 2.0e6;  test_random();      end
+      "config":      begin time_limit = 0.5e6;  test_config();      end
+      "fill":        begin time_limit = 2.0e6;  test_fill();        end
+      "stall":       begin time_limit = 2.0e6;  test_stall();       end
+      "edge":        begin time_limit = 1.0e6;  test_edge();        end
+      "workload":    begin time_limit = 2.0e6;  test_workload();    end
+      "core_reset":  begin time_limit = 2.0e6;  test_core_reset();  end
+      "host_reset":  begin time_limit = 4.0e6;  test_host_reset();  end
+      "both_resets": begin time_limit = 2.0e6;  test_both_resets(); end
+      "reset_cdc":   begin time_limit = 4.0e6;  test_reset_cdc();   end
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // nothing more may come out
+    host_mode = HOST_ALWAYS;
+    clk_wait(400);
+    if (expected_queue.size() != 0) fail($sformatf("%0d reports missing", expected_queue.size()));
+    if (rpt_valid !== 1'b0) fail("a report is offered after every window was reported");
+    $display("%s: %0d beats, %0d windows, %0d dropped, %0d reports (%0d from before rst_n), %0d resets, %0d stalled cycles, %0d clk cycles",
+             test_name, beats_taken, headers_taken, windows_dropped, reports_taken, old_reports, resets_done,
+             stalled_cycles, clk_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
