@@ -696,16 +696,16 @@ module srr_engine (
   // accumulation until the response. A loop of 21 cycles or more therefore
   // shows as that wait 21 edges before the first read is captured.
   // verilator lint_off TICKCOUNT
-  solve_loop_bound : assert property (@(posedge clk) disable iff (flush)
+  solve_loop_bound : assert property (@(posedge clk) disable iff (flush || rst_n !== 1'b1)
     first_captured |-> !$past(phase == PHASE_SOLVE && !term_product, 21))
     else $error("solve loop longer than 20 cycles");
   // verilator lint_on TICKCOUNT
 
-  tables_written_idle : assert property (@(posedge clk)
+  tables_written_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_write |-> idle)
     else $error("table written while the engine is busy");
 
-  response_after_request : assert property (@(posedge clk) disable iff (flush)
+  response_after_request : assert property (@(posedge clk) disable iff (flush || rst_n !== 1'b1)
     response_valid |-> phase == PHASE_SOLVE && !term_product && response_last == (iteration == 2'd3))
     else $error("response without an outstanding request");
 

@@ -448,39 +448,41 @@ module srr_input
   end
 
   // ASSERTIONS
+  // An unknown reset before the first clock edges counts as reset, so that a
+  // four-state run does not judge the flops before they are cleared.
   beat_kept: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pin_valid |-> fifo_count < 4'(DEPTH)
   ) else $error("beat pushed into a full FIFO");
 
   pop_from_beat: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid
   ) else $error("pop from an empty FIFO");
 
   alloc_with_slot: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     alloc |-> alloc_ready
   ) else $error("alloc without a free slot");
 
   table_write_idle: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     table_write |-> &engine_idle
   ) else $error("table write while an engine is busy");
 
   packet_order: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     head_valid && state == DISPATCH_HEADER
       |-> head_kind != CONFIGURATION_DATA && !(head_kind == WINDOW_DATA && head_live)
   ) else $error("data beat without its header");
 
   window_order: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     state == DISPATCH_WINDOW && !flush |-> !window_abort
   ) else $error("window cut short without a flush");
 
   table_order: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     state == DISPATCH_TABLE |-> !table_abort
   ) else $error("table load cut short");
 

@@ -1,24 +1,4 @@
-// Report queue: 256 x 64-bit slots in arrival order, filled out of order in
-// clk, drained in order in host_clk.
-//
-// Core half (clk, rst_n): allocation pointer, done flags, commit pointer
-// (advances at most one slot a cycle), registered Gray commit pointer.
-// Host half (host_clk, host_rst_n): read pointer, one port B read in flight,
-// capture flop fed straight from the macro pins, skid register, output
-// register (valid/ready).  One report every two host cycles.
-//
-// Crossings, all through srr_sync:
-//   commit Gray pointer  clk -> host_clk
-//   core_up (0 in core reset)  clk -> host_clk
-//   read Gray pointer    host_clk -> clk
-//   host_active          host_clk -> clk
-//
-// The host half runs only while host_active and the synchronized core_up
-// are both high, so it never acts on a commit pointer that the core reset
-// has already moved (the commit path has one more flop than the core_up
-// path).  alloc_ready is likewise gated by the synchronized host_active, so
-// the core never allocates on a read pointer that the host reset has moved
-// (model/README.rst, counterexamples 1 and 2).
+// Report queue: 256 report slots filled out of order in clk and drained in order in host_clk.
 module srr_report_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,9 +29,7 @@ module srr_report_queue (
     return result;
   endfunction
 
-  // ------------------------------------------------------------------
-  // Core half (clk, rst_n)
-  // ------------------------------------------------------------------
+  // CORE HALF STATE
 
   logic         core_up;
   logic [8:0]   alloc_ptr;
@@ -70,9 +48,7 @@ module srr_report_queue (
   logic [255:0] done_set;
   logic [255:0] done_clear;
 
-  // ------------------------------------------------------------------
-  // Host half (host_clk, host_rst_n)
-  // ------------------------------------------------------------------
+  // HOST HALF STATE
 
   logic         core_up_host;
   logic [8:0]   commit_gray_host;
@@ -93,9 +69,7 @@ module srr_report_queue (
   logic         stored_two;
   logic         output_free;
 
-  // ------------------------------------------------------------------
-  // RAM: port A written by the solver in clk, port B read in host_clk
-  // ------------------------------------------------------------------
+  // REPORT RAMS
 
   srr_sram_2p_256x32 u_ram_low (
     .write_clk     (clk),
@@ -119,9 +93,7 @@ module srr_report_queue (
     .read_data     (read_data_high)
   );
 
-  // ------------------------------------------------------------------
-  // Crossings
-  // ------------------------------------------------------------------
+  // CROSSINGS
 
   srr_sync #(
     .WIDTH       (9),
@@ -163,12 +135,14 @@ module srr_report_queue (
     .q     (core_up_host)
   );
 
-  // ------------------------------------------------------------------
-  // Core half: allocation, done flags, commit
-  // ------------------------------------------------------------------
+  // ALLOCATION AND COMMIT
 
   always_comb begin
     in_use = alloc_ptr - read_ptr_core;
+    // The host-active flag crosses with the same depth as the read pointer,
+    // so after a host reset the read pointer can read 0 a cycle before the
+    // flush starts. Waiting for the flag as well keeps a full queue from
+    // handing out a slot that still holds a report.
     alloc_ready = !core_flush && host_active_core && (in_use < 9'd256);
     alloc_slot = alloc_ptr[7:0];
     alloc_take = alloc && alloc_ready;
@@ -216,11 +190,11 @@ module srr_report_queue (
     end
   end
 
-  // ------------------------------------------------------------------
-  // Host half: read, capture, skid, output register
-  // ------------------------------------------------------------------
+  // HOST READ AND OUTPUT
 
   always_comb begin
+    // The host half waits for the core as well, because under a core reset
+    // alone its own flag would let it read one slot that was never committed.
     host_run = host_active && core_up_host;
     stored_two = (rpt_valid && skid_valid) || (rpt_valid && capture_valid) || (skid_valid && capture_valid);
     read_enable = host_run && !read_pending && (read_ptr != commit_host) && !stored_two;
@@ -228,7 +202,7 @@ module srr_report_queue (
     output_free = !rpt_valid || rpt_ready;
   end
 
-  // Capture flop: D pins straight from the macro outputs, no logic between.
+  // capture flop beside the macro pins
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       capture_data <= '0;
@@ -294,5 +268,17 @@ module srr_report_queue (
       end
     end
   end
+
+  // ASSERTIONS
+  // Each pointer moves one slot at a time, so its Gray code crosses with one
+  // changed bit. Resets and flushes return it to 0 while the other side is
+  // held. An unknown reset before the first clock edges counts as reset.
+  commit_gray_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || core_flush)
+    $countones(commit_gray ^ $past(commit_gray)) <= 1)
+    else $error("commit pointer changed more than one Gray bit");
+
+  read_gray_step : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1 || !host_run)
+    $countones(read_gray ^ $past(read_gray)) <= 1)
+    else $error("read pointer changed more than one Gray bit");
 
 endmodule

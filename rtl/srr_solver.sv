@@ -762,11 +762,12 @@ module srr_solver
 
   // ASSERTIONS
   // The disable condition is a net of its own, so that lint does not count
-  // it as a synchronous use of the asynchronous reset.
+  // it as a synchronous use of the asynchronous reset. An unknown reset before
+  // the first clock edges counts as reset.
   logic               in_reset;
   logic [ENGINES-1:0] engine_busy;
 
-  assign in_reset = !rst_n;
+  assign in_reset = rst_n !== 1'b1;
 
   always_comb begin
     engine_busy = pending | response_valid;
