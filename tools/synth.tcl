@@ -42,7 +42,8 @@ set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/srr.v

@@ -7,3 +7,13 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # LAYOUT
 LAYOUT = laypnr -exit -no_splash
 LAYOUT_VERSION = laypnr --version
+# The layout tool's tree builder spends skew on timing unless it is bounded.
+export LAYOUT_TREE_ARGS = -max_skew 0.15
+
+# EQUIVALENCE
+EQUIVALENCE = tools/equiv.sh
+EQUIV_VERSION = eqcheck --version; gatesyn --version
+EQUIV_FILES = tools/equiv.sh tools/equiv.yaml tools/drop_outputs.py
+
+# FOUR-STATE SIMULATION
+BENCH_SIM = tools/bench_sim.sh

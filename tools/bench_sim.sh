@@ -1,0 +1,40 @@
+#!/bin/bash
+# Every bench run of design.json in the four-state simulator, on the RTL.
+set -u
+out=$1
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+
+{
+  echo "+define+FUNCTIONAL"
+  echo "-nospecify"
+  echo "--timescale 1ns/1ps"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+               RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+    echo "$kit/sg13g2_sram/verilog/$model.v"
+  done
+  python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"
+} > "$out/files.f"
+
+top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+failed=0
+count=0
+while read -r plusargs; do
+  name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
+  count=$((count + 1))
+  poppy sim -f "$out/files.f" --top "$top" --seed 1 $plusargs +period_ns=7.3 > "$out/$name.log" 2>&1
+  status=$?
+  last=$(tail -1 "$out/$name.log")
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
+    echo "FAIL $plusargs (exit $status): $last"
+    failed=$((failed + 1))
+  else
+    echo "PASS $plusargs"
+  fi
+done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+
+[ $count -gt 0 ] || { echo "no bench runs listed"; exit 1; }
+echo "$((count - failed)) passed, $failed failed"
+[ $failed -eq 0 ]
