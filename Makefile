@@ -9,8 +9,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 
-.PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci clean-flow FORCE
-.PHONY: model model-check bench signoff-ci early ci
+.PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci equiv clean-flow FORCE
+.PHONY: model model-check bench bench-sim signoff-ci early ci
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -101,6 +101,27 @@ flow-ci: report check-floorplan
 clean-flow:
 	rm -rf $(BUILD)
 
+# EQUIVALENCE
+# The placed netlist, with its scan flops, chains, spares and repair buffers,
+# is proved against the RTL. Any verdict but a proof fails.
+EQUIV := build/equiv
+EQUIV_NETLIST := $(BUILD)/6_place.v
+
+equiv: $(EQUIV)/passed
+
+$(BUILD)/6_place.v: $(BUILD)/6_place.odb
+	@test -f $@ || { echo "$@ is missing, so the place stage must run again"; exit 1; }
+
+$(EQUIV)/equiv.sum: $(EQUIV_NETLIST) $(BUILD)/synth.sum $(RTL) $(EQUIV_FILES) tools/tools.mk FORCE
+	$(call content_sum,$(EQUIV_VERSION))
+
+$(EQUIV)/passed: $(EQUIV)/equiv.sum
+	@rm -f $@
+	/usr/bin/time -f %e -o $(EQUIV)/equiv.seconds $(EQUIVALENCE) $(EQUIV) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(RTL) \
+	  > $(EQUIV)/equiv.log 2>&1 || { tail -20 $(EQUIV)/equiv.log; exit 1; }
+	@tail -1 $(EQUIV)/equiv.log
+	@touch $@
+
 # MODEL
 # The queue's protocol model runs outside CI. Its C is compiled with -mcx16
 # for the checker's atomic state table.
@@ -124,5 +145,23 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The bench in the four-state simulator, where an unknown control output
+# after reset fails a run.
+bench-sim:
+	$(BENCH_SIM) build/bench_sim
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The constraints and taps of the placed layout, which holds the stitched chains
+# that the SDC names.
+early: $(BUILD)/6_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def --out build/signoff/early
+
+# CI
+# .ci/run calls the same steps one by one, so that a failure does not hide the
+# steps after it.
+ci: model-check signoff-ci bench-sim flow-ci equiv early
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+-include flow/back_end.mk

@@ -25,4 +25,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+write_verilog $flow_dir/6_place.v
 write_stage 6_place

@@ -32,6 +32,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the layout flow"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_queue.commit_gray", "u_report_queue.read_gray"]
+reason = "Gray-coded queue pointers, so at most one bit moves per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_report_queue.core_up", "u_report_queue.host_active"]
+reason = "level flags that tell each half of the queue that the other half is out of reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "asynchronous core reset, taken at a clk edge in both directions by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_host_reset.stage"]
+reason = "asynchronous host reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_report_queue.*"]
+to = ["scan_out"]
+reason = "the last chain ends on a host_clk flop, and the tester reads scan_out only in shift"
+
 [power]
 mode = "func"
 workload = "test=workload"
+
+# KIT VIEWS
+# The layout is built with the kit's own technology and cell LEF, whose
+# TopMetal via rules differ in name and enclosure from the flow platform's copy.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
