@@ -140,3 +140,10 @@ Throughput
 With the tables and the clip level loaded and both links never stalled, the
 block sustains one window every 84 ``clk`` cycles or fewer. The testbench's
 sustained workload reports the measured figure as ``FIGURE cycles_per_echo``.
+
+Once every engine is idle, a configuration packet occupies the input unit for
+one ``clk`` cycle for its header and one for each table word, four to a data
+beat. A table-load packet of N data beats therefore takes 4N + 1 cycles, and a
+clip-level packet one cycle. Back-to-back packets follow each other with no
+cycle between them, so that a long run of configuration packets is taken at
+that rate once the FIFO has filled.

@@ -119,6 +119,8 @@ module srr_tb;
   int          windows_queued    = 0;
   int          stream_cursor     = 1;
   int          gap_percent       = 0;
+  logic        slow_tables       = 1'b0;  // 6 to 20 cycles from a configuration beat to the next beat
+  int          table_wait        = 0;
   int          epoch             = 0;
   logic        drop_headers      = 1'b0;
   logic        ready_low_seen    = 1'b0;
@@ -173,6 +175,7 @@ module srr_tb;
   int config_behind     = 0;
   int max_outstanding   = 0;
   int valid_falls_reset = 0;
+  int slow_table_beats  = 0;
 
   // UTILITIES
   task automatic fail(input string message);
@@ -356,22 +359,41 @@ module srr_tb;
     if (header[63:62] == 2'd0) windows_queued++;
   endtask
 
-  // a table-load packet of 64 beats for one whole table, from the given words
-  task automatic enqueue_table(input int table_select, input logic invert);
+  // a table-load packet from the shadow table, starting at any address
+  task automatic enqueue_table(input int table_select, input logic invert, input int start, input int beats);
     beat_t beat;
+    int address;
     beat = '0;
     beat.kind = CONFIG_HEADER;
-    beat.data = {2'd1, 5'd0, 1'(table_select), 8'd0, 8'd0, 2'd0, 6'd63, 32'd0};
+    beat.data = {2'd1, 5'd0, 1'(table_select), 8'd0, 8'(start), 2'd0, 6'(beats - 1), 32'd0};
     beat.position = 32'(stream_cursor);
     tx_queue.push_back(beat);
-    for (int b = 0; b < 64; b++) begin
+    for (int b = 0; b < beats; b++) begin
       beat = '0;
       beat.kind = CONFIG_DATA;
       beat.index = 8'(b + 1);
       beat.position = 32'(stream_cursor);
-      for (int w = 0; w < 4; w++)
-        beat.data[16 * w +: 16] = invert ? ~shadow_table[table_select][4 * b + w] : shadow_table[table_select][4 * b + w];
+      for (int w = 0; w < 4; w++) begin
+        address = (start + 4 * b + w) % 256;
+        beat.data[16 * w +: 16] = invert ? ~shadow_table[table_select][address] : shadow_table[table_select][address];
+      end
       tx_queue.push_back(beat);
+    end
+  endtask
+
+  // one whole table in loads of 1, 5 and 16 beats, the last of which wraps past address 255
+  task automatic enqueue_table_pieces(input int table_select);
+    int lengths [3] = '{1, 5, 16};
+    int address;
+    int remaining;
+    int beats;
+    address = 6;
+    remaining = 64;
+    for (int i = 0; remaining > 0; i++) begin
+      beats = (lengths[i % 3] < remaining) ? lengths[i % 3] : remaining;
+      enqueue_table(table_select, 1'b0, address, beats);
+      address = (address + 4 * beats) % 256;
+      remaining -= beats;
     end
   endtask
 
@@ -508,6 +530,8 @@ module srr_tb;
       if (expected_queue.size() > max_outstanding) max_outstanding = expected_queue.size();
     end
     if (beat.kind == CONFIG_HEADER && !drop_headers && expected_queue.size() > 0) config_behind++;
+    if (slow_tables && beat.kind == CONFIG_DATA) slow_table_beats++;
+    if (slow_tables && (beat.kind == CONFIG_HEADER || beat.kind == CONFIG_DATA)) table_wait = 6 + random_below(15);
     if (trigger_armed && int'(beat.index) == trigger_index &&
         (beat.kind == WINDOW_HEADER || beat.kind == WINDOW_DATA) != trigger_config &&
         beat.from_stream != trigger_bench) begin
@@ -550,7 +574,8 @@ module srr_tb;
 
     // next beat
     while (feeding && tx_queue.size() < QUEUE_AHEAD && !stream_exhausted()) enqueue_next();
-    if (!offer_active && tx_queue.size() > 0 &&
+    if (table_wait > 0) table_wait--;
+    if (!offer_active && tx_queue.size() > 0 && table_wait == 0 &&
         (force_offer || gap_percent == 0 || random_below(100) >= gap_percent)) begin
       offered = tx_queue.pop_front();
       offer_active = 1'b1;
@@ -735,8 +760,36 @@ module srr_tb;
   endtask
 
   task automatic test_config();
+    int last_table;
     run_stream("config_mix");
     require(config_behind >= 3, "configuration packets behind windows in flight");
+
+    // slow detector during table loads
+    // Every beat after a configuration beat comes 6 to 20 cycles later, so the FIFO runs dry
+    // in the middle and at the end of every load.
+    reset_between_cases();
+    slow_tables = 1'b1;
+    run_stream("config_mix");
+
+    // The tables are loaded inverted and then again slowly, in pieces. The workload windows read
+    // every word of both tables, so a word lost by a slow load shows in their reports.
+    reset_between_cases();
+    load_case("workload");
+    build_shadow(wrap_position);
+    for (int t = 0; t < 2; t++)
+      for (int a = 0; a < 256; a++)
+        if (!shadow_loaded[t][a]) fail("config needs both tables loaded in full by the workload case");
+    enqueue_table(0, 1'b1, 0, 64);
+    enqueue_table(1, 1'b1, 0, 64);
+    enqueue_table(0, 1'b0, 0, 64);
+    enqueue_table_pieces(1);
+    last_table = table_positions[table_positions.size() - 1];
+    stream_cursor = last_table + packet_length(stream_words[last_table]);
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+    slow_tables = 1'b0;
+    require(slow_table_beats > 4 * 64, "table loads of 1 to 64 beats from a slow detector");
   endtask
 
   task automatic test_fill();
@@ -857,8 +910,8 @@ module srr_tb;
       for (int a = 0; a < 256; a++)
         if (!shadow_loaded[t][a]) fail("host_reset needs both tables loaded in full");
     for (int index = 0; index < 65; index++) begin
-      enqueue_table(index % 2, 1'b1);
-      enqueue_table(index % 2, 1'b0);
+      enqueue_table(index % 2, 1'b1, 0, 64);
+      enqueue_table(index % 2, 1'b0, 0, 64);
       enqueue_windows(2);
       wait_beat(1'b1, 1'b1, index);
       wait_beat(1'b1, 1'b1, index);
