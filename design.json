@@ -61,7 +61,7 @@
       "+test=host_reset",
       "+test=both_resets",
       "+test=reset_cdc",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +host_ns=4.1"
     ]
   },
   "spec": "doc/plan.rst",

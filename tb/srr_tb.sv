@@ -12,6 +12,8 @@ module srr_tb;
   localparam int CYCLE_LIMIT       = 84;
   localparam int IDLE_LIMIT        = 20000;   // clk cycles with no transfer on either link
   localparam int QUEUE_AHEAD       = 24;      // beats queued ahead of the driver
+  localparam int RATE_SKIP_BEATS   = 16;      // twelve in the FIFO, two in flight, two of margin
+  localparam int RATE_TAIL_BEATS   = 4;
 
   localparam logic [1:0] WINDOW_HEADER = 2'd0;
   localparam logic [1:0] WINDOW_DATA   = 2'd1;
@@ -163,6 +165,10 @@ module srr_tb;
   longint      report_cycles [$];
   longint      rise_cycle         = 0;
   logic        rise_seen          = 1'b0;
+
+  // configuration rate
+  logic        rate_probe         = 1'b0;
+  longint      rate_cycles [$];   // clk cycle at which each configuration header was taken
 
   // COUNTS
   int beats_taken       = 0;
@@ -381,6 +387,15 @@ module srr_tb;
     end
   endtask
 
+  task automatic enqueue_clip(input int level);
+    beat_t beat;
+    beat = '0;
+    beat.kind = CONFIG_HEADER;
+    beat.data = {2'd2, 52'd0, 10'(level)};
+    beat.position = 32'(stream_cursor);
+    tx_queue.push_back(beat);
+  endtask
+
   // one whole table in loads of 1, 5 and 16 beats, the last of which wraps past address 255
   task automatic enqueue_table_pieces(input int table_select);
     int lengths [3] = '{1, 5, 16};
@@ -530,6 +545,7 @@ module srr_tb;
       if (expected_queue.size() > max_outstanding) max_outstanding = expected_queue.size();
     end
     if (beat.kind == CONFIG_HEADER && !drop_headers && expected_queue.size() > 0) config_behind++;
+    if (rate_probe && beat.kind == CONFIG_HEADER) rate_cycles.push_back(clk_cycle);
     if (slow_tables && beat.kind == CONFIG_DATA) slow_table_beats++;
     if (slow_tables && (beat.kind == CONFIG_HEADER || beat.kind == CONFIG_DATA)) table_wait = 6 + random_below(15);
     if (trigger_armed && int'(beat.index) == trigger_index &&
@@ -790,6 +806,78 @@ module srr_tb;
     feeding = 1'b0;
     slow_tables = 1'b0;
     require(slow_table_beats > 4 * 64, "table loads of 1 to 64 beats from a slow detector");
+
+    // configuration rate, then the workload windows once more against its tables
+    check_config_rate();
+    stream_cursor = wrap_position;
+    feeding = 1'b1;
+    wait_idle();
+    feeding = 1'b0;
+  endtask
+
+  // CONFIGURATION RATE
+  // Each kind of packet is timed at the echo link from one header to a later one. The first
+  // beats of a kind are skipped while the FIFO still holds the kind before, so the span covers
+  // whole packets and the stated count is exact.
+  task automatic check_config_rate();
+    string names [3]   = '{"one-beat loads", "four-beat loads", "clip levels"};
+    int    packets [3] = '{64, 16, 32};
+    int    beats [3]   = '{2, 5, 1};
+    int    cycles [3]  = '{5, 17, 1};     // 4N + 1 for a load of N beats
+    int    first_packet;
+    int    first;
+    int    last;
+    int    measured;
+    int    stated;
+    int    measured_total;
+    int    stated_total;
+    int    stalled_before;
+    int    clip_position;
+    int    level;
+    string slow;
+
+    clip_position = clip_before[wrap_position];
+    level = (clip_position == 0) ? 1023 : int'(stream_words[clip_position][9:0]);
+
+    // back to back from idle
+    // Both tables go in inverted first, so that a word lost by the short loads shows in the
+    // windows that follow. The one-beat loads visit table 0 in a scattered order and the last
+    // four-beat load wraps past address 255.
+    stalled_before = stalled_cycles;
+    rate_cycles.delete();
+    rate_probe = 1'b1;
+    enqueue_table(0, 1'b1, 0, 64);
+    enqueue_table(1, 1'b1, 0, 64);
+    for (int i = 0; i < packets[0]; i++) enqueue_table(0, 1'b0, (148 * i) % 256, 1);
+    for (int i = 0; i < packets[1]; i++) enqueue_table(1, 1'b0, (8 + 16 * i) % 256, 4);
+    for (int i = 0; i < packets[2] - 1; i++) enqueue_clip(600 + 13 * i);
+    enqueue_clip(level);
+    wait_idle();
+    rate_probe = 1'b0;
+    if (rate_cycles.size() != 2 + packets[0] + packets[1] + packets[2])
+      fail($sformatf("%0d configuration headers taken in the rate run", rate_cycles.size()));
+    require(stalled_cycles > stalled_before, "FIFO full during a run of configuration packets");
+
+    // timing by kind
+    first_packet = 2;
+    measured_total = 0;
+    stated_total = 0;
+    slow = "";
+    for (int k = 0; k < 3; k++) begin
+      first = first_packet + (RATE_SKIP_BEATS + beats[k] - 1) / beats[k];
+      last = first_packet + (packets[k] * beats[k] - RATE_TAIL_BEATS) / beats[k];
+      measured = int'(rate_cycles[last] - rate_cycles[first]);
+      stated = (last - first) * cycles[k];
+      $display("config rate: %s, %0d clk cycles for %0d packets, stated %0d", names[k], measured, last - first, stated);
+      if (measured > stated) slow = (slow == "") ? names[k] : {slow, ", ", names[k]};
+      measured_total += measured;
+      stated_total += stated;
+      first_packet += packets[k];
+    end
+    $display("config rate: %0d clk cycles against a stated %0d", measured_total, stated_total);
+    if (slow != "")
+      fail($sformatf("configuration packets taken slower than the stated rate (%0d clk cycles, stated %0d): %s",
+                     measured_total, stated_total, slow));
   endtask
 
   task automatic test_fill();
