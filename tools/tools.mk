@@ -17,3 +17,4 @@ EQUIV_FILES = tools/equiv.sh tools/equiv.yaml tools/drop_outputs.py
 
 # FOUR-STATE SIMULATION
 BENCH_SIM = tools/bench_sim.sh
+GATE_SIM = tools/gate_sim.sh
