@@ -11,6 +11,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM CLOCK OFFSETS
+# The layout clocks each SRAM clock pin 0.6 ns ahead of the mean arrival at
+# the registers that its data pins meet, at the slow corner as the tree is
+# built (0.45 to 0.62 ns once routed, about half that at the fast corner). The
+# read data takes 5.0 to 5.4 ns from the clock into a flop beside the macro,
+# and the address and data pins ask for up to 1.0 ns of hold and have negative
+# setup, so the lead moves slack from the write side to the read side. The
+# offsets are built into the tree and timed as propagated latency:
+#   clk       u_engine[*].u_unit.u_value_table.u_sram/A_CLK
+#             u_engine[*].u_unit.u_slope_table.u_sram/A_CLK
+#             u_engine[*].u_unit.u_window_buffer.u_sram/A_CLK and B_CLK
+#             u_report_queue.u_ram_low.u_sram/A_CLK, u_ram_high.u_sram/A_CLK
+#   host_clk  u_report_queue.u_ram_low.u_sram/B_CLK, u_ram_high.u_sram/B_CLK
+# No port register is clocked apart.
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

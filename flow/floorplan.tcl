@@ -109,6 +109,11 @@ proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 proc width_of {inst} { microns [[$inst getMaster] getWidth] }
 
 # Engine tiles, centred in the north band
+# The two tables of a tile stand table_gap apart, rounded up to the site grid.
+# Their wells and buried n-layers reach the macro edges, and the kit asks for
+# 3.2 um of p-well between buried n-layers of different nets (NBL.c). The
+# 0.32 um that the site grid alone left failed NBL.c, NBL.d and NW.b1.
+set table_gap 3.2
 set band_width [expr {$engines * $tile_width + ($engines - 1) * $tile_gap}]
 set band_x0 [expr {$core_x0 + ($core_width - $band_width) / 2.0}]
 set table_top [expr {$core_y1 - $strip}]
@@ -122,7 +127,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
   set tile_x0 [snap_x [expr {$band_x0 + $engine * ($tile_width + $tile_gap)}]]
   set table_y [expr {$table_top - [height_of $value]}]
   place_at $value $tile_x0 $table_y R0
-  place_at $slope [snap_x [expr {$tile_x0 + [width_of $value]}] ceil] $table_y R0
+  place_at $slope [snap_x [expr {$tile_x0 + [width_of $value] + $table_gap}] ceil] $table_y R0
 
   set buffer_top [expr {$table_y - $table_channel}]
   set buffer_x [snap_x [expr {$tile_x0 + ($tile_width - [width_of $buffer]) / 2.0}]]
@@ -176,6 +181,21 @@ foreach inst [concat $value_tables $slope_tables $window_buffers $ram_low $ram_h
   if {$edge_side ne "north"} {
     keep_out [expr {$x0 - $macro_halo}] $y1 [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]
   }
+}
+
+# Window buffer channels
+# The routes between the engines and the solver pass north and south between
+# the window buffers. Filled with logic, the channels overflowed at both ends
+# in global routing, so their cells are held to a partial density there.
+set channel_density 30           ;# percent
+set channel_mouth 60.0           ;# um beyond the buffers at both ends
+set by_x [lsort -real -index 0 [lmap inst $window_buffers { list [microns [[$inst getBBox] xMin]] $inst }]]
+for {set i 1} {$i < [llength $by_x]} {incr i} {
+  set left [[lindex $by_x [expr {$i - 1}] 1] getBBox]
+  set right [[lindex $by_x $i 1] getBBox]
+  create_blockage -max_density $channel_density -region [list \
+    [expr {[microns [$left xMax]] + $macro_halo}] [expr {[microns [$left yMin]] - $channel_mouth}] \
+    [expr {[microns [$right xMin]] - $macro_halo}] [expr {[microns [$left yMax]] + $channel_mouth}]]
 }
 
 # Edge strips stay free of logic until the spares are placed there.
