@@ -10,7 +10,7 @@ export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci equiv clean-flow FORCE
-.PHONY: model model-check bench bench-sim signoff-ci early ci
+.PHONY: model model-check bench bench-sim signoff signoff-ci early ci
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -145,6 +145,14 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The whole sign-off: the layout to GDS, every check of the sign-off command,
+# then the project's own checks, which run even when the command fails.
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # The bench in the four-state simulator, where an unknown control output
 # after reset fails a run.
 bench-sim:
@@ -164,4 +172,6 @@ early: $(BUILD)/6_place.odb
 ci: model-check signoff-ci bench-sim flow-ci equiv early
 
 # CLOCK TREE, ROUTING AND HAND-OFF
--include flow/back_end.mk
+include flow/back_end.mk
+
+include checks/checks.mk
