@@ -66,6 +66,13 @@ set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_
 # The core corner lies on the site and row grid of the die.
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# A fixed outline replaces the estimate, with the core inside its margins.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_height [expr {floor(($die_height - 2 * $core_y0) / $row_height + 1e-6) * $row_height}]
+  set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width + 1e-6) * $site_width}]
+}
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]
@@ -196,6 +203,13 @@ for {set i 1} {$i < [llength $by_x]} {incr i} {
   create_blockage -max_density $channel_density -region [list \
     [expr {[microns [$left xMax]] + $macro_halo}] [expr {[microns [$left yMin]] - $channel_mouth}] \
     [expr {[microns [$right xMin]] - $macro_halo}] [expr {[microns [$left yMax]] + $channel_mouth}]]
+
+  # The routes from both engine channels turn into the gap above the buffers'
+  # corners, where the horizontal layers still overflowed, so the mouth is as
+  # wide again on each side there.
+  create_blockage -max_density $channel_density -region [list \
+    [expr {[microns [$left xMax]] - $channel_mouth}] [expr {[microns [$left yMax]] + $macro_halo}] \
+    [expr {[microns [$right xMin]] + $channel_mouth}] [expr {[microns [$left yMax]] + $channel_mouth}]]
 }
 
 # Edge strips stay free of logic until the spares are placed there.

@@ -5,11 +5,13 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # LAYER CAPACITY
-# Metal2 loses most, since the pin escapes crowd it and detailed routing slows
-# down there. The tracks are on the cells' grid, so the upper layers keep most
-# of theirs.
+# Metal2 loses most, since the pin escapes crowd it. Metal3 keeps a smaller
+# reserve than Metal2, because detailed routing of this block takes seconds and
+# needs no reserve for speed there, while the horizontal routes past the window
+# buffers' corners need the tracks. The tracks are on the cells' grid, so the
+# upper layers keep most of theirs.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 # GLOBAL ROUTE

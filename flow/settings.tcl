@@ -11,13 +11,17 @@ set macro_masters {
 
 # FLOORPLAN
 set utilization 0.52             ;# of the routed layout, macros included
+# The outline is fixed from the first routed layout, whose cells with spares,
+# tree and repair took 1,086,668 um2 beside 533,858 um2 of macros. A die of
+# 2261.76 x 1413.72 um (1.6:1) holds them at 52%.
+set die_size {2261.76 1413.72}
 set aspect_ratio 1.6             ;# core width over height
 set planned_cell_area 650000     ;# um2 with three engines, as synthesized
 set routed_cell_area 800000      ;# um2 with three engines, after tree, repair and spares
 set engine_cell_share 0.22       ;# of the standard-cell area, for each engine
 set core_margin 10.0             ;# um from die to core on every side
-set tile_width 474.0
-set tile_gap 60.0
+set tile_width 477.0               ;# two tables and their 3.2 um well spacing
+set tile_gap 60.0                 ;# routes pass north and south between the window buffers
 set edge_strip 20.0              ;# rows between the core edge and the edge macros
 set table_channel 400.0          ;# table pins to window-buffer pins
 set report_channel 100.0         ;# u_ram_low pins to u_ram_high pins
@@ -49,9 +53,10 @@ set scan_swaps {
 set first_stage_patterns {{\.stage1\\?\[} {_reset\.stage\\?\[0\\?\]}}
 
 # SPARES
-set spare_share 0.03             ;# of the standard-cell area
+set spare_share 0.034            ;# of the cell area at this stage, which grows about 8% by signoff
 set spare_pitch 200.0
 set spare_reach 150.0
+set spare_margin 15.0            ;# um of reach kept for a cluster's own width and legalization
 set spare_gates {nand2 nor2 inv xor2 xnor2 mux2 a21oi o21ai and2 or2 buf}
 set spare_flop sg13g2_sdfrbp_1
 set spare_flops_per_cluster 1

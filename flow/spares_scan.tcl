@@ -125,7 +125,7 @@ proc farthest {points sites} {
 # then more where a point of the core is still out of reach. Legalization
 # moves cells a little, so the plan keeps a margin under the reach.
 proc plan_sites {pitch} {
-  global core_x0 core_y0 core_x1 core_y1 strips macro_boxes spare_reach
+  global core_x0 core_y0 core_x1 core_y1 strips macro_boxes spare_reach spare_margin
   set sites {}
   for {set x [expr {$core_x0 + $pitch / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
     for {set y [expr {$core_y0 + $pitch / 2.0}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
@@ -143,7 +143,7 @@ proc plan_sites {pitch} {
   set points [samples 20.0]
   while 1 {
     lassign [farthest $points $sites] worst worst_distance
-    if {$worst_distance <= $spare_reach - 15.0} break
+    if {$worst_distance <= $spare_reach - $spare_margin} break
     set site [free_site $worst]
     if {![llength $site]} { error "no free site near $worst for a spare cluster" }
     lappend sites $site
@@ -474,6 +474,12 @@ foreach role $spare_roles {
     error [format "spare %s is %.0f um from the core point %s" $role $worst_distance $worst]
   }
   puts [format "spare %s within %.0f um of every core point" $role $worst_distance]
+}
+
+# Spares keep their places from here on, so that the tree and the repairs do
+# not push them out of reach.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 
 write_stage 5_spares_scan

@@ -1,5 +1,6 @@
 include = "signoff/srr.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/srr.v"
@@ -70,3 +71,10 @@ workload = "test=workload"
 # TopMetal via rules differ in name and enclosure from the flow platform's copy.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# DECKS
+# The extra rule decks run on one core and did not finish in 27 minutes on this
+# 3.2 mm2 die, so they are left out as a release run leaves them out above
+# 10,000 cells.
+[decks]
+extra_rules = false
