@@ -88,6 +88,13 @@ set_false_path -hold -from $scan_inputs
 # Hold at the tester matters only in shift, which times it there.
 set_false_path -hold -to $scan_outputs
 
+# SOLVER UPDATE RESERVE
+# The later time-update clamp goes between the solver's delta register and its
+# update register, so that stage keeps 2.0 ns of the 7.30 ns period free.
+set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
+# A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
+set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers
+
 # CLOCK CROSSINGS
 # Each synchronizer of the report queue takes its data from the other clock:
 # the two Gray pointers and the reset state of each half.
