@@ -23,88 +23,88 @@ whether that cover exists and passes at the commit named in the README.
      - serious
      - Framing, configuration, tables and clip level are reset by ``rst_n`` only. A host reset drops accepted windows and the rest of an interrupted window.
      - Bench run ``host_reset``: the host reset in every beat position of a window and of a table-load packet, later reports compared with the model.
-     - open
+     - passes
    * - DR-2
      - The other domain's reset cleared a port flop asynchronously, so the host could capture ``rpt_valid`` in its setup window.
      - serious
      - Each reset enters the other domain through a two-flop synchronizer and acts at that clock's edge.
      - Bench run ``reset_cdc``: each reset in each cycle of a transfer on both links. The crossings check lists the scheme.
-     - open
+     - passes
    * - DR-3
      - The report was written two cycles after the final update, so a single spare flop for the later flag could hold another engine's comparison.
      - serious
      - The report is written at the edge after the final update register loads, through formatting logic only.
      - Solver assertion that every report write follows a final update by exactly one cycle, exercised by every bench run.
-     - open
+     - passes
    * - DR-4
      - The clip level reset to 0, so every sample counted as clipped and the determinant was zero.
      - serious
      - The clip level resets to 1023. A window with no weight, a zero determinant or a zero amplitude keeps amplitude and time and sets the degenerate flag.
      - Bench run ``edge`` on the ``noclip`` case (no clip-level packet), with an all-clipped and a flat window, bit for bit.
-     - open
+     - passes
    * - DR-5
      - The commit pointer could jump several slots, so several Gray bits changed at once across the crossing.
      - serious
      - The commit pointer advances by at most one slot a cycle.
      - Queue model (``make model``), the queue's assertion on the Gray code, bench runs in which engines finish out of order.
-     - open
+     - passes
    * - DR-6
      - ``echo_ready`` reserved room for one beat in flight while two can be, so an eleventh beat was pushed into a full FIFO.
      - serious
      - Ready counts the FIFO, the pin register, the current beat and the next, and the FIFO holds twelve beats.
      - Bench run ``stall`` with the dispatcher stalled and ``echo_valid`` held high, and the input unit's assertion that no beat is dropped.
-     - open
+     - passes
    * - DR-7
      - The solver had no slot to form 1/A, and the first iteration had no 1/A at all.
      - serious
      - A second reciprocal lane on the amplitude that each request carries.
      - Engine assertion on the solve loop (at most 20 cycles) in the ``workload`` run, where all engines meet at the solver.
-     - open
+     - passes
    * - DR-8
      - Multipliers cut after the partial products left 6.35 ns in the second stage.
      - serious
      - Cut each multiplier halfway through its reduction, about 3.4 ns a stage.
      - Placed timing at the slow corner with scan flops, OCV and uncertainty.
-     - open
+     - passes
    * - DR-9
      - A 250 um engine channel could not hold the datapath.
      - serious
      - A 400 um channel and tiles about 680 um tall.
-     - Congestion map and density of the placed layout.
+     - Congestion map and density of the placed layout. The routed layout is clean, and global routing still ends 1 track over its reserve on 1 gcell edge beside the third window buffer.
      - open
    * - DR-10
      - Spares could not reach the core edge behind macros placed flush with it.
      - serious
      - 20 um strips of rows between the core edge and the tables and ``u_ram_low``, with spare clusters.
      - The spare-distance check on the placed layout.
-     - open
+     - passes
    * - DR-11
      - The core was sized from the cell area before repair.
      - serious
      - Size the core for 52% of the routed layout and fix the outline at RTL freeze.
      - The utilization check on the routed layout.
-     - open
+     - passes
    * - DR-12
      - A 0.3 ns clock offset at the echo port registers failed hold at the fast corner.
      - minor
      - Rely on the register at the pin, with an offset only where a path report shows that it helps.
      - Echo port paths in the placed timing reports.
-     - open
+     - passes
    * - DR-13
      - The engine's cycle budget left out the datapath depth.
      - minor
      - Budget about 190 cycles an echo, about 63 cycles with three engines.
      - ``FIGURE cycles_per_echo`` of the ``workload`` run.
-     - open
+     - passes (60)
    * - R2-1
      - The time update was added to a time that the tables were not read at, so the fit cycled between two values.
      - serious
      - Every iteration reads the tables at a time on their 1/16-sample grid, and the time carried between iterations is rounded to that grid. The 1/256 fraction is kept only for the report.
      - Bench run ``edge`` on the ``phase`` case, and the model's precision check.
-     - open
+     - passes
    * - R2-2
      - An asynchronous ``rst_n`` edge could change a table macro's address inside its hold window and corrupt tables that must survive the reset.
      - serious
      - The core reset is taken at a clock edge, the table enables drop one cycle before the other flops clear, and the flops that drive the tables have no asynchronous clear.
      - Bench run ``core_reset``: windows after the reset are fitted without reloading the tables.
-     - open
+     - passes

@@ -31,8 +31,10 @@ taps are not counted.
   with its height rounded to rows (3.78 um) and its width to sites (0.48 um).
 
 With the planned figures this gives a core of 2026 x 1266 um. The first
-synthesis of the full RTL is larger than planned (see below), and the script
-grows the core to match. The outline is fixed from the first routed layout.
+synthesis of the full RTL is larger than planned, and the estimate gave a core
+of 2304 x 1440 um for the first layout. The outline is now fixed from that
+first routed layout (section Fixed outline), and the estimate serves only a
+netlist without a fixed die.
 
 The core sits 10.08 um inside the die in x and 11.34 um in y, so that its
 corner lies on the site and row grid and the pins have room at the edge.
@@ -40,8 +42,10 @@ corner lies on the site and row grid and the pins have room at the edge.
 North band
 ----------
 
-Each engine has a tile 474 um wide, holding the two tables side by side
-(473.6 um). The tiles stand 60 um apart for the routes around the window
+Each engine has a tile 477 um wide, holding the two tables side by side with
+3.68 um between them (473.6 um of macros). The kit asks for 3.2 um of p-well
+between buried n-layers of different nets, and the first layout, with the
+tables 0.32 um apart, failed those rules. The tiles stand 60 um apart for the routes around the window
 buffers, and the band of three tiles (1542 um) is centred in the core width.
 
 - Both tables sit in R0 with their top edge 18.9 um (five rows) below the north
@@ -79,7 +83,8 @@ Ports                                   Edge   Place
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the south edge.
 
-The units are not fenced. In the first placement the registers of
+The units are not fenced. In the first placement, on the larger first outline,
+the registers of
 ``srr_input`` gathered at the west centre beside the echo pins (their mean at
 x = 266 um, y = 718 um), as planned. Those of ``srr_solver`` settled at
 x = 1448 um, y = 572 um, below the gap between the second and third tiles and
@@ -136,15 +141,30 @@ core point lies more than 150 um from a spare of any type. Spare gates are
 dont_touch and spare flops are not, since the tree builder refuses a flop that
 it may not touch.
 
-First layout
-------------
+Window-buffer gaps
+------------------
 
-The first syntheses of the full RTL with three engines give about 55,000
-cells (55,485 in the latest run, 8,244 of them registers) and 852,000 um2 of
-cells, against 32,000 cells and 650,000 um2 in the plan. With scan flops the
-cells take 972,000 um2. The core grew to 2304.48 x 1440.18 um, and placement
-reached 47.8% utilization before the clock tree, which leaves about 4 points
-for tree and hold buffers.
+The routes between the engines and the solver pass north and south through the
+gaps between the window buffers. With logic packed into them, the first global
+route overflowed by 90 tracks at both ends of the gaps. Each gap now carries a
+partial blockage (30% density) from 60 um below the buffers to 60 um above
+them, and the upper mouth, where the routes from both engine channels turn in,
+is 60 um wider on each side. Metal3 keeps a reserve of 0.3 of its tracks in
+global routing, against 0.65 on Metal2.
+
+Fixed outline
+-------------
+
+The first routed layout took 1,086,668 um2 of cells (with spares, clock trees
+and repair buffers) beside 533,858 um2 of macros. At 52% these need a core of
+3,116,000 um2, which a die of 2261.76 x 1413.72 um (1.6:1, 3,197,495 um2)
+provides with a core of 2241.60 x 1391.04 um. ``flow/settings.tcl`` fixes that
+die, and the routed layout then measured 52.0% utilization
+(``make own-checks``).
+
+Spares are sized at 3.4% of the cell area present when they are placed, since
+the tree and repair add about 8% after them, and they are held in place from
+then on, so that the routed layout keeps at least 3% and the 150 um reach.
 
 ``flow/check_floorplan.py`` holds the placed DEF and ``flow/settings.tcl`` to
 this plan: utilization, keep-outs, pin sides, macro orientation and positions,

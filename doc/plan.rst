@@ -301,7 +301,9 @@ Total                                                       18 + w, at most 20
 
 The stage between the delta register and the update register holds only the
 time adder, its clamp and the rounding, and keeps at least 2.0 ns of setup
-slack at the slow corner for the later clamp of the time update.
+slack at the slow corner for the later clamp of the time update. The
+functional constraints bound that stage to 5.30 ns, so that the flow repairs it
+and sign-off measures the reserve.
 
 Report queue
 ~~~~~~~~~~~~
@@ -410,3 +412,16 @@ ceiling of 64,000 cells. Most of the excess is in the solver (22,700 cells
 against 5,500), whose 13 multipliers each register two partial products. The
 standard-cell area is about 972,000 um2 after the scan swap, so the core grows
 to 2304 x 1440 um to keep 52% utilization.
+
+Sign-off and RTL freeze
+-----------------------
+
+The block is one flat level with no hardened partition, so the sign-off
+command's timing of the routed layout is the flat timing of the whole block,
+and no separate flat-timing script is needed.
+
+The RTL is frozen at commit 112aab3, the last change to ``rtl/``. From there
+on an RTL change needs a reason from a report, a review or a failing test. The
+outline is fixed from the first routed layout at 52% utilization: a die of
+2261.76 x 1413.72 um (3,197,495 um2, 1.6:1), derived in the floorplan notes.
+

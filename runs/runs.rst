@@ -48,3 +48,33 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - n/a
      - core 2304 x 1440 um, 47.8%
      - ``first_placement.rst``
+   * - First routed layout
+     - f0f6874
+     - GDS
+     - +0.836 (sign-off)
+     - 0
+     - +0.073 (sign-off, fast)
+     - 6 tracks
+     - 0 (router)
+     - 1,086,668 cells + 533,858 macros, 48.8%
+     - ``first_route.rst``
+   * - Fixed outline, spares held in place
+     - 000d731
+     - GDS
+     - +0.687 (clock stage)
+     - 0
+     - +0.100 (clock stage, fast)
+     - 13 tracks
+     - 0 (router)
+     - 1,088,455 cells + 533,858 macros, 52.0%
+     - ``first_route.rst``
+   * - Sign-off, update stage bounded
+     - 527c348
+     - sign-off
+     - +0.635 (sign-off)
+     - 0
+     - +0.055 (sign-off, fast)
+     - 1 track
+     - 0 (DRC and router)
+     - 1,092,363 cells + 533,858 macros, 52.15%
+     - ``signoff.rst``
