@@ -62,6 +62,12 @@ Second, with ``--record``            1.858 ns        PASS
 Third, update stage bounded          2.85 ns         PASS
 ===================================  ==============  ===============
 
+``make signoff`` from a clean checkout of commit 88e8cf0, with an empty build
+folder, rebuilt the layout to GDS, gave ``SIGNOFF PASS`` with every recorded
+figure within the 2% of ``runs/signoff.csv`` (record 16 of 16), and passed the
+own checks with the figures below. The lock check was not applicable there,
+since that checkout had no locked limits beside it.
+
 Figures
 -------
 
