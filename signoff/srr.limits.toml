@@ -65,3 +65,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_echo"   # FIGURE cycles_per_echo from the sustained workload run
 max = 84
+
+[[goal]]
+figure = "die_area_um2"            # outline: 1.6:1 at 52% utilization of the routed layout with spares
+max = 3200000                      # 2261.76 x 1413.72 um = 3,197,495 um2 at RTL freeze
