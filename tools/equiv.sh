@@ -31,7 +31,11 @@ lib_options=()
 for library in "${libraries[@]}"; do
   lib_options+=(--lib "$library")
 done
-gatesyn ref --top srr "${lib_options[@]}" --remove-port scan_out \
+define_options=()
+for define in ${EQUIV_DEFINES:-}; do
+  define_options+=(-D "$define")
+done
+gatesyn ref --top srr "${lib_options[@]}" "${define_options[@]}" --remove-port scan_out \
   --findings "$inputs/findings.txt" -o "$inputs/reference.v" "$@"
 
 # NETLIST AND HINTS

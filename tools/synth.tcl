@@ -32,6 +32,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# A revision of the design is chosen by its defines.
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  read_rtl -define $define
+}
 read_rtl -top srr {*}$rtl_files
 link_design srr
 
