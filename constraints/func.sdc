@@ -11,20 +11,27 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# SRAM CLOCK OFFSETS
+# SRAM CLOCK LEAD
 # The layout clocks each SRAM clock pin 0.6 ns ahead of the mean arrival at
 # the registers that its data pins meet, at the slow corner as the tree is
 # built (0.45 to 0.62 ns once routed, about half that at the fast corner). The
 # read data takes 5.0 to 5.4 ns from the clock into a flop beside the macro,
 # and the address and data pins ask for up to 1.0 ns of hold and have negative
-# setup, so the lead moves slack from the write side to the read side. The
-# offsets are built into the tree and timed as propagated latency:
+# setup, so the lead moves slack from the write side to the read side.
 #   clk       u_engine[*].u_unit.u_value_table.u_sram/A_CLK
 #             u_engine[*].u_unit.u_slope_table.u_sram/A_CLK
 #             u_engine[*].u_unit.u_window_buffer.u_sram/A_CLK and B_CLK
 #             u_report_queue.u_ram_low.u_sram/A_CLK, u_ram_high.u_sram/A_CLK
 #   host_clk  u_report_queue.u_ram_low.u_sram/B_CLK, u_ram_high.u_sram/B_CLK
 # No port register is clocked apart.
+set sram_clock_lead 0.6
+set sram_clock_pins [get_pins {*.u_sram/A_CLK *.u_sram/B_CLK}]
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  # Ideal clocks get the lead as latency, so that synthesis and placement time
+  # the clock that the tree will build. A pin latency would override the
+  # propagated latency of the built branches, so it is left out after the tree.
+  set_clock_latency -$sram_clock_lead $sram_clock_pins
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -89,11 +96,15 @@ set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # SOLVER UPDATE RESERVE
-# The later time-update clamp goes between the solver's delta register and its
-# update register, so that stage keeps 2.0 ns of the 7.30 ns period free.
-set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
-# A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
-set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers
+# The respin's time-update clamp goes between the solver's delta register and
+# its update register, so in the base that stage keeps 2.0 ns of the 7.30 ns
+# period free. The respin (SRR_REVISION respin) spends the reserve and times
+# the stage to the period.
+if {!([info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) eq "respin")} {
+  set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
+  # A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
+  set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers
+}
 
 # CLOCK CROSSINGS
 # Each synchronizer of the report queue takes its data from the other clock:

@@ -12,6 +12,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM CLOCK LEAD
+# The tree clocks the SRAM clock pins 0.6 ns ahead of the registers, as in
+# functional mode. Ideal clocks get that lead as latency, and the built tree
+# times it as propagated latency, which a pin latency would override.
+set sram_clock_pins [get_pins {*.u_sram/A_CLK *.u_sram/B_CLK}]
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -0.6 $sram_clock_pins
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -38,18 +38,46 @@ $(BUILD)/final/srr.odb: $(BUILD)/finish.sum | $(BUILD)/9_detail_route.odb
 # GDS
 # The merge reads the kit's cell and SRAM layouts. The SRAM layouts hold a
 # few empty placeholder cells of their own.
-$(BUILD)/final/srr.gds: $(BUILD)/gds.sum | $(BUILD)/final/srr.odb
-	$(PYTHON) flow/stream_gds.py --def $(BUILD)/final/srr.def --out $@ \
+define stream_gds
+	$(PYTHON) flow/stream_gds.py --def $(1)/final/srr.def --out $(1)/final/srr.gds \
 	  --tech $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  $(foreach macro,$(MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
 	  --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@tail -1 $(BUILD)/gds.log
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	@tail -1 $(1)/gds.log
+endef
+
+$(BUILD)/final/srr.gds: $(BUILD)/gds.sum | $(BUILD)/final/srr.odb
+	$(call stream_gds,$(BUILD))
 
 # PICTURE
 doc/layout.png: $(BUILD)/picture.sum | $(BUILD)/final/srr.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck passes a gate whose net reaches a diffusion only
+# through a higher metal, which hides wires into and out of the SRAMs. A copy
+# that counts no such driver is written at run time and run on each revision's
+# GDS, about a quarter of an hour each.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+
+antenna-strict: build/antenna/base/passed build/antenna/respin/passed
+
+build/antenna/%/passed: build/antenna/%/antenna.lyrdb
+	python3 checks/antenna_markers.py $< > $(@D)/markers.txt || { cat $(@D)/markers.txt; exit 1; }
+	@tail -1 $(@D)/markers.txt
+	@touch $@
+
+build/antenna/base/antenna.lyrdb: $(BUILD)/final/srr.gds
+build/antenna/respin/antenna.lyrdb: build/respin/final/srr.gds
+build/antenna/%/antenna.lyrdb:
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(@D)/strict.drc
+	klayout -b -r $(@D)/strict.drc -rd input=$< -rd topcell=srr -rd report=$@ > $(@D)/antenna.log 2>&1 \
+	  || { tail -20 $(@D)/antenna.log; exit 1; }

@@ -110,6 +110,9 @@ proc delay_cell {time} {
 }
 
 set_propagated_clock [all_clocks]
+# The constraints give the SRAM clock pins their lead as an ideal latency, which
+# would override the propagated latency of the branches.
+unset_clock_latency [get_pins {*.u_sram/A_CLK *.u_sram/B_CLK}]
 estimate_parasitics -placement
 set neighbours {}
 dict for {port pins} $macro_clock_pins {

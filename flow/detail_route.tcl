@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# From here on the constraints time the built tree.
+set ::clock_tree_built 1
 read_stage 8_global_route
 set report_dir $flow_dir/reports
 file mkdir $report_dir

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 9_detail_route
+# From here on the constraints time the built tree.
+set ::clock_tree_built 1
+# The respin finishes from its last change.
+set last_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : {9_detail_route}}]
+read_stage $last_stage
 set block [ord::get_db_block]
 file mkdir $flow_dir/final
 
@@ -11,8 +15,6 @@ write_verilog -include_pwr_gnd $flow_dir/final/${design}_power.v
 write_stage final/$design
 
 # TIMING ON EXTRACTED WIRES
-set ::clock_tree_built 1
-read_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final/$design.spef
 read_spef $flow_dir/final/$design.spef

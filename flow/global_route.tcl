@@ -1,8 +1,50 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# From here on the constraints time the built tree.
+set ::clock_tree_built 1
 read_stage 7_clock_tree
 set report_dir $flow_dir/reports
 file mkdir $report_dir
+set block [ord::get_db_block]
+
+# MACRO ANTENNAS
+# The SRAM abstracts carry no antenna values, so the router's antenna check
+# cannot see a long wire that ends on a macro input, or on a gate that a macro
+# output drives. A diode goes beside each macro input pin and beside each gate
+# input on a net that a macro drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc place_diode {net x y} {
+  global block diode_master diode_count
+  set diode [odb::dbInst_create $block $diode_master macro_antenna_$diode_count]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diode_count
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      place_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set box [[$load getInst] getBBox]
+        place_diode $net [$box xMin] [$box yMin]
+      }
+    }
+  }
+}
+puts "macro antenna diodes: $diode_count"
+detailed_placement
+connect_supplies
 
 # LAYER CAPACITY
 # Metal2 loses most, since the pin escapes crowd it. Metal3 keeps a smaller

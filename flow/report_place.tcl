@@ -95,6 +95,24 @@ with_output_to_variable paths {
 }
 puts $report $paths
 
+# SRAM PATHS
+# The write side ends at a table's and a queue half's address and data pins,
+# and the read side starts at their data outputs.
+foreach macro {u_engine[0].u_unit.u_value_table.u_sram u_report_queue.u_ram_low.u_sram} {
+  set cell [get_cells $macro]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set write_pins {}
+  foreach pin $inputs {
+    if {[regexp {/[AB]_(ADDR|DIN|BM|MEN|WEN|REN)} [get_full_name $pin]]} { lappend write_pins $pin }
+  }
+  set read_pins [get_pins -of_objects $cell -filter "direction == output"]
+  foreach {side pins option} [list write $write_pins -to read $read_pins -through] {
+    with_output_to_variable text { report_checks -path_delay max $option $pins -format full_clock -digits 3 }
+    puts $report "$side side of $macro:"
+    puts $report $text
+  }
+}
+
 # UNCONSTRAINED ENDPOINTS
 with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -generated_clocks

@@ -60,6 +60,15 @@ set spare_margin 15.0            ;# um of reach kept for a cluster's own width a
 set spare_gates {nand2 nor2 inv xor2 xnor2 mux2 a21oi o21ai and2 or2 buf}
 set spare_flop sg13g2_sdfrbp_1
 set spare_flops_per_cluster 1
+# The respin's patch synthesizes to 12 and2, 10 nor2, 6 nand2, 4 a21oi and
+# 2 or2 from these types. The update stage cluster holds half again as many,
+# a few of the other types, and strong buffers for the way to the report
+# queue, which lies up to 1 mm east.
+set update_spare_gates {
+  and2_1 18 nor2_1 15 nand2_1 9 a21oi_1 6 or2_1 3 o21ai_1 3 inv_1 3
+  mux2_1 2 xor2_1 2 xnor2_1 2 buf_1 2 buf_4 2
+}
+set update_spare_flops 2
 
 # PLACEMENT
 set place_density 0.60
