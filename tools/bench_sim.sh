@@ -1,12 +1,14 @@
 #!/bin/bash
-# Every bench run of design.json in the four-state simulator, on the RTL.
+# Every bench run of a design file (design.json unless named) in the four-state simulator, on the RTL.
 set -u
 out=$1
+design=${2:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
 {
   echo "+define+FUNCTIONAL"
+  python3 -c "import json; print('\n'.join('+define+' + d for d in json.load(open('$design'))['bench'].get('defines', [])))"
   echo "-nospecify"
   echo "--timescale 1ns/1ps"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -15,10 +17,10 @@ mkdir -p "$out"
                RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
-  python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"
+  python3 -c "import json; d = json.load(open('$design')); print('\n'.join(d['files'] + d['bench']['files']))"
 } > "$out/files.f"
 
-top=$(python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 failed=0
 count=0
 while read -r plusargs; do
@@ -33,7 +35,7 @@ while read -r plusargs; do
   else
     echo "PASS $plusargs"
   fi
-done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+done < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 
 [ $count -gt 0 ] || { echo "no bench runs listed"; exit 1; }
 echo "$((count - failed)) passed, $failed failed"
