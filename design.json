@@ -57,11 +57,11 @@
       "+test=stall",
       "+test=edge",
       "+test=workload",
-      "+test=core_reset",
+      "+test=resets +seed=1",
       "+test=host_reset",
-      "+test=both_resets",
       "+test=reset_cdc",
-      "+test=random +seed=2 +host_ns=4.1"
+      "+test=random +seed=2 +host_ns=4.1",
+      "+test=resets +seed=2 +host_ns=13.1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,7 +87,10 @@ Table write against an engine's reads      Cannot occur, because tables are writ
                                            only while every engine is idle.
 Engines reaching the solver in the same    The solver takes one request a cycle, round
 cycle                                      robin. The order among them is free and does
-                                           not change any result.
+                                           not change any result. An engine has at most
+                                           one request pending, so a request waits at
+                                           most two cycles and a solve loop takes at
+                                           most 20 ``clk`` cycles.
 Report write against the host's read of    Cannot occur. The host reads only committed
 the same slot                              slots, and a slot is written again only after
                                            the host has read it and it was reallocated.
@@ -140,6 +143,17 @@ Throughput
 With the tables and the clip level loaded and both links never stalled, the
 block sustains one window every 84 ``clk`` cycles or fewer. The testbench's
 sustained workload reports the measured figure as ``FIGURE cycles_per_echo``.
+
+The solver's wait of at most two cycles bounds the engine time of a window at
+188 ``clk`` cycles: 34 for load and estimate, four iterations of 21, three
+solver turns of at most 18 between them (16 and the wait) and the final solve
+of 16. Three engines therefore sustain one window every 63 ``clk`` cycles or
+fewer, and the workload is held to that figure as well. The choice of engine
+for a window stays free, and any choice that keeps every engine busy while
+windows wait meets the figure.
+
+While committed reports wait and ``rpt_ready`` is held high, the report link
+transfers one report every two ``host_clk`` cycles.
 
 Once every engine is idle, a configuration packet occupies the input unit for
 one ``clk`` cycle for its header and one for each table word, four to a data

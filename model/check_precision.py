@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 
@@ -18,6 +19,10 @@ BANDS = ((100, 200), (200, 1023), (1023, 6000))
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Fit noise-free Gaussian echoes and check the errors.")
+    parser.add_argument("--revision", choices=model.REVISIONS, default="base")
+    arguments = parser.parse_args()
+
     values, slopes = model.gaussian_tables(SIGMA)
     rng = random.Random(SEED)
     errors = []
@@ -27,11 +32,12 @@ def main():
         peak = rng.uniform(*PEAK_RANGE)
         amplitude = rng.uniform(*AMPLITUDE_RANGE)
         samples, flags = model.gaussian_echo(peak, amplitude, SIGMA)
-        result = model.fit_window(samples, flags, model.CLIP_RESET, values, slopes)
+        result = model.fit_window(samples, flags, model.CLIP_RESET, values, slopes,
+                                  arguments.revision)
         time_error = result.time256 / 256 - peak
         amplitude_error = (result.amplitude / 8 - amplitude) / amplitude
         errors.append((amplitude, time_error, amplitude_error,
-                       result.degenerate or result.saturated))
+                       result.degenerate or result.saturated, result.clamped, result.large_update))
 
     # summary by amplitude band
     print(f"{'band (LSB)':>14} {'echoes':>7} {'worst time':>11} {'rms time':>9} "
@@ -49,7 +55,10 @@ def main():
     worst_time = max(abs(entry[1]) for entry in errors)
     worst_amplitude = max(abs(entry[2]) for entry in errors)
     flagged = sum(entry[3] for entry in errors)
-    print(f"all {len(errors)} echoes: worst time error {worst_time:.5f} sample "
+    if arguments.revision == "respin":
+        print(f"clamp acts in {sum(entry[4] for entry in errors)} echoes, "
+              f"large update flagged in {sum(entry[5] for entry in errors)}")
+    print(f"{arguments.revision}, all {len(errors)} echoes: worst time error {worst_time:.5f} sample "
           f"(bound {TIME_BOUND}), worst amplitude error {worst_amplitude * 100:.3f}% "
           f"(bound {AMPLITUDE_BOUND * 100:.1f}%), degenerate or saturated {flagged}")
 

@@ -1,4 +1,5 @@
-"""Generate the echo-link streams and expected reports in tests/cases (NAME.stream.hex, NAME.reports.hex)."""
+"""Generate the echo-link streams and expected reports in tests/cases (NAME.stream.hex, NAME.reports.hex,
+and respin/NAME.reports.hex for the respin)."""
 
 import argparse
 import math
@@ -9,6 +10,7 @@ import sys
 import srr_model as model
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+RESPIN_DIRECTORY = "respin"
 SIGMA = 1.6
 
 # header bits that the link ignores, by kind
@@ -261,6 +263,58 @@ def case_fill():
     return build
 
 
+def case_clamp():
+    build = Builder(707)
+    build.load_tables(SIGMA)
+
+    # Flagged runs beside the peak move the first estimate up to three samples
+    # off, so the respin's clamp spreads the correction over several iterations.
+    for offset in (-3, -2, -1, 1, 2, 3):
+        for peak in (11.3, 16.6, 20.85):
+            samples, flags = model.gaussian_echo(peak, 1800, SIGMA)
+            start = int(peak) + min(0, 2 * offset)
+            end = int(peak) + max(0, 2 * offset)
+            flags = [flag or start <= n <= end for n, flag in enumerate(flags)]
+            build.window(samples, flags)
+
+    # a noise spike above a small pulse takes the first estimate
+    for peak, spike in ((12.2, 15), (18.7, 15), (15.4, 18), (20.1, 17)):
+        samples, flags = model.gaussian_echo(peak, 400, SIGMA)
+        samples[spike] = 460
+        build.window(samples, flags)
+
+    # Windows whose updates land on either side of the clamp's bound (any
+    # iteration) and of the flag's bound (fourth iteration), found by search.
+    wanted = {("any", value) for value in (-129, -128, -127, 127, 128, 129)}
+    wanted |= {("last", value) for value in (-17, -16, -15, 15, 16, 17)}
+    while wanted:
+        peak = build.random.uniform(8.0, 24.0)
+        samples, flags = model.gaussian_echo(peak, build.random.uniform(300, 4000), SIGMA)
+        start = int(peak) + build.random.randint(-3, 1)
+        end = start + build.random.randint(0, 4)
+        flags = [flag or start <= n <= end for n, flag in enumerate(flags)]
+        samples = [max(0, min(1023, sample + round(build.random.gauss(0, 3.0))))
+                   if not flag else sample for sample, flag in zip(samples, flags)]
+        result = model.fit_window(samples, flags, build.clip_level, build.values, build.slopes,
+                                  "respin")
+        deltas = [step["delta"] for step in result.steps]
+        found = {("any", delta) for delta in deltas} | {("last", deltas[-1])}
+        if found & wanted:
+            wanted -= found
+            build.window(samples, flags)
+
+    # First amplitude estimates whose reciprocal product lies just below a carry into bit 16,
+    # with updates large enough that a change of one in that product moves dT (found by search)
+    for clip, peak, amplitude, first, last in ((907, 19.958, 263.2, 8, 18),
+                                               (949, 10.255, 835.7, 1, 9),
+                                               (1015, 18.9, 573.3, 9, 15),
+                                               (993, 19.675, 213.3, 10, 16)):
+        build.set_clip(clip)
+        samples, _ = model.gaussian_echo(peak, amplitude, SIGMA)
+        build.window(samples, [first <= n <= last for n in range(model.SAMPLES)])
+    return build
+
+
 CASES = {
     "basic": case_basic,
     "noclip": case_noclip,
@@ -268,6 +322,7 @@ CASES = {
     "phase": case_phase,
     "workload": case_workload,
     "fill": case_fill,
+    "clamp": case_clamp,
 }
 
 
@@ -282,13 +337,22 @@ def generate():
         if reports != build.reports:
             raise SystemExit(f"{name}: link model disagrees with the direct fit")
 
+        respin = model.Receiver("respin")
+        respin_reports = [report for report in map(respin.push, build.beats) if report is not None]
+        clamped = sum(entry[5].clamped for entry in respin.trace)
+        changed = sum((base ^ new) & ~(1 << 63) != 0
+                      for base, new in zip(reports, respin_reports))
+
         files[f"{name}.stream.hex"] = model.format_hex(build.beats)
         files[f"{name}.reports.hex"] = model.format_hex(reports)
+        files[f"{RESPIN_DIRECTORY}/{name}.reports.hex"] = model.format_hex(respin_reports)
         flags = [model.decode_report(report) for report in reports]
         print(f"{name}: {len(build.beats)} beats, {len(reports)} windows, "
               f"clipped {sum(f['clipped'] for f in flags)}, "
               f"degenerate {sum(f['degenerate'] for f in flags)}, "
-              f"time saturated {sum(f['saturated'] for f in flags)}")
+              f"time saturated {sum(f['saturated'] for f in flags)}; respin: "
+              f"clamp acts in {clamped}, changes {changed}, "
+              f"large update {sum(report >> 63 for report in respin_reports)}")
     return files
 
 
@@ -304,10 +368,13 @@ def check(files, directory):
             if handle.read() != text:
                 print(f"DIFFERS {path}")
                 failures += 1
-    for name in sorted(os.listdir(directory)) if os.path.isdir(directory) else []:
-        if name.endswith((".stream.hex", ".reports.hex")) and name not in files:
-            print(f"UNKNOWN {os.path.join(directory, name)}")
-            failures += 1
+    for folder in ("", RESPIN_DIRECTORY):
+        path = os.path.join(directory, folder)
+        for name in sorted(os.listdir(path)) if os.path.isdir(path) else []:
+            name = f"{folder}/{name}" if folder else name
+            if name.endswith((".stream.hex", ".reports.hex")) and name not in files:
+                print(f"UNKNOWN {os.path.join(directory, name)}")
+                failures += 1
     print(f"{'FAIL' if failures else 'PASS'}: {len(files)} files, {failures} differ")
     return 1 if failures else 0
 
@@ -323,7 +390,7 @@ def main():
     if arguments.check:
         return check(files, arguments.directory)
 
-    os.makedirs(arguments.directory, exist_ok=True)
+    os.makedirs(os.path.join(arguments.directory, RESPIN_DIRECTORY), exist_ok=True)
     for name, text in files.items():
         with open(os.path.join(arguments.directory, name), "w") as handle:
             handle.write(text)

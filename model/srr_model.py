@@ -14,6 +14,11 @@ CLIP_RESET = 1023
 TIME_MAX = 511
 TIME256_MAX = 8191
 AMPLITUDE_MAX = 65535
+DELTA_MIN = -32768
+DELTA_MAX = 32767
+UPDATE_LIMIT = 128          # respin: half a sample either way, in 1/256 sample
+LARGE_UPDATE = 16           # respin: bit 63 when the last update is larger than this
+REVISIONS = ("base", "respin")
 REPORT_TIME_MASK = (1 << 40) - 1
 SEED = [(1 << 23) // (129 + 2 * index) for index in range(64)]
 
@@ -140,7 +145,7 @@ def solve(sums, amplitude):
     scale = scale_data - scale_model
     new_amplitude = sat(shift(n_a * recip_det, 2 - length_det + scale + e_a), 0, AMPLITUDE_MAX)
     delta = sat(shift(n_q * recip_det, -5 - length_det - length_a + scale + e_v + e_q),
-                -32768, 32767)
+                DELTA_MIN, DELTA_MAX)
     return new_amplitude, delta, False
 
 
@@ -151,10 +156,14 @@ class FitResult:
         self.clipped = False
         self.degenerate = False
         self.saturated = False
+        self.large_update = False
+        self.clamped = False
         self.steps = []
 
 
-def fit_window(samples, flags, clip_level, values, slopes):
+def fit_window(samples, flags, clip_level, values, slopes, revision="base"):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
     result = FitResult()
     clipped = clip_mask(samples, flags, clip_level)
     result.clipped = any(clipped)
@@ -163,13 +172,18 @@ def fit_window(samples, flags, clip_level, values, slopes):
     for iteration in range(ITERATIONS):
         sums = accumulate(samples, clipped, values, slopes, time)
         new_amplitude, delta, degenerate = solve(sums, amplitude)
-        time256 = time * 16 + delta
+        update = delta
+        if revision == "respin":
+            update = sat(delta, -UPDATE_LIMIT, UPDATE_LIMIT)
+            result.clamped |= update != delta
+            result.large_update = abs(delta) > LARGE_UPDATE
+        time256 = time * 16 + update
         saturated = not 0 <= time256 <= TIME256_MAX
         time256 = sat(time256, 0, TIME256_MAX)
         result.degenerate |= degenerate
         result.saturated |= saturated
         result.steps.append(dict(time=time, amplitude=amplitude, sums=sums, delta=delta,
-                                 new_amplitude=new_amplitude, time256=time256,
+                                 update=update, new_amplitude=new_amplitude, time256=time256,
                                  degenerate=degenerate, saturated=saturated))
 
         # Carry the time on the table grid, because the next sums are taken at its phase
@@ -183,7 +197,8 @@ def fit_window(samples, flags, clip_level, values, slopes):
 
 # REPORT
 def format_report(result, channel, timestamp):
-    return (int(result.saturated) << 62
+    return (int(result.large_update) << 63
+            | int(result.saturated) << 62
             | int(result.degenerate) << 61
             | int(result.clipped) << 60
             | (channel & 15) << 56
@@ -192,7 +207,7 @@ def format_report(result, channel, timestamp):
 
 
 def decode_report(report):
-    return dict(reserved=report >> 63 & 1, saturated=report >> 62 & 1,
+    return dict(large_update=report >> 63 & 1, saturated=report >> 62 & 1,
                 degenerate=report >> 61 & 1, clipped=report >> 60 & 1,
                 channel=report >> 56 & 15, amplitude=report >> 40 & 0xFFFF,
                 time=report & REPORT_TIME_MASK)
@@ -249,7 +264,8 @@ def unpack_words(beat):
 
 # LINK MODEL
 class Receiver:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        self.revision = revision
         self.values = [0] * TABLE_WORDS
         self.slopes = [0] * TABLE_WORDS
         self.clip_level = CLIP_RESET
@@ -301,7 +317,8 @@ class Receiver:
         flags = [bool(word >> 10 & 1) for word in self.words]
         channel = self.header >> 56 & 15
         timestamp = self.header & 0xFFFFFFFF
-        result = fit_window(samples, flags, self.clip_level, self.values, self.slopes)
+        result = fit_window(samples, flags, self.clip_level, self.values, self.slopes,
+                            self.revision)
         self.trace.append((channel, timestamp, self.clip_level, samples, flags, result))
         self.header = None
         return format_report(result, channel, timestamp)
@@ -311,8 +328,8 @@ class Receiver:
         return self.header is not None
 
 
-def run_stream(beats):
-    receiver = Receiver()
+def run_stream(beats, revision="base"):
+    receiver = Receiver(revision)
     reports = []
     for beat in beats:
         report = receiver.push(beat)
@@ -354,13 +371,15 @@ def print_trace(receiver, out):
             print(f"  iteration {number}: T {step['time']} A {step['amplitude']} "
                   f"pp {sums['pp']} pd {sums['pd']} dd {sums['dd']} py {sums['py']} "
                   f"dy {sums['dy']} N {sums['n']} -> A' {step['new_amplitude']} "
-                  f"dT {step['delta']} T256 {step['time256']}"
+                  f"dT {step['delta']}"
+                  f"{'' if step['update'] == step['delta'] else ' clamped to ' + str(step['update'])}"
+                  f" T256 {step['time256']}"
                   f"{' degenerate' if step['degenerate'] else ''}"
                   f"{' saturated' if step['saturated'] else ''}", file=out)
 
 
 def command_run(arguments):
-    receiver = Receiver()
+    receiver = Receiver(arguments.revision)
     reports = []
     for beat in read_hex(arguments.stream):
         report = receiver.push(beat)
@@ -397,7 +416,7 @@ def command_decode(arguments):
     for index, report in enumerate(read_hex(arguments.reports)):
         fields = decode_report(report)
         flags = "".join(name[0].upper() if fields[name] else "-"
-                        for name in ("saturated", "degenerate", "clipped"))
+                        for name in ("large_update", "saturated", "degenerate", "clipped"))
         print(f"{index:4d} {report:016x} {flags} channel {fields['channel']:2d} "
               f"amplitude {fields['amplitude'] / 8:9.3f} time {fields['time'] / 256:.4f}")
     return 0
@@ -416,6 +435,7 @@ def main(argv=None):
 
     run = commands.add_parser("run", help="fit every window of an echo-link stream")
     run.add_argument("stream")
+    run.add_argument("--revision", choices=REVISIONS, default="base")
     run.add_argument("-o", "--output")
     run.add_argument("--expect", help="reports file to compare against")
     run.add_argument("--trace", action="store_true", help="print every iteration to stderr")

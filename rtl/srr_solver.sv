@@ -674,10 +674,26 @@ module srr_solver
   logic                time_above;
   logic [12:0]         time_clamped;
   logic [8:0]          time_next;
+  logic signed [15:0]  time_update;
+
+`ifdef SRR_TIME_CLAMP
+  // The respin limits each update to half a sample either way.
+  always_comb begin
+    if (stage12_delta > 16'sd128) begin
+      time_update = 16'sd128;
+    end else if (stage12_delta < -16'sd128) begin
+      time_update = -16'sd128;
+    end else begin
+      time_update = stage12_delta;
+    end
+  end
+`else
+  assign time_update = stage12_delta;
+`endif
 
   always_comb begin
-    time_sum = $signed({4'b0, stage12_time, 4'b0}) + 17'(stage12_delta);
-    time_rounded = 10'(($signed({4'b0, stage12_time, 4'b1000}) + 17'(stage12_delta)) >>> 4);
+    time_sum = $signed({4'b0, stage12_time, 4'b0}) + 17'(time_update);
+    time_rounded = 10'(($signed({4'b0, stage12_time, 4'b1000}) + 17'(time_update)) >>> 4);
     time_below = time_sum[16];
     time_above = !time_sum[16] && (time_sum[15:13] != '0);
 
@@ -750,8 +766,22 @@ module srr_solver
     .L_LO (reserved_bit)
   );
 
-  assign report_slot = report_tag_slot;
+`ifdef SRR_UPDATE_FLAG
+  // The respin's flag flop is a spare on the free-running clock. It loads with
+  // the update register whenever stage 12 is valid, and the queue reads it only
+  // in the cycle after such a load.
+  logic large_update;
+
+  always_ff @(posedge clk) begin
+    large_update <= (time_update > 16'sd16) || (time_update < -16'sd16);
+  end
+
+  assign report_data[63] = large_update;
+`else
   assign report_data[63] = reserved_bit;
+`endif
+
+  assign report_slot = report_tag_slot;
   assign report_data[62] = report_earlier_flags[1] | response_flags[1];
   assign report_data[61] = report_earlier_flags[0] | response_flags[0];
   assign report_data[60] = report_clipped;

@@ -10,6 +10,11 @@ module srr_tb;
   localparam int HOST_RESET_EDGE   = 4;       // two synchronizer flops, the acting edge and one of margin
   localparam int REPORT_SLOTS      = 256;
   localparam int CYCLE_LIMIT       = 84;
+  localparam int SOLVE_LOOP_LIMIT  = 63;      // 188 clk cycles of engine time per window over three engines
+  localparam int FILL_OFFSET       = 251;     // reports read before the fill, so the read pointer is 253 when full
+  localparam int DRAIN_REPORTS     = 128;
+  localparam int DRAIN_CYCLES      = 2;       // host_clk cycles per report with rpt_ready high
+  localparam int RANDOM_RESETS     = 60;
   localparam int IDLE_LIMIT        = 20000;   // clk cycles with no transfer on either link
   localparam int QUEUE_AHEAD       = 24;      // beats queued ahead of the driver
   localparam int RATE_SKIP_BEATS   = 16;      // twelve in the FIFO, two in flight, two of margin
@@ -25,9 +30,25 @@ module srr_tb;
   localparam int HOST_HOLD   = 2;
   localparam int HOST_MANUAL = 3;
 
+  // REVISION
+  // The respin's defines reach the bench as well, and its expected reports sit in a folder of
+  // their own beside the shared streams.
+`ifdef SRR_TIME_CLAMP
+  localparam bit CLAMP_DEFINED = 1'b1;
+`else
+  localparam bit CLAMP_DEFINED = 1'b0;
+`endif
+`ifdef SRR_UPDATE_FLAG
+  localparam bit FLAG_DEFINED  = 1'b1;
+`else
+  localparam bit FLAG_DEFINED  = 1'b0;
+`endif
+  localparam bit RESPIN        = CLAMP_DEFINED && FLAG_DEFINED;
+
   typedef struct packed {
     logic [63:0] data;
     logic [63:0] report;        // expected report of a window header
+    logic        changed;       // respin report differs from the base one below bit 63
     logic [31:0] position;      // stream position of the packet header
     logic [7:0]  index;         // beat number within the packet
     logic [1:0]  kind;
@@ -36,6 +57,7 @@ module srr_tb;
 
   typedef struct packed {
     logic [63:0] report;
+    logic        changed;
     logic [31:0] position;
     logic        old;           // sent before rst_n, may still leave until the host half empties
   } expect_t;
@@ -99,6 +121,7 @@ module srr_tb;
   // CASE DATA
   logic [63:0] stream_words [0:MAX_WORDS-1];
   logic [63:0] report_words [0:MAX_WORDS-1];
+  logic [63:0] base_words [0:MAX_WORDS-1];   // base reports, read in the respin for comparison
   int          window_number [0:MAX_WORDS-1];
   int          clip_before [0:MAX_WORDS-1];
   int          table_positions [$];
@@ -163,6 +186,8 @@ module srr_tb;
   int          host_edges_after   = 0;
   int          last_reported_position = 0;
   longint      report_cycles [$];
+  longint      report_host_cycles [$];
+  longint      host_cycle         = 0;
   longint      rise_cycle         = 0;
   logic        rise_seen          = 1'b0;
 
@@ -182,6 +207,9 @@ module srr_tb;
   int max_outstanding   = 0;
   int valid_falls_reset = 0;
   int slow_table_beats  = 0;
+  int clamp_reports     = 0;   // respin reports that the clamp changed
+  int flag_set_reports  = 0;
+  int flag_clear_reports = 0;
 
   // UTILITIES
   task automatic fail(input string message);
@@ -227,7 +255,11 @@ module srr_tb;
   endtask
 
   // CASE LOADING
-  task automatic read_words(input string path, input logic reports, output int count);
+  localparam int STREAM_FILE = 0;
+  localparam int REPORT_FILE = 1;
+  localparam int BASE_FILE   = 2;
+
+  task automatic read_words(input string path, input int target, output int count);
     int fd;
     int lines;
     string line;
@@ -240,13 +272,20 @@ module srr_tb;
       if (line.len() > 1) lines++;
     $fclose(fd);
 
-    if (reports) begin
-      $readmemh(path, report_words);
-      first = report_words[0];
-    end else begin
-      $readmemh(path, stream_words);
-      first = stream_words[0];
-    end
+    case (target)
+      REPORT_FILE: begin
+        $readmemh(path, report_words);
+        first = report_words[0];
+      end
+      BASE_FILE: begin
+        $readmemh(path, base_words);
+        first = base_words[0];
+      end
+      default: begin
+        $readmemh(path, stream_words);
+        first = stream_words[0];
+      end
+    endcase
     if ($isunknown(first) || first >= 64'(MAX_WORDS - 2)) fail({"bad entry count in ", path});
     count = int'(first);
     if (count == 0 || lines != count + 1)
@@ -258,11 +297,19 @@ module srr_tb;
     int windows;
     int last_clip;
     int last_config;
+    int base_count;
     logic [63:0] header;
 
     case_name = name;
-    read_words({case_dir, "/", name, ".stream.hex"}, 1'b0, stream_length);
-    read_words({case_dir, "/", name, ".reports.hex"}, 1'b1, report_count);
+    read_words({case_dir, "/", name, ".stream.hex"}, STREAM_FILE, stream_length);
+    if (RESPIN) begin
+      read_words({case_dir, "/respin/", name, ".reports.hex"}, REPORT_FILE, report_count);
+      read_words({case_dir, "/", name, ".reports.hex"}, BASE_FILE, base_count);
+      if (base_count != report_count)
+        fail($sformatf("%s: %0d respin reports but %0d base reports", name, report_count, base_count));
+    end else begin
+      read_words({case_dir, "/", name, ".reports.hex"}, REPORT_FILE, report_count);
+    end
 
     table_positions.delete();
     position = 1;
@@ -356,6 +403,8 @@ module srr_tb;
         if (i == 0) begin
           beat.data[31:0] = beat.data[31:0] + tag;
           beat.report = retagged(report_words[1 + window_number[position]], tag);
+          beat.changed = RESPIN && report_words[1 + window_number[position]][62:0]
+                                   != base_words[1 + window_number[position]][62:0];
         end
       end else begin
         beat.kind = (i == 0) ? CONFIG_HEADER : CONFIG_DATA;
@@ -539,7 +588,7 @@ module srr_tb;
     if (beat.kind == WINDOW_HEADER) begin
       headers_taken++;
       if (drop_headers) windows_dropped++;
-      else expected_queue.push_back('{report: beat.report, position: beat.position, old: 1'b0});
+      else expected_queue.push_back('{report: beat.report, changed: beat.changed, position: beat.position, old: 1'b0});
       if (verbose) $display("%0.3f ns: header of window at %0d taken%s, expecting %h", $realtime, beat.position,
                             drop_headers ? " and dropped" : "", beat.report);
       if (expected_queue.size() > max_outstanding) max_outstanding = expected_queue.size();
@@ -617,6 +666,7 @@ module srr_tb;
     edge_host_rst_n = host_rst_n;
     edge_rst_n = rst_n;
     last_host_edge = $realtime;
+    host_cycle++;
     if (armed && rpt_valid && rpt_ready) begin
       if (!host_rst_n) fail("report transferred while host_rst_n is low");
       report_taken(rpt_data);
@@ -627,6 +677,7 @@ module srr_tb;
     expect_t expected;
     reports_taken++;
     report_cycles.push_back(clk_cycle);
+    report_host_cycles.push_back(host_cycle);
     if (expected_queue.size() == 0)
       fail($sformatf("report %0d (%h) with no window outstanding", reports_taken, data));
     expected = expected_queue.pop_front();
@@ -635,6 +686,9 @@ module srr_tb;
       fail($sformatf("report %0d of %s: got %h, expected %h (window at stream word %0d)",
                      reports_taken, case_name, data, expected.report, expected.position));
     if (expected.old) old_reports++;
+    if (RESPIN && expected.changed) clamp_reports++;
+    if (RESPIN && data[63]) flag_set_reports++;
+    if (RESPIN && !data[63]) flag_clear_reports++;
     if (int'(expected.position) > last_reported_position) last_reported_position = int'(expected.position);
     idle_cycles = 0;
   endtask
@@ -881,21 +935,35 @@ module srr_tb;
   endtask
 
   task automatic test_fill();
+    int passed;
+    int held;
     int windows_before;
-    host_mode = HOST_HOLD;
+    int first;
+    longint span;
+
+    // The host first reads FILL_OFFSET reports with nothing held back. When the queue is full
+    // its read pointer stands at 253 (two reports held in the host half), so nearly every bit of the
+    // Gray pointer that the core decodes is 1.
     load_case("fill");
     require(report_count > REPORT_SLOTS + 8, "fill case longer than the queue");
+    wrap_enable = 1'b1;
+    window_budget = FILL_OFFSET;
     feeding = 1'b1;
+    wait_idle();
+    passed = headers_taken;
 
     // the queue fills, the FIFO backs up and echo_ready stays low
+    host_mode = HOST_HOLD;
+    window_budget = FILL_OFFSET + report_count;
     while (idle_cycles < 3000) clk_wait(1);
-    if (headers_taken <= REPORT_SLOTS)
-      fail($sformatf("echo_ready stayed low after only %0d window headers", headers_taken));
+    held = headers_taken - passed;
+    if (held <= REPORT_SLOTS)
+      fail($sformatf("echo_ready stayed low after only %0d window headers", held));
     // Beside the slots, the FIFO holds at most two headers and the host half a few reports already
     // read out of their slots.
-    if (headers_taken > REPORT_SLOTS + 8)
-      fail($sformatf("%0d window headers taken with %0d report slots", headers_taken, REPORT_SLOTS));
-    $display("fill: echo_ready held low after %0d window headers", headers_taken);
+    if (held > REPORT_SLOTS + 8)
+      fail($sformatf("%0d window headers taken with %0d report slots", held, REPORT_SLOTS));
+    $display("fill: echo_ready held low after %0d window headers, %0d reports read before", held, passed);
     if (!offer_active) fail("no beat offered during the fill");
     if (rpt_valid !== 1'b1) fail("no report offered with every slot full");
     windows_before = headers_taken;
@@ -904,7 +972,15 @@ module srr_tb;
     expect_ready_low = 1'b0;
     if (headers_taken != windows_before) fail("a window was taken with every slot full");
 
-    // drain
+    // drain, first at the full rate of the report link
+    first = reports_taken;
+    host_mode = HOST_ALWAYS;
+    wait_reports(DRAIN_REPORTS + 1);
+    span = report_host_cycles[first + DRAIN_REPORTS] - report_host_cycles[first];
+    $display("fill: %0d reports in %0d host_clk cycles with rpt_ready high", DRAIN_REPORTS, span);
+    if (span > DRAIN_CYCLES * DRAIN_REPORTS)
+      fail($sformatf("%0d host_clk cycles for %0d waiting reports, stated %0d", span, DRAIN_REPORTS,
+                     DRAIN_CYCLES * DRAIN_REPORTS));
     host_mode = HOST_RANDOM;
     host_ready_percent = 80;
     wait_idle();
@@ -929,6 +1005,15 @@ module srr_tb;
     reset_between_cases();
     gap_percent = 10;
     run_stream("phase");
+
+    // first estimates far from the peak, where the respin's clamp acts
+    reset_between_cases();
+    gap_percent = 0;
+    run_stream("clamp");
+    if (RESPIN) begin
+      require(clamp_reports > 0, "respin reports changed by the clamp");
+      require(flag_set_reports > 0 && flag_clear_reports > 0, "large-update flag both set and clear");
+    end
   endtask
 
   task automatic test_workload();
@@ -945,18 +1030,29 @@ module srr_tb;
     $display("FIGURE cycles_per_echo %0d", cycles_per_echo);
     if (cycles_per_echo > CYCLE_LIMIT)
       fail($sformatf("%0d clk cycles per echo, limit %0d", cycles_per_echo, CYCLE_LIMIT));
+    if (cycles_per_echo > SOLVE_LOOP_LIMIT)
+      fail($sformatf("%0d clk cycles per echo, above the %0d that the solver wait of two cycles allows",
+                     cycles_per_echo, SOLVE_LOOP_LIMIT));
   endtask
 
-  task automatic test_core_reset();
-    gap_percent = 10;
-    host_mode = HOST_RANDOM;
-    host_ready_percent = 50;
+  // RESETS IN TRAFFIC
+  task automatic test_resets();
+    int resets_before;
+
     retag = 1'b1;
     wrap_enable = 1'b1;
     load_case("basic");
+    build_shadow(wrap_position);
+    for (int t = 0; t < 2; t++)
+      for (int a = 0; a < 256; a++)
+        if (!shadow_loaded[t][a]) fail("resets needs both tables loaded in full by the basic case");
+
+    // rst_n alone, every other one with reports waiting, so rpt_valid is high when it acts
+    gap_percent = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_percent = 50;
     window_budget = 100000;
     feeding = 1'b1;
-    // every other reset comes with reports waiting, so rpt_valid is high when it acts
     for (int i = 0; i < 6; i++) begin
       wait_reports(1 + random_below(3));
       clk_wait(random_below(400));
@@ -969,9 +1065,112 @@ module srr_tb;
     end
     window_budget = windows_queued + 8;
     wait_idle();
-    feeding = 1'b0;
     require(resets_done >= 5, "several core resets in traffic");
     require(valid_falls_reset >= 1, "rpt_valid high when rst_n acts");
+
+    // both resets at once
+    resets_before = resets_done;
+    gap_percent = 25;
+    host_ready_percent = 60;
+    window_budget = 100000;
+    for (int i = 0; i < 5; i++) begin
+      wait_reports(1 + random_below(3));
+      clk_wait(random_below(400));
+      pulse_reset(1'b1, 1'b1);
+    end
+    window_budget = windows_queued + 8;
+    wait_idle();
+    feeding = 1'b0;
+    require(resets_done - resets_before >= 4, "several resets of both halves in traffic");
+
+    random_resets();
+  endtask
+
+  // Each reset picks its reset inputs, the traffic that it cuts and the clock that it is placed
+  // on at random, and a few more windows follow it.
+  task automatic random_resets();
+    string situations [3] = '{"table load", "fit", "report transfer"};
+    string kinds [3]      = '{"rst_n", "host_rst_n", "both"};
+    int    hits [3][3];
+    int    situation;
+    int    kind;
+    int    table_select;
+    int    beat;
+    int    fewest;
+    int    most;
+    logic  core;
+    logic  host;
+    logic  host_aligned;
+
+    gap_percent = 0;
+    host_mode = HOST_ALWAYS;
+    for (int i = 0; i < 3; i++)
+      for (int k = 0; k < 3; k++) hits[i][k] = 0;
+
+    for (int n = 0; n < RANDOM_RESETS; n++) begin
+      situation = random_below(3);
+      kind = random_below(3);
+      core = (kind != 1);
+      host = (kind != 0);
+      host_aligned = random_below(2) == 0;
+      table_select = random_below(2);
+
+      case (situation)
+        // The table goes in inverted and then again, and the reset falls on a random beat of the
+        // second load. rst_n drops the rest of the packet, so the bench sends the table again.
+        0: begin
+          enqueue_table(table_select, 1'b1, 0, 64);
+          enqueue_table(table_select, 1'b0, 0, 64);
+          beat = random_below(65);
+          wait_beat(1'b1, 1'b1, beat);
+          wait_beat(1'b1, 1'b1, beat);
+        end
+
+        // windows in flight, cut at any point of their fits
+        1: begin
+          enqueue_windows(1 + random_below(6));
+          wait_beat(1'b0, 1'b0, 8);
+          clk_wait(random_below(450));
+        end
+
+        // reports backed up, then leaving at full or random rate
+        default: begin
+          host_mode = HOST_HOLD;
+          enqueue_windows(2 + random_below(5));
+          do host_wait(1); while (rpt_valid !== 1'b1);
+          host_wait(random_below(80));
+          host_mode = (random_below(2) == 0) ? HOST_ALWAYS : HOST_RANDOM;
+          host_ready_percent = 70;
+          host_wait(random_below(12));
+        end
+      endcase
+
+      if (verbose) $display("%0.3f ns: random reset %0d, %s during a %s", $realtime, n, kinds[kind],
+                            situations[situation]);
+      if (host_aligned) begin
+        @(posedge host_clk);
+        #2.6;
+        pulse_reset_host_aligned(core, host);
+      end else begin
+        if (situation == 2) clk_wait(1);
+        pulse_reset(core, host);
+      end
+      hits[situation][kind]++;
+
+      if (situation == 0 && core) enqueue_table(table_select, 1'b0, 0, 64);
+      host_mode = HOST_ALWAYS;
+      check_after_reset(2);
+    end
+
+    fewest = RANDOM_RESETS;
+    most = 0;
+    for (int i = 0; i < 3; i++)
+      for (int k = 0; k < 3; k++) begin
+        require(hits[i][k] > 0, $sformatf("%s during a %s", kinds[k], situations[i]));
+        if (hits[i][k] < fewest) fewest = hits[i][k];
+        if (hits[i][k] > most) most = hits[i][k];
+      end
+    $display("resets: %0d random resets, %0d to %0d of each reset and traffic", RANDOM_RESETS, fewest, most);
   endtask
 
   task automatic test_host_reset();
@@ -1006,26 +1205,6 @@ module srr_tb;
       pulse_reset(1'b0, 1'b1);
       check_after_reset(3);
     end
-  endtask
-
-  task automatic test_both_resets();
-    gap_percent = 25;
-    host_mode = HOST_RANDOM;
-    host_ready_percent = 60;
-    retag = 1'b1;
-    wrap_enable = 1'b1;
-    load_case("basic");
-    window_budget = 100000;
-    feeding = 1'b1;
-    for (int i = 0; i < 5; i++) begin
-      wait_reports(1 + random_below(3));
-      clk_wait(random_below(400));
-      pulse_reset(1'b1, 1'b1);
-    end
-    window_budget = windows_queued + 8;
-    wait_idle();
-    feeding = 1'b0;
-    require(resets_done >= 4, "several resets in traffic");
   endtask
 
   // after the reset has settled, a few more windows must come through
@@ -1106,6 +1285,7 @@ module srr_tb;
     verbose = $test$plusargs("verbose");
     random_state = 32'h9e3779b9 ^ 32'(seed * 7919);
     if (random_state == 0) random_state = 32'h1;
+    if (CLAMP_DEFINED != FLAG_DEFINED) fail("SRR_TIME_CLAMP and SRR_UPDATE_FLAG make the respin only together");
 
     // power-up reset
     #0.5;
@@ -1127,9 +1307,8 @@ module srr_tb;
       "stall":       begin time_limit = 2.0e6;  test_stall();       end
       "edge":        begin time_limit = 1.0e6;  test_edge();        end
       "workload":    begin time_limit = 2.0e6;  test_workload();    end
-      "core_reset":  begin time_limit = 2.0e6;  test_core_reset();  end
+      "resets":      begin time_limit = 6.0e6;  test_resets();      end
       "host_reset":  begin time_limit = 4.0e6;  test_host_reset();  end
-      "both_resets": begin time_limit = 2.0e6;  test_both_resets(); end
       "reset_cdc":   begin time_limit = 4.0e6;  test_reset_cdc();   end
       default: fail({"unknown test ", test_name});
     endcase
@@ -1142,6 +1321,9 @@ module srr_tb;
     $display("%s: %0d beats, %0d windows, %0d dropped, %0d reports (%0d from before rst_n), %0d resets, %0d stalled cycles, %0d clk cycles",
              test_name, beats_taken, headers_taken, windows_dropped, reports_taken, old_reports, resets_done,
              stalled_cycles, clk_cycle);
+    if (RESPIN)
+      $display("%s: respin, %0d reports changed by the clamp, large-update flag set in %0d and clear in %0d",
+               test_name, clamp_reports, flag_set_reports, flag_clear_reports);
     $display("BENCH PASS");
     $finish;
   end
