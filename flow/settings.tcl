@@ -50,7 +50,8 @@ set scan_swaps {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
-set first_stage_patterns {{\.stage1\\?\[} {_reset\.stage\\?\[0\\?\]}}
+# First synchronizer stages, a bus bit or a single flop, which no chain may end on.
+set first_stage_patterns {{\.stage1(\\?\[|\$)} {_reset\.stage\\?\[0\\?\]}}
 
 # SPARES
 set spare_share 0.034            ;# of the cell area at this stage, which grows about 8% by signoff
