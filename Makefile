@@ -136,6 +136,7 @@ model:
 
 model-check:
 	python3 model/check_precision.py
+	python3 model/check_precision.py --revision respin
 	python3 model/gen_cases.py --check
 
 # SIGN-OFF
@@ -145,18 +146,29 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off: the layout to GDS, every check of the sign-off command,
-# then the project's own checks, which run even when the command fails.
-signoff: layout
+# The whole sign-off of both revisions: the base to GDS and the respin from
+# its routed database, every check of the sign-off command on each, then the
+# project's own checks on each, the equivalence of each change, the layer
+# comparison and the strict antenna deck. Every step runs even when one before
+# it failed.
+RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
+
+signoff: layout respin
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
+	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory respin-equiv || status=1; \
+	$(MAKE) --no-print-directory layer-compare || status=1; \
+	$(MAKE) --no-print-directory -j2 antenna-strict || status=1; \
 	exit $$status
 
 # The bench in the four-state simulator, where an unknown control output
 # after reset fails a run.
 bench-sim:
 	$(BENCH_SIM) build/bench_sim
+	$(BENCH_SIM) build/bench_sim_respin designs/srr_respin.json
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -173,5 +185,7 @@ ci: model-check signoff-ci bench-sim flow-ci equiv early
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
+include flow/respin.mk
 
 include checks/checks.mk
+include flow/handoff.mk
