@@ -106,5 +106,5 @@ whether that cover exists and passes at the commit named in the README.
      - An asynchronous ``rst_n`` edge could change a table macro's address inside its hold window and corrupt tables that must survive the reset.
      - serious
      - The core reset is taken at a clock edge, the table enables drop one cycle before the other flops clear, and the flops that drive the tables have no asynchronous clear.
-     - Bench run ``core_reset``: windows after the reset are fitted without reloading the tables.
+     - Bench runs ``resets`` (fixed and seeded random resets): windows after a fixed ``rst_n`` are fitted without reloading the tables.
      - passes

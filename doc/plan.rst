@@ -88,7 +88,8 @@ Report slot
 =======  ==========================================================
 Bits     Field
 =======  ==========================================================
-63       reserved, written 0
+63       large update: the last time update exceeded 1/16 sample
+         (respin); reserved and written 0 in the base
 62       time saturated: some update fell outside the window's time range
 61       degenerate: some iteration kept amplitude and time
 60       clipped: some sample of the window was clipped (as for the weights)
@@ -180,6 +181,25 @@ the time-saturated flag is set. After iterations 1 to 3 the new time is
 ``T = min(511, (T256 + 8) >> 4)`` and the amplitude ``A = A'``. After
 iteration 4 the report takes ``A'`` and ``T256``. The degenerate and
 time-saturated flags are the OR over the four iterations.
+
+Respin
+~~~~~~
+
+Two changes wait for field data and make the respin, a metal-only stepping of
+the base. The RTL holds both revisions: the respin defines ``SRR_TIME_CLAMP``
+and ``SRR_UPDATE_FLAG``, the base neither.
+
+* Clamp. In each of the four iterations ``dT``, after its saturation to 16
+  bits, is limited to -128 to 128 (half a sample either way, both bounds
+  included, on the 1/256 grid) before ``T256 = T x 16 + dT`` is formed. The
+  rest of the update is unchanged.
+* Flag. Report bit 63 is set when the fourth iteration's ``dT`` exceeds 16 in
+  magnitude (more than a sixteenth of a sample). It is taken before the clamp.
+  The clamp's bound lies above 16, so the flag would be the same after it. A
+  degenerate last iteration has ``dT = 0`` and leaves the flag clear.
+
+The reference model implements both revisions (``--revision``), and the bench
+compares each revision with its own expected reports.
 
 Precision
 ~~~~~~~~~
@@ -301,9 +321,15 @@ Total                                                       18 + w, at most 20
 
 The stage between the delta register and the update register holds only the
 time adder, its clamp and the rounding, and keeps at least 2.0 ns of setup
-slack at the slow corner for the later clamp of the time update. The
+slack at the slow corner for the respin's clamp of the time update. The base's
 functional constraints bound that stage to 5.30 ns, so that the flow repairs it
-and sign-off measures the reserve.
+and sign-off measures the reserve. The respin spends the reserve on the clamp,
+and its constraints time the stage to the period.
+
+In the respin the flag's flop is a spare on the free-running clock, not on the
+solver's gated clock. It loads the flag of whatever stage 12 holds at every
+edge, so at the edge where the update register loads the last iteration it
+loads that iteration's flag, and the queue writes both at the next edge.
 
 Report queue
 ~~~~~~~~~~~~
@@ -401,17 +427,36 @@ disable and the core flush, and the host half's return to an empty queue.
 Size
 ----
 
-The first synthesis of the full RTL gave 55,485 cells with three engines and
-64,975 with four (``runs/first_synthesis.rst``). Three lie nearer the planned
-32,000, so ``ENGINES`` is 3 and the floorplan holds 11 macros. Four engines
-would also let a request wait three cycles at the solver and break the 20-cycle
-solve loop.
+The plan's estimate of about 32,000 cells (input 3,500, each engine 7,000,
+solver 5,500, report queue 2,000) was made before the RTL. The first synthesis
+of the full RTL gave 55,485 cells with three engines and 64,975 with four
+(``runs/first_synthesis.rst``). Three lie nearer the estimate, so ``ENGINES``
+is 3 and the floorplan holds 11 macros. Four engines would also let a request
+wait three cycles at the solver and break the 20-cycle solve loop.
 
-The count is well above the plan's estimate and below the specification's
-ceiling of 64,000 cells. Most of the excess is in the solver (22,700 cells
-against 5,500), whose 13 multipliers each register two partial products. The
-standard-cell area is about 972,000 um2 after the scan swap, so the core grows
-to 2304 x 1440 um to keep 52% utilization.
+The planned size is corrected to the first synthesis, unit by unit:
+
+============================  ========  ===========  ==================================================
+Unit                          Planned   Synthesized  What makes it larger
+============================  ========  ===========  ==================================================
+Solver                        5,500     22,678       six products instead of four, because it solves
+                                                     for the new amplitude directly, and 13 two-stage
+                                                     multipliers that register two 24-bit partial
+                                                     products each (2,343 flops)
+Engine (each of 3)            7,000     8,722        five multipliers, 1,414 flops of sums, requests
+                                                     and an 8-entry tag store
+Input unit                    3,500     2,292        smaller than planned (twelve-beat FIFO of flops)
+Report queue and top level    2,000     4,349        the rest of the count (queue control, 64-bit
+                                                     capture and skid registers, resets)
+Total                         32,000    55,485
+============================  ========  ===========  ==================================================
+
+The count is below the specification's ceiling of 64,000 cells, and the
+design is neither padded nor cut to meet the estimate. Scan flops, the clock
+tree, repair buffers and spares bring the routed layout to about 69,700 cells.
+The reductions listed in ``runs/first_synthesis.rst`` (the solver's own input
+registers, accumulators presented as requests, tag stores in the input unit)
+are left for a later area-recovery release and stay open.
 
 Sign-off and RTL freeze
 -----------------------
