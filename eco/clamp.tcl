@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] patch.tcl]
 
 # TIME UPDATE CLAMP
 # The limited update is -128 to 128, so its bits 15 to 8 equal the sign of the
-# delta register and need no gate. Their loads move to the sign bit. Bits 7 to
-# 0 come from the patch, which reads the raw register bits.
+# delta register and need no gate. Their loads move to the sign bit, in groups
+# behind spare buffers where the sign would pass eight loads. Bits 7 to 0 come
+# from the patch, which reads the raw register bits.
 set gates [read_patch $::env(ECO_PATCH)]
 global_route -start_incremental
 
@@ -41,6 +42,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
   $net rename eco_clamp_update_$bit
 }
 
-set used [apply_patch $gates $bindings [expr {$sum_x / 16}] [expr {$sum_y / 16}]]
-route_change
-write_change $used
+set x [expr {$sum_x / 16}]
+set y [expr {$sum_y / 16}]
+set ::used [apply_patch $gates $bindings $x $y]
+route_change $x $y
+write_change

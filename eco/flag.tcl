@@ -20,11 +20,11 @@ lassign [$sign_flop getLocation] x y
 
 set flag [odb::dbNet_create $block eco_flag_large]
 dict set bindings flag $flag
-set used [apply_patch $gates $bindings $x $y]
+set ::used [apply_patch $gates $bindings $x $y]
 
 set flop [nearest_spare sg13g2_sdfrbp_1 $x $y]
 rewire $flop D $flag
-lappend used [list [$flop getName] sg13g2_sdfrbp_1 large_update]
+lappend ::used [list [$flop getName] sg13g2_sdfrbp_1 large_update]
 
 # The queue's data pin for report bit 63 lies up to 1 mm away, so a strong
 # spare buffer beside the flop drives it. That pin asks for about 1.0 ns of
@@ -43,12 +43,12 @@ set delay [nearest_spare sg13g2_buf_1 $x $y]
 rewire $delay A $flag_out
 set delayed [odb::dbNet_create $block eco_flag_delayed]
 rewire $delay X $delayed
-lappend used [list [$delay getName] sg13g2_buf_1 bit63_delay]
+lappend ::used [list [$delay getName] sg13g2_buf_1 bit63_delay]
 set driver [nearest_spare sg13g2_buf_4 $x $y]
 rewire $driver A $delayed
 set bit63 [odb::dbNet_create $block eco_flag_bit63]
 rewire $driver X $bit63
-lappend used [list [$driver getName] sg13g2_buf_4 bit63_driver]
+lappend ::used [list [$driver getName] sg13g2_buf_4 bit63_driver]
 
 set queue_pin [[find_inst {u_report_queue.u_ram_high.u_sram}] findITerm {A_DIN[31]}]
 set tie_net [$queue_pin getNet]
@@ -56,5 +56,5 @@ set tie [[$tie_net getFirstOutput] getInst]
 if {[[$tie getMaster] getName] ne "sg13g2_tielo"} { error "report bit 63 is not held by a tie cell" }
 move_loads $tie_net $bit63 any_pin
 
-route_change
-write_change $used
+route_change $x $y
+write_change

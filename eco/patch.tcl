@@ -12,6 +12,7 @@ read_constraints
 set_routing_layers -signal $::signal_layers
 set block [ord::get_db_block]
 set touched {}
+set fanout_nets 0
 
 # PATCH NETLIST
 # The change is synthesized from the spare cell types alone. Each gate becomes
@@ -150,11 +151,49 @@ proc rewire {inst pin net} {
   $inst setDoNotTouch $touch
 }
 
+# FANOUT
+# The cell library allows eight loads a pin. Where a change gives a net more,
+# groups of the loads that the base had move behind spare buffers, and the
+# change's own gates stay on the net.
+proc limit_fanout {net limit x y} {
+  global change
+  set block [ord::get_db_block]
+  set round 0
+  while 1 {
+    set loads {}
+    set movable {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      if {[is_scan_input $iterm] || [string match spare_* [[$iterm getInst] getName]]} continue
+      lappend movable $iterm
+    }
+    if {[llength $loads] <= $limit} return
+    set group [lrange $movable 0 [expr {$limit - 1}]]
+    if {[llength $group] < 2} { error "[$net getName] has [llength $loads] loads and too few to move" }
+    set buffer [nearest_spare sg13g2_buf_1 $x $y]
+    set branch [odb::dbNet_create $block eco_${change}_fanout_[incr ::fanout_nets]]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    rewire $buffer A $net
+    rewire $buffer X $branch
+    lappend ::used [list [$buffer getName] sg13g2_buf_1 fanout]
+    incr round
+  }
+}
+
 # ROUTING
 # Only the touched nets lose their wires. The router then routes them again
 # and leaves every other wire where it is.
-proc route_change {} {
+proc route_change {x y} {
   global touched report_dir change
+  foreach net $touched {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+    if {[$net getSigType] eq "SIGNAL"} { limit_fanout $net 8 $x $y }
+  }
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -175,8 +214,8 @@ proc route_change {} {
   if {$drc_count || $antenna_count} { error "the change leaves $drc_count router and $antenna_count antenna violations" }
 }
 
-proc write_change {used} {
-  global flow_dir change touched
+proc write_change {} {
+  global flow_dir change touched used
   set file [open $flow_dir/reports/${change}_spares.txt w]
   foreach entry $used { puts $file [join $entry \t] }
   close $file
