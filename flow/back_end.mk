@@ -79,5 +79,5 @@ build/antenna/%/antenna.lyrdb:
 	@mkdir -p $(@D)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(@D)/strict.drc
-	klayout -b -r $(@D)/strict.drc -rd input=$< -rd topcell=srr -rd report=$@ > $(@D)/antenna.log 2>&1 \
+	klayout -b -r $(@D)/strict.drc -rd input=$(abspath $<) -rd topcell=srr -rd report=$(abspath $@) > $(@D)/antenna.log 2>&1 \
 	  || { tail -20 $(@D)/antenna.log; exit 1; }

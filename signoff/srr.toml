@@ -42,12 +42,14 @@ reason = "scan flops, chains and lockup latches are inserted by the layout flow"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_report_queue.commit_gray", "u_report_queue.read_gray"]
+to = ["u_report_queue.u_sync_*"]
 reason = "Gray-coded queue pointers, so at most one bit moves per write or read"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_report_queue.core_up", "u_report_queue.host_active"]
-reason = "level flags that tell each half of the queue that the other half is out of reset"
+to = ["u_report_queue.u_sync_*"]
+reason = "level flags that tell each half of the queue that the other half is out of reset; a chain may also end on one of them, and that path to scan_out falls under the entry for the tester below"
 
 [[crossing]]
 scheme = "reset"
