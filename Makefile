@@ -10,7 +10,7 @@ export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci equiv clean-flow FORCE
-.PHONY: model model-check bench bench-sim signoff signoff-ci early ci
+.PHONY: model model-check bench bench-sim signoff signoff-ci early ci mutant-proofs
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -121,6 +121,26 @@ $(EQUIV)/passed: $(EQUIV)/equiv.sum
 	  > $(EQUIV)/equiv.log 2>&1 || { tail -20 $(EQUIV)/equiv.log; exit 1; }
 	@tail -1 $(EQUIV)/equiv.log
 	@touch $@
+
+# MUTANT PROOFS
+# Survivors that no port-level test can show go to the equivalence checker:
+# each mutant is applied to a copy of the RTL, synthesized, and compared with
+# the RTL itself. Exit 0 proves it equal to the design, 1 shows a difference
+# and keeps it a survivor, 2 is no answer. A failed synthesis fails the target.
+MUTANT_PROOFS := 102 104
+
+mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),build/mutants/$(mutant)/result)
+
+build/mutants/%/result: tests/cases/mutants/%.patch $(RTL) $(EQUIV_FILES) tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 < $<
+	$(SYNTHESIZE) $(@D)/synth constraints/func.sdc $(addprefix $(@D)/,$(RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	status=0; $(EQUIVALENCE) $(@D)/equiv $(@D)/synth/srr.v $(@D)/synth/stages $(RTL) > $(@D)/equiv.log 2>&1 || status=$$?; \
+	  case $$status in 0) verdict="proved equal to the design";; 1) verdict="differs from the design";; *) verdict="no answer";; esac; \
+	  echo "mutant $*: $$verdict (exit $$status)" | tee $@
 
 # MODEL
 # The queue's protocol model runs outside CI. Its C is compiled with -mcx16

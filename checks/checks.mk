@@ -26,22 +26,22 @@ own-checks:
 
 # RESPIN CHECKS
 # The respin may change only metal and via layers of the base. The spare map
-# lists every spare cell of the base DEF, and what a respin DEF connects to it
-# when RESPIN_DEF is given (build/respin/final/srr.def). Its first line is a
+# lists every spare cell of the base DEF, and what the respin DEF connects to
+# it once that DEF exists (RESPIN_DEF). Its first line is a
 # comment, which a CSV reader must skip (skiprows=1 in pandas).
 .PHONY: layer-compare spare-map base-digest base-digest-check
 
 BASE_GDS ?= $(BUILD)/final/srr.gds
 RESPIN_GDS ?= build/respin/final/srr.gds
 BASE_DEF ?= $(BUILD)/final/srr.def
-RESPIN_DEF ?=
+RESPIN_DEF ?= build/respin/final/srr.def
 BASE_DIGEST := eco/base_frontend.sha256
 
 layer-compare:
 	$(PYTHON) checks/layer_compare.py $(BASE_GDS) $(RESPIN_GDS)
 
 spare-map:
-	$(PYTHON) flow/spare_map.py --base $(BASE_DEF) $(if $(RESPIN_DEF),--respin $(RESPIN_DEF)) --out doc/spare_cells.csv
+	$(PYTHON) flow/spare_map.py --base $(BASE_DEF) $$(test -f $(RESPIN_DEF) && echo --respin $(RESPIN_DEF)) --out doc/spare_cells.csv
 
 base-digest:
 	$(PYTHON) flow/base_digest.py $(BASE_GDS) $(BASE_DIGEST)
