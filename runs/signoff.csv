@@ -1,15 +1,29 @@
 name,figure,value
 srr,bench_cycles_per_echo,60
-srr,cell_area_um2,1.09236e+06
+srr,cell_area_um2,1.1123e+06
 srr,core_area_um2,3.11816e+06
 srr,die_area_um2,3.1975e+06
 srr,excepted_endpoints,112
 srr,exceptions,15
-srr,hold_slack_ns,0.055439
+srr,hold_slack_ns,0.026745
 srr,max_delays_ns,12.6
 srr,period_ns,7.3
-srr,power_mw,50.2066
-srr,setup_slack_ns,0.635176
-srr,synth_cells,55575
-srr,timed_endpoints,37885
-srr,wire_length_um,3.20124e+06
+srr,power_mw,51.0319
+srr,setup_slack_ns,0.926252
+srr,synth_cells,55335
+srr,timed_endpoints,37889
+srr,wire_length_um,3.22814e+06
+srr_respin,bench_cycles_per_echo,60
+srr_respin,cell_area_um2,1.1123e+06
+srr_respin,core_area_um2,3.11816e+06
+srr_respin,die_area_um2,3.1975e+06
+srr_respin,excepted_endpoints,88
+srr_respin,exceptions,14
+srr_respin,hold_slack_ns,0.026743
+srr_respin,max_delays_ns,7.3
+srr_respin,period_ns,7.3
+srr_respin,power_mw,51.0355
+srr_respin,setup_slack_ns,0.926232
+srr_respin,synth_cells,55065
+srr_respin,timed_endpoints,37893
+srr_respin,wire_length_um,3.23089e+06
