@@ -92,3 +92,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # 10,000 cells.
 [decks]
 extra_rules = false
+
+# FAULTS
+# The layer comparison must fail on a respin whose front end moved.
+[[fault]]
+name = "moved_cell"
+build = "python3 tests/faults/move_cell.py --mode cell build/respin/final/srr.gds build/respin/final/srr.gds"
+command = "make layer-compare"
+says = "layer compare: FAIL"
+needs = ["build/flow/final/srr.gds", "build/respin/final/srr.gds"]
