@@ -6,40 +6,44 @@ Integration of srr
 needs to place, feed, clock and test it, and how each view of the hand-off was
 made and checked. The ports and link protocols are in ``doc/interface.rst``.
 
-Unless a run is named, the figures come from the hand-off run of the base
-layout at commit 09a77db (flow and constraints of 527c348). We rebuilt that
-layout from an export of the commit with ``make gds`` and then ran
-``make handoff REVISIONS=base``. The rebuilt layout gave the same figures as the
-flow's recorded finish report (worst slack +0.550 and +0.062 ns, 67,009 cells).
+The block has two revisions with the same ports and pins, the base and its
+metal-only respin (``doc/interface.rst``, section Revisions). Unless a run is
+named, the figures come from one ``make handoff`` of both revisions on their
+final layouts, which were built from commit 1e5b69f (``build/flow/final`` and
+``build/respin/final``, not rebuilt for these notes). The hand-off took 3 min
+31 s for the base and 3 min 39 s for the respin. Where a table gives one
+figure, both revisions gave it.
 
 Pins and edges
 --------------
 
 The pin table is read from the routed database by the abstract step
-(``block.txt`` beside the views). Positions are pin centres in um from the
+(``block.txt`` beside the views). The respin's ``block.txt`` is the same as the
+base's. Positions are pin centres in um from the
 lower left corner of the die. Signal pins sit on the die edge.
 
 =====================================  ======  =====  =======  ====================
 Pins                                   Dir     Edge   Layer    Position
 =====================================  ======  =====  =======  ====================
-``echo_valid``, ``echo_data[63:0]``    in      west   Metal3   y = 606.90 to 711.06
-``echo_ready``                         out     west   Metal3   y = 637.98
-``host_clk``                           in      east   Metal3   y = 189.42
-``host_rst_n``                         in      east   Metal3   y = 177.66
-``rpt_ready``                          in      east   Metal3   y = 222.18
-``rpt_valid``, ``rpt_data[63:0]``      out     east   Metal3   y = 188.58 to 249.06
-``clk``                                in      south  Metal2   x = 1239.84
-``rst_n``                              in      south  Metal2   x = 1264.80
-``scan_en``, ``scan_mode``             in      south  Metal2   x = 1238.88, 1350.24
-``scan_in[7:0]``                       in      south  Metal2   x = 1240.80 to 1538.40
-``scan_out[7:0]``                      out     south  Metal2   x = 1285.92 to 1297.44
+``echo_valid``, ``echo_data[63:0]``    in      west   Metal3   y = 606.90 to 672.42
+``echo_ready``                         out     west   Metal3   y = 652.26
+``host_clk``                           in      east   Metal3   y = 258.30
+``host_rst_n``                         in      east   Metal3   y = 181.02
+``rpt_ready``                          in      east   Metal3   y = 247.38
+``rpt_valid``, ``rpt_data[63:0]``      out     east   Metal3   y = 187.74 to 250.74
+``clk``                                in      south  Metal2   x = 1448.16
+``rst_n``                              in      south  Metal2   x = 1524.00
+``scan_en``, ``scan_mode``             in      south  Metal2   x = 1238.88, 1538.40
+``scan_in[7:0]``                       in      south  Metal2   x = 1239.84 to 1523.04
+``scan_out[7:0]``                      out     south  Metal2   x = 1307.04 to 1318.56
 ``VDD``, ``VSS``                       inout   top    TopM2    18 straps each
 =====================================  ======  =====  =======  ====================
 
 The block routes its signals on Metal2 to Metal5, with Metal1 inside the
 cells, and its grid on TopMetal1 and TopMetal2. The abstract keeps the block's
-shapes on every one of these layers as obstructions (17,819 rectangles, grown
-to merge), so the top can route over the block only where they leave room.
+shapes on every one of these layers as obstructions (16,990 rectangles in the
+base and 16,951 in the respin, grown to merge), so the top can route over the
+block only where they leave room.
 
 Clocks
 ------
@@ -47,22 +51,28 @@ Clocks
 =============  ======  ============  ===========  ===================================
 Clock          Pin     func period   shift        Register arrival, slow / fast
 =============  ======  ============  ===========  ===================================
-``clk``        south   7.30 ns       40 ns        1.525 to 1.748 / 0.664 to 0.762 ns
-``host_clk``   east    10.0 ns       40 ns        1.790 to 1.828 / 0.762 to 0.780 ns
+``clk``        south   7.30 ns       40 ns        1.809 to 1.996 / 0.804 to 0.869 ns
+``host_clk``   east    10.0 ns       40 ns        2.007 to 2.022 / 0.877 to 0.892 ns
 =============  ======  ============  ===========  ===================================
 
 The two clocks are asynchronous in ``func``. Every crossing passes through a
 two-flop synchronizer inside the block, so the top needs no relation between
 them. In ``shift`` the tester drives both at 25 MHz in phase.
 
+The register arrivals are those of the hand-off views
+(``checks/clocks_slow.txt`` and ``clocks_fast.txt``), with 8,204 registers on
+``clk`` and 247 on ``host_clk``. The views carry no driving cell on the clock
+pins, so they lie about 0.08 ns below the flow's finish report at the slow
+corner.
+
 The clock tree inside the block clocks each SRAM clock pin about 0.6 ns ahead of
 the mean arrival at its registers. The read data of the SRAMs takes 5.0 to
 5.4 ns into a flop beside the macro, and the lead moves slack from the write
 side to the read side (see the comments of ``constraints/func.sdc``). The lead
 is built by the clock-tree stage with delay cells at the root of each register
-tree. In the routed layout it measured 0.516 to 0.611 ns on ``clk`` and 0.551
-to 0.557 ns on ``host_clk`` at the slow corner, and 0.223 to 0.259 ns at the
-fast corner (finish report). The lead stays inside the block, and the top
+tree. On the hand-off views it measured 0.467 to 0.606 ns on ``clk`` (0.605 in
+the respin) and 0.536 to 0.637 ns on ``host_clk`` at the slow corner, and 0.216
+to 0.260 ns and 0.245 to 0.288 ns at the fast corner. The lead stays inside the block, and the top
 balances its tree to the block's clock pins. The timing views carry the
 insertion delay of the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the SRAM pins as the
@@ -71,8 +81,8 @@ earliest sinks:
 =============  ====================  ====================  ====================
 Clock          slow                  typ                   fast
 =============  ====================  ====================  ====================
-``clk``        0.971 to 1.697 ns     0.626 to 1.097 ns     0.430 to 0.746 ns
-``host_clk``   1.069 to 1.685 ns     0.676 to 1.076 ns     0.464 to 0.734 ns
+``clk``        1.303 to 2.021 ns     0.839 to 1.302 ns     0.576 to 0.885 ns
+``host_clk``   1.374 to 2.039 ns     0.868 to 1.310 ns     0.596 to 0.903 ns
 =============  ====================  ====================  ====================
 
 These are the values at a zero input slew, and they grow with the slew that the
@@ -87,12 +97,12 @@ the clock at the block's registers, which the SDC names as a reference pin (a
 register nearest the mean). Seen from the block's clock pin, a budget therefore
 starts later by that pin's arrival:
 
-=============  ================================================  =============  =============  =============
-Clock          Reference pin                                     slow           typ            fast
-=============  ================================================  =============  =============  =============
-``clk``        ``spare_187_flop0/CLK``                           1.483 / 1.678  0.953 / 1.082  0.643 / 0.733
-``host_clk``   ``u_report_queue.read_gray[3]$_DFFE_PP0P_/CLK``   1.536 / 1.733  0.984 / 1.114  0.673 / 0.764
-=============  ================================================  =============  =============  =============
+=============  ==================================================  =============  =============  =============
+Clock          Reference pin                                       slow           typ            fast
+=============  ==================================================  =============  =============  =============
+``clk``        ``u_engine[1].u_unit.slope_word[6]$_DFF_P_/CLK``    1.795 / 2.034  1.155 / 1.315  0.784 / 0.896
+``host_clk``   ``u_report_queue.skid_data[32]$_DFFE_PP0P_/CLK``    1.892 / 2.128  1.209 / 1.365  0.829 / 0.939
+=============  ==================================================  =============  =============  =============
 
 The arrivals are early / late in ns, with the 5% derates of the constraints.
 The top meets the budgets if its own flops on the links are clocked at about the
@@ -122,14 +132,15 @@ Scan
 ----
 
 The block has eight scan chains of muxed scan flops, stitched by place after
-the first global placement (``flow/spares_scan.tcl``). The chain lengths of
-the hand-off layout are those of ``scan_chains.txt``:
+the first global placement (``flow/spares_scan.tcl``). The chain lengths below
+are those that the scan stage of the base wrote to ``build/flow/scan_chains.txt``.
+The respin changes no scan connection, and its flag flop stays in its chain.
 
 =====  ======  ====================  =============================================
 Chain  Flops   Clocks                Note
 =====  ======  ====================  =============================================
-0      1,057   ``clk``
-1 - 6  1,056   ``clk``
+0 - 2  1,057   ``clk``
+3 - 6  1,056   ``clk``
 7      1,056   809 ``clk``, 247      one lockup latch (``scan_lockup_7``,
                ``host_clk``          ``sg13g2_dllrq_1``) where the chain passes
                                      from ``clk`` to ``host_clk``
@@ -148,17 +159,22 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the block's TopMetal2 straps: 18 horizontal straps of
-2.2 um each, at a pitch of 75.6 um, from x = 10.08 to 2251.68 um. ``VDD``
-straps lie at y = 85.84 to 1371.04 um. The block's grid joins them down to the
-Metal1 rails, and both the periphery and array supplies of the SRAMs are tied
-to ``VDD`` inside the block. The block has one supply domain.
+2.2 um each, at a pitch of 75.6 um, from x = 10.08 to 2251.68 um. The ``VDD``
+strap centres lie at y = 86.94 to 1372.14 um and the ``VSS`` centres at y =
+49.14 to 1334.34 um. The block's grid joins them down to the Metal1 rails, and
+both the periphery and array supplies of the SRAMs are tied to ``VDD`` inside
+the block. The block has one supply domain. The respin changed no power shape.
 
-The static IR drop of the sign-off run was 0.114% (1.37 mV) on the worst rail
-(``runs/signoff.rst``). That figure assumes that the grid is fed at every
-TopMetal2 strap along its whole length, as a supply pin. The top must therefore
-strap over all 18 pairs with TopMetal2 or connect to each of them. A feed at
-fewer points, or through the chip's own bumps and pads, adds its own drop, which
-the top must analyse with its feed points.
+Power feed
+~~~~~~~~~~
+
+The static IR drop of the base is given by its sign-off run (see
+``runs/signoff.rst``). That figure assumes that the grid is fed at every
+TopMetal2 strap along its whole length, as a supply pin, and it models no
+chip-level feed points. The top must therefore strap over all 18 pairs with
+TopMetal2 or connect to each of them. A feed at fewer points, or through the
+chip's own bumps and pads, adds its own drop, which the top must analyse with
+its feed points. The hand-off does not check the feed.
 
 Views
 -----
@@ -167,8 +183,13 @@ Views
 and reads every view back with a tool that will use it. Any view that cannot be
 written or read, any failed comparison, a missing file or a report line that the
 scripts cannot read fails the target. The final folder is ``build/flow/final``
-for the base and ``build/respin/final`` for the respin, which joins the target
-once its database exists. ``make handoff REVISIONS=base`` makes the base alone.
+for the base and ``build/respin/final`` for the respin. The final folders are
+only read, and the target fails if either changed during the run.
+``make handoff REVISIONS=base`` makes the base alone. The respin's views are
+made with ``SRR_REVISION=respin``, so its constraints time the solver's update
+stage to the period instead of the base's 5.30 ns bound
+(``constraints/func.sdc``). Its ``srr_func.sdc`` therefore has one
+``set_max_delay`` fewer than the base's.
 
 =============================  =====================================  ============================================
 View                           Made by                                Read back by
@@ -213,24 +234,26 @@ The fast SRAM views are characterized at -55 C, the cells at -40 C.
 The platform's extraction rules (``rcx_patterns.rules`` of the ihp-sg13g2
 platform) hold a single model, a nominal one fitted to correlation designs,
 with no minimum or maximum corner. Each corner's SPEF is therefore the same
-nominal extraction. In this run the three files differed only in the last digit
-of a few coupling capacitances, which come out of a threaded extraction in a
-different order. A top that needs RC corners must scale the wires itself.
+nominal extraction. In this run the three files of each revision differed only
+in the order of a few entries and the last digit of a few capacitances, which
+come out of a threaded extraction in a different order. A top that needs RC corners must scale the wires itself.
 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
 =======================  ==========================================================
-Check                    Result (base, commit 09a77db)
+Check                    Result
 =======================  ==========================================================
-GDS                      top cell ``srr``, 2261.76 x 1413.72 um, 429 cells
+GDS                      top cell ``srr``, 2261.76 x 1413.72 um, 428 cells
 LEF                      macro ``srr``, 2261.76 x 1413.72 um, 156 pins, as the block
 Liberty                  cell ``srr``, 154 signal ports, 298 arc sets at each corner
-Netlist                  191,433 cells and 65,153 nets, all linked at each corner
-Power netlist            every one of 191,422 standard cells on ``VDD`` and ``VSS``,
+Netlist                  192,153 cells, all linked at each corner, with 66,186 nets
+                         in the base and 66,225 in the respin
+Power netlist            every one of 192,142 standard cells on ``VDD`` and ``VSS``,
                          the 11 SRAMs with ``VDD!``, ``VDDARRAY!`` and ``VSS!``
-SPEF                     every net with a load annotated, 2,587 drivers without a
-                         load (spare-cell outputs, unused SRAM outputs)
+SPEF                     every net with a load annotated, and 2,656 drivers without
+                         a load in the base, 2,618 in the respin (spare-cell
+                         outputs, unused SRAM outputs)
 SDC                      ``check_setup`` clean for both modes at every corner
 =======================  ==========================================================
 
@@ -238,15 +261,36 @@ The kit's cell Liberty has no supply pins, and the SRAM Liberty names its
 supplies without the LEF's ``!``, so sta cannot see the supply connections. The
 power netlist check counts them in the netlist instead.
 
-The netlist, SPEF and SDC together give this flat timing in sta:
+The netlist, SPEF and SDC together give this flat timing in sta, worst setup
+/ hold slack in ns:
 
-======  ============================  ============================
-Corner  func setup / hold (ns)        shift setup / hold (ns)
-======  ============================  ============================
-slow    +0.562 / +0.174               +18.846 / +0.174
-typ     +1.512 / +0.104               +19.155 / +0.104
-fast    +1.790 / +0.063               +19.336 / +0.056
-======  ============================  ============================
+========  ======  =================  =================
+Revision  Corner  func               shift
+========  ======  =================  =================
+base      slow    +0.755 / +0.227    +18.141 / +0.138
+base      typ     +1.460 / +0.133    +18.698 / +0.068
+base      fast    +1.758 / +0.077    +19.030 / +0.016
+respin    slow    +0.755 / +0.102    +18.138 / +0.102
+respin    typ     +1.460 / +0.133    +18.695 / +0.068
+respin    fast    +1.758 / +0.077    +19.028 / +0.016
+========  ======  =================  =================
+
+The respin's worst hold at the slow corner is the queue's data pin for report
+bit 63 (``u_report_queue.u_ram_high.u_sram/A_DIN[31]``), which its flag flop
+now drives. We timed the solver's update stage once more on the same views in
+sta at the slow corner, ``func`` mode, outside the hand-off target:
+
+=================================  =======================  =========
+Path                               Limit                    Slack
+=================================  =======================  =========
+base, delta to update register     5.30 ns bound            +1.018 ns
+respin, delta to update register   7.30 ns period           +1.289 ns
+respin, delta to the flag flop     7.30 ns period           +3.790 ns
+respin, flag flop to bit 63 pin    hold                     +0.102 ns
+=================================  =======================  =========
+
+The base keeps 3.02 ns of the period free on that stage, and the respin's clamp
+uses 1.73 ns of it.
 
 Liberty against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +307,7 @@ above.
 A model cannot carry clock pessimism removal across its clock pin, so the block
 is compared with pessimism removal turned off. Its sign-off slack is higher by
 that credit, which the top loses when it times the block through the model (up
-to 0.155 ns on the report outputs at the slow corner). The bounded groups
+to 0.220 ns on the report outputs at the slow corner). The bounded groups
 (resets, ``scan_in``, ``scan_out``) are compared at their clock-relative budget
 with the bound taken off on both sides, since no arc can carry
 ``-ignore_clock_latency``, and for setup only, since their hold is unchecked.
@@ -275,50 +319,100 @@ at 1.9 and 23.4 fF, where the delay is close to linear in the load. The numbers
 are written with four decimals in the SDC and five digits in the tables. All of
 that is well below 1 ps. A real fault is at least ten times larger: a driving
 cell counted into the arcs (about 25 ps), a lost 5% derate (about 100 ps on a
-2 ns arc), the wrong corner, or pessimism removal mixed in (40 to 155 ps here).
+2 ns arc), the wrong corner, or pessimism removal mixed in (41 to 220 ps here).
 
-Slack in ns, block without pessimism removal against the model:
+Slack in ns, block without pessimism removal against the model. The respin gave
+the same figures as the base to the last digit:
 
 ===========  ======  ================  ================  ================
 Group        Check   slow              typ               fast
 ===========  ======  ================  ================  ================
-echo in      setup   1.029 / 1.029     1.512 / 1.512     1.790 / 1.790
-echo in      hold    0.395 / 0.395     0.211 / 0.211     0.116 / 0.116
-rpt_ready    setup   2.892 / 2.892     3.741 / 3.741     4.234 / 4.234
-rpt_ready    hold    0.445 / 0.445     0.252 / 0.252     0.140 / 0.140
-echo_ready   setup   1.147 / 1.147     1.577 / 1.577     1.828 / 1.828
-echo_ready   hold    0.584 / 0.584     0.332 / 0.332     0.204 / 0.204
-report out   setup   3.995 / 3.993     4.446 / 4.445     4.710 / 4.709
-report out   hold    0.288 / 0.288     0.154 / 0.154     0.081 / 0.081
-resets       setup   5.845 / 5.845     6.299 / 6.299     6.543 / 6.543
-scan_in      setup   5.500 / 5.500     6.101 / 6.101     6.447 / 6.447
-scan_out     setup   -1.460 / -1.461   -0.963 / -0.964   -0.683 / -0.684
+echo in      setup   0.943 / 0.943     1.460 / 1.460     1.758 / 1.758
+echo in      hold    0.462 / 0.462     0.258 / 0.258     0.152 / 0.152
+rpt_ready    setup   2.758 / 2.758     3.649 / 3.649     4.158 / 4.158
+rpt_ready    hold    0.500 / 0.500     0.294 / 0.294     0.172 / 0.172
+echo_ready   setup   1.266 / 1.265     1.653 / 1.652     1.876 / 1.875
+echo_ready   hold    0.404 / 0.404     0.219 / 0.219     0.125 / 0.125
+report out   setup   4.022 / 4.020     4.456 / 4.454     4.706 / 4.705
+report out   hold    0.234 / 0.234     0.121 / 0.120     0.058 / 0.058
+resets       setup   4.972 / 4.972     5.751 / 5.751     6.179 / 6.179
+scan_in      setup   5.668 / 5.668     6.200 / 6.200     6.504 / 6.504
+scan_out     setup   -1.477 / -1.479   -0.975 / -0.977   -0.703 / -0.704
 ===========  ======  ================  ================  ================
 
-The largest difference is 0.001 ns at every corner. The negative ``scan_out``
-figures come from the comparison's clock-relative budget, where the last chain
-ends on a ``host_clk`` flop but its budget is on ``clk``. They are not the
-block's timing, which bounds those paths (+4.995 ns at the slow corner).
+The largest difference is 0.002 ns. The negative ``scan_out`` figures come from
+the comparison's clock-relative budget, where the last chain ends on a
+``host_clk`` flop but its budget is on ``clk``. They are not the block's
+timing, which bounds those paths (+5.589 ns at the slow corner).
 
 The comparison was seen to fail on a bad model. ``make handoff-bad-arc`` copies
 the slow model into ``build/handoff/base/bad_arc``, moves every value of its
 late ``clk`` to ``echo_ready`` arc by +0.050 ns and passes only if the check
-then fails. It reported::
+then fails. Run after the hand-off above, it reported::
 
-   echo_ready  setup      1.212     1.147     1.094   -0.053
-   FAIL echo_ready setup: the model gives 1.094 ns, the block 1.147 ns
+   echo_ready  setup      1.351     1.266     1.213   -0.053
+   FAIL echo_ready setup: the model gives 1.213 ns, the block 1.266 ns
 
-The other read-backs were each run once on an edited copy in the build folder,
-and each failed: a LEF 0.48 um narrower, a SPEF without one net, an SDC without
-the ``host_clk`` clock, and a power netlist with one ``VSS`` pin on ``VDD``.
+The other read-backs were each run once by hand on an edited copy of the base's
+views, and each failed as it must:
+
+=============================================  ==========================================================
+Edited copy                                    Failure
+=============================================  ==========================================================
+LEF 0.48 um narrower                           the abstract is 2261.280 x 1413.720 um, the block 2261.760
+SPEF without one net                           one net with loads has no parasitics
+SDC without the ``host_clk`` clock             ``check_setup`` reports 249 unclocked register pins
+Power netlist with one ``VSS`` pin on ``VDD``  192,141 ground connections for 192,142 cells
+=============================================  ==========================================================
 
 Not checked: the GDS against the LEF beyond the die size, and antenna values,
-which the abstract does not carry. The figures above are the base's. The
-respin's views are made and read back by the same target once its layout is
-final.
+which the abstract does not carry. The bad arc and the edited copies were run on
+the base's views only.
 
 Spare cells of the respin
 -------------------------
 
-A table that maps the spare cells used by the respin to their new functions will
-be linked here.
+The base carries 2,942 spare cells, and the respin uses 40 of them. The table
+counts the rows of ``doc/spare_cells.csv`` by cell type. A spare counts as used
+where its ``respin_use`` column gives its new pins and nets, and not where it
+reads ``unused``.
+
+===================  ========  ==========
+Cell                 In base   Used
+===================  ========  ==========
+``sg13g2_and2_1``    223       12
+``sg13g2_nor2_1``    220       10
+``sg13g2_nand2_1``   214       6
+``sg13g2_a21oi_1``   211       4
+``sg13g2_buf_1``     207       4
+``sg13g2_or2_1``     208       2
+``sg13g2_sdfrbp_1``  207       1
+``sg13g2_buf_4``     2         1
+``sg13g2_inv_1``     208       0
+``sg13g2_o21ai_1``   208       0
+``sg13g2_mux2_1``    207       0
+``sg13g2_xor2_1``    207       0
+``sg13g2_xnor2_1``   207       0
+``sg13g2_tielo``     207       0
+``sg13g2_tiehi``     206       0
+Total                2,942     40
+===================  ========  ==========
+
+``doc/spare_cells.csv`` is generated by ``flow/spare_map.py`` (``make
+spare-map``) from the final DEF of both revisions. It lists every spare of the
+base with its place and orientation and its use in the respin. A run of the
+script on the final layouts above gave the same file. All but two of the used
+spares are in the cluster at the solver's update stage. The other two are the
+``sg13g2_buf_1`` cells ``spare_78_buf`` and ``spare_79_buf`` of the regular
+clusters.
+
+The flag flop is ``spare_update_flop0``, a scan flop of that cluster on the
+free-running ``clk`` tree, not on the solver's gated clock. It takes the flag at
+its ``D`` pin, and its output drives the queue's data pin for report bit 63
+through a spare buffer pair, as ``eco/flag.tcl`` builds it: ``spare_79_buf``
+for the hold delay that the pin needs, then ``spare_update_buf_4_1`` for the
+1 mm route. The pin was held low by a tie cell in the base.
+
+The respin starts only from a base whose GDS matches ``eco/base_frontend.sha256``,
+the digest of the base's front-end layers and contacts. ``flow/base_digest.py``
+checks it before the first change is made.

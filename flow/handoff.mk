@@ -59,6 +59,11 @@ $$($(1)_dir)/srr_%.lib $$($(1)_dir)/srr_%.spef $$($(1)_dir)/checks/block_%.txt: 
     $$($(1)_dir)/srr_func.sdc $$($(1)_dir)/final.sum flow/handoff/timing.tcl $(HANDOFF_COMMON)
 	$$(call handoff_step,$$($(1)_dir)/timing_$$*,$$($(1)_env) HANDOFF_CORNER=$$* $(LAYOUT) flow/handoff/timing.tcl)
 
+# Register arrivals and SRAM clock lead on the views, at both sign-off corners.
+$$($(1)_dir)/checks/clocks_%.txt: $$($(1)_dir)/srr.v $$($(1)_dir)/srr_%.spef $$($(1)_dir)/srr_func.sdc \
+    flow/handoff/clocks.tcl $(HANDOFF_COMMON)
+	$$(call handoff_step,$$(basename $$@),$$($(1)_env) HANDOFF_CORNER=$$* sta -no_splash -exit flow/handoff/clocks.tcl)
+
 # READ-BACKS
 $$($(1)_dir)/checks/gds.passed: $$($(1)_dir)/srr.gds $$($(1)_dir)/block.txt flow/handoff/check_gds.py
 	cmp $$($(1)_final)/srr.gds $$($(1)_dir)/srr.gds
@@ -91,7 +96,8 @@ $$($(1)_dir)/passed: $$($(1)_dir)/checks/gds.passed $$($(1)_dir)/checks/lef.pass
     $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_dir)/checks/liberty_$(corner).passed \
       $$($(1)_dir)/srr_$(corner).lib $$($(1)_dir)/srr_$(corner).spef $$($(1)_dir)/checks/block_$(corner).txt \
       $(foreach mode,$(HANDOFF_MODES),$$($(1)_dir)/checks/netlist_$(corner)_$(mode).passed)) \
-    $(foreach mode,$(HANDOFF_MODES),$$($(1)_dir)/srr_$(mode).sdc $$($(1)_dir)/constraints/$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$$($(1)_dir)/srr_$(mode).sdc $$($(1)_dir)/constraints/$(mode).sdc) \
+    $(foreach corner,slow fast,$$($(1)_dir)/checks/clocks_$(corner).txt)
 	@sha256sum --quiet -c $$($(1)_dir)/final.sum || { echo "$$($(1)_final) changed during the hand-off"; exit 1; }
 	@touch $$@
 	@echo "hand-off $(1): views in $$($(1)_dir), every read-back passed"

@@ -62,3 +62,4 @@ foreach {name direction kind patterns} $port_groups {
   }
 }
 close $file
+puts "timing $corner: model, SPEF and block slack written"
