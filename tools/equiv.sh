@@ -46,6 +46,16 @@ cp -r "$(realpath "$stages")" "$inputs/stages"
 liberty=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@liberty@|${liberty%, }|" "$tools/equiv.yaml" > "$folder/job.yaml"
 
+# A named reset compares both designs from the state that it leaves, held for
+# the specification's 16 cycles.
+if [ -n "${EQUIV_RESET:-}" ]; then
+  resets=""
+  for pair in $EQUIV_RESET; do
+    resets+="${pair%%=*}: ${pair#*=}, "
+  done
+  printf 'reset: {%s}\nreset_cycles: 16\n' "${resets%, }" >> "$folder/job.yaml"
+fi
+
 # CHECK
 # Only exit 0 is a proof. 1 is a difference and 2 is no answer in the budget.
 cd "$folder"
