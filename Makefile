@@ -125,8 +125,9 @@ $(EQUIV)/passed: $(EQUIV)/equiv.sum
 # MUTANT PROOFS
 # Survivors that no port-level test can show go to the equivalence checker:
 # each mutant is applied to a copy of the RTL, synthesized, and compared with
-# the RTL itself. Exit 0 proves it equal to the design, 1 shows a difference
-# and keeps it a survivor, 2 is no answer. A failed synthesis fails the target.
+# the RTL itself from the state that both resets leave. Exit 0 proves it equal
+# to the design, 1 shows a difference and keeps it a survivor, 2 is no answer.
+# A failed synthesis fails the target.
 MUTANT_PROOFS := 102 104
 
 mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),build/mutants/$(mutant)/result)
@@ -138,7 +139,7 @@ build/mutants/%/result: tests/cases/mutants/%.patch $(RTL) $(EQUIV_FILES) tools/
 	patch -s -d $(@D) -p1 < $<
 	$(SYNTHESIZE) $(@D)/synth constraints/func.sdc $(addprefix $(@D)/,$(RTL)) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
-	status=0; $(EQUIVALENCE) $(@D)/equiv $(@D)/synth/srr.v $(@D)/synth/stages $(RTL) > $(@D)/equiv.log 2>&1 || status=$$?; \
+	status=0; EQUIV_RESET="rst_n=0 host_rst_n=0" $(EQUIVALENCE) $(@D)/equiv $(@D)/synth/srr.v $(@D)/synth/stages $(RTL) > $(@D)/equiv.log 2>&1 || status=$$?; \
 	  case $$status in 0) verdict="proved equal to the design";; 1) verdict="differs from the design";; *) verdict="no answer";; esac; \
 	  echo "mutant $*: $$verdict (exit $$status)" | tee $@
 

@@ -87,3 +87,42 @@ Notes
 The inputs can be changed on the make command line, for example
 ``make own-checks CHECK_DEF=/tmp/other.def``. ``CHECK_NETLIST`` and
 ``CHECK_CHAINS`` name the netlist and the chain table.
+
+Both revisions
+--------------
+
+``make signoff`` runs the five checks on the base and again on the respin
+(``CHECKS=build/checks/respin`` with the respin's DEF and netlist; the chains
+are the base's). These checks serve the two revisions beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - What it measures
+     - Bound, and the bad input that it was seen to fail on
+   * - ``checks/layer_compare.py`` (``make layer-compare``)
+     - XOR of every layer of the base and respin GDS, flattened, with the
+       layer names from the kit's KLayout layer table.
+     - Every front-end and contact layer identical, the same layers and top
+       cell in both. Fails on a copy with one cell moved by a site (the
+       respin's ``[[fault]]``) and on one with a rectangle added on Activ
+       (``tests/faults/move_cell.py``).
+   * - ``flow/base_digest.py --check`` (first step of ``make respin``)
+     - SHA-256 over the top cell's references to cells with front-end layers
+       and its own front-end shapes, against ``eco/base_frontend.sha256``.
+     - Equal digests. Fails on the moved-cell and added-Activ copies.
+   * - ``checks/antenna_markers.py`` (``make antenna-strict``)
+     - Markers of the kit's antenna deck made stricter at run time, on each
+       revision's GDS.
+     - No marker, except a metal ratio up to 220 on a rule Ant.b. Fails on
+       ``tests/cases/antenna_over.lyrdb`` (a ratio of 245).
+   * - ``flow/spare_map.py`` (``make spare-map``)
+     - Writes ``doc/spare_cells.csv`` (its first line is a comment that a
+       reader must skip) from both DEFs.
+     - Fails if a spare moved, changed type or is missing in the respin.
+
+``flow/eco_room.py`` measures the free tracks over the update stage and the
+flag's path in the base's detailed route (``runs/base_closure.rst``). It
+bounds nothing.
