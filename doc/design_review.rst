@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases came later from a reading of the plan and the requirements. Each
+set of cases came later from a reading of the plan and the requirements. The
+respin's clamp and flag, and the corrected size, had the same review (rows
+R3). Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -108,3 +110,27 @@ whether that cover exists and passes at the commit named in the README.
      - The core reset is taken at a clock edge, the table enables drop one cycle before the other flops clear, and the flops that drive the tables have no asynchronous clear.
      - Bench runs ``resets`` (fixed and seeded random resets): windows after a fixed ``rst_n`` are fitted without reloading the tables.
      - passes
+   * - R3-1
+     - The 2.0 ns reserve of the update stage was stated, not derived. A clamp of seven levels of unit-size spare gates 100 to 150 um apart takes about 2.0 ns at the slow corner, and a metal-only respin cannot repair a shortfall.
+     - serious
+     - A spare cluster of the patch's mix sits at the delta register, and the reserve is measured on the layout: 3.0 ns in the base, 1.29 ns left in the respin with the clamp in place.
+     - The respin's sign-off slack checks, and the stage's path in ``runs/respin.rst``.
+     - passes
+   * - R3-2
+     - The size section named a ceiling of 64,000 cells without saying which netlist it holds, and the routed layout has about 69,700 cells.
+     - minor
+     - The plan says that the limit holds the synthesized netlist, buffers and ties aside.
+     - Sign-off's size check.
+     - passes
+   * - R3-3
+     - The respin's RTL sits in the frozen RTL behind defines, while the requirements keep an ECO's RTL change as a patch applied to a copy.
+     - minor
+     - None in the RTL. One source holds both revisions, as the respin's delivery asks, and the base's elaboration is proved unchanged by the equivalence of the placed base. The layout's changes are scripts and gate patches in ``eco/``.
+     - ``make equiv`` and both sign-off runs.
+     - accepted, listed
+   * - R3-4
+     - The interface notes bounded a window's engine time at 188 cycles and left out the wait before the final solve: 190 cycles, so 63.3 cycles a window with three engines, above the 63 that the workload was held to.
+     - minor
+     - The notes give 190 cycles and 64 cycles a window, and the bench holds the workload to 64.
+     - ``FIGURE cycles_per_echo`` of the ``workload`` run in both revisions.
+     - passes (60)

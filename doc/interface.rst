@@ -162,10 +162,11 @@ block sustains one window every 84 ``clk`` cycles or fewer. The testbench's
 sustained workload reports the measured figure as ``FIGURE cycles_per_echo``.
 
 The solver's wait of at most two cycles bounds the engine time of a window at
-188 ``clk`` cycles: 34 for load and estimate, four iterations of 21, three
-solver turns of at most 18 between them (16 and the wait) and the final solve
-of 16. Three engines therefore sustain one window every 63 ``clk`` cycles or
-fewer, and the workload is held to that figure as well. The choice of engine
+190 ``clk`` cycles: 34 for load and estimate, four iterations of 21, and four
+solver turns of at most 18 (16 and the wait), three between the iterations and
+the final solve. Three engines therefore sustain one window every 64 ``clk``
+cycles or fewer (190 over three, rounded up), and the workload is held to that
+figure as well. The choice of engine
 for a window stays free, and any choice that keeps every engine busy while
 windows wait meets the figure.
 

@@ -326,6 +326,13 @@ functional constraints bound that stage to 5.30 ns, so that the flow repairs it
 and sign-off measures the reserve. The respin spends the reserve on the clamp,
 and its constraints time the stage to the period.
 
+The reserve was checked on the layout and not only stated. In the base the
+stage had 3.0 ns of the period free at the slow corner after the flow's
+extraction. The clamp, placed on the update stage's own spare cluster at the
+delta register (seven levels of unit-size gates), took about 1.7 ns of it, and
+the respin's stage has 1.29 ns of setup slack against the full period
+(``runs/respin.rst``).
+
 In the respin the flag's flop is a spare on the free-running clock, not on the
 solver's gated clock. It loads the flag of whatever stage 12 holds at every
 edge, so at the edge where the update register loads the last iteration it
@@ -451,8 +458,9 @@ Report queue and top level    2,000     4,349        the rest of the count (queu
 Total                         32,000    55,485
 ============================  ========  ===========  ==================================================
 
-The count is below the specification's ceiling of 64,000 cells, and the
-design is neither padded nor cut to meet the estimate. Scan flops, the clock
+The count is below the specification's limit of 64,000 cells, which holds
+the synthesized netlist, buffers and ties aside, and the design is neither
+padded nor cut to meet the estimate. Scan flops, the clock
 tree, repair buffers and spares bring the routed layout to about 69,700 cells.
 The reductions listed in ``runs/first_synthesis.rst`` (the solver's own input
 registers, accumulators presented as requests, tag stores in the input unit)
@@ -465,8 +473,13 @@ The block is one flat level with no hardened partition, so the sign-off
 command's timing of the routed layout is the flat timing of the whole block,
 and no separate flat-timing script is needed.
 
-The RTL is frozen at commit 112aab3, the last change to ``rtl/``. From there
-on an RTL change needs a reason from a report, a review or a failing test. The
+The base's RTL is frozen at commit 112aab3. From there on an RTL change needs
+a reason from a report, a review or a failing test. The one change since then
+adds the respin's clamp and flag behind the defines ``SRR_TIME_CLAMP`` and
+``SRR_UPDATE_FLAG`` (commit 05f8c66), so that one source holds both
+revisions. Without the defines the RTL elaborates to the base, which the
+equivalence check of the placed base against it proves at every build. The
+layout changes of the respin are scripts and gate patches in ``eco/``. The
 outline is fixed from the first routed layout at 52% utilization: a die of
 2261.76 x 1413.72 um (3,197,495 um2, 1.6:1), derived in the floorplan notes.
 

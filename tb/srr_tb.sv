@@ -10,7 +10,7 @@ module srr_tb;
   localparam int HOST_RESET_EDGE   = 4;       // two synchronizer flops, the acting edge and one of margin
   localparam int REPORT_SLOTS      = 256;
   localparam int CYCLE_LIMIT       = 84;
-  localparam int SOLVE_LOOP_LIMIT  = 63;      // 188 clk cycles of engine time per window over three engines
+  localparam int SOLVE_LOOP_LIMIT  = 64;      // 190 clk cycles of engine time per window over three engines
   localparam int FILL_OFFSET       = 251;     // reports read before the fill, so the read pointer is 253 when full
   localparam int DRAIN_REPORTS     = 128;
   localparam int DRAIN_CYCLES      = 2;       // host_clk cycles per report with rpt_ready high
