@@ -78,3 +78,63 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 1,092,363 cells + 533,858 macros, 52.15%
      - ``signoff.rst``
+   * - Capture registers fenced below each buffer
+     - 5a55faa (scratch)
+     - global route
+     - +0.435 (global route)
+     - 0
+     - +0.100 (global route)
+     - 27 tracks
+     - n/a
+     - not routed further
+     - ``base_closure.rst``
+   * - Capture registers fenced below the middle buffer
+     - 5a55faa (scratch)
+     - global route
+     - +0.299 (global route)
+     - 0
+     - +0.100 (global route)
+     - 213 tracks
+     - n/a
+     - not routed further
+     - ``base_closure.rst``
+   * - Base with the SRAM lead, diodes and update-stage spares
+     - 5a55faa
+     - GDS
+     - +0.726 (flow's extraction)
+     - 0
+     - +0.078 (flow's extraction)
+     - 0
+     - 0 (router)
+     - 1,102,801 cells + 533,858 macros, 52.5%
+     - ``base_closure.rst``
+   * - Respin, first build
+     - 48c35ed
+     - sign-off, failed fanout and crossings
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - n/a (metal only)
+     - 0 (router)
+     - base's placement
+     - ``respin.rst``
+   * - Base, sign-off recorded
+     - ba29d9e
+     - sign-off
+     - +0.926 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast, shift)
+     - 0
+     - 0 (DRC and router)
+     - 1,112,296 cells + 533,858 macros, 52.79%
+     - ``signoff.rst``
+   * - Respin, sign-off recorded
+     - ba29d9e
+     - sign-off
+     - +0.926 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast, shift)
+     - n/a (metal only)
+     - 0 (DRC and router)
+     - 1,112,296 cells + 533,858 macros, 52.79%
+     - ``signoff.rst``, ``respin.rst``

@@ -1,10 +1,15 @@
-Sign-off run
-============
+Sign-off runs
+=============
 
-The whole sign-off command ran on the layout of the fixed outline, with the
-lockup latch listed under ``[[allow]]`` and the bound on the solver's update
-stage in the constraints, with ``--record``, and gave ``SIGNOFF PASS``. The project's own checks
-(``make own-checks``) passed on the same layout. The verdict lines of the run:
+Both revisions were signed off on the layouts of commit ba29d9e (flow,
+constraints and changes as committed there), each with the whole sign-off
+command and ``--record``, and both gave ``SIGNOFF PASS``. The project's own
+checks, the equivalence of each change, the layer comparison and the strict
+antenna deck passed on the same layouts. These are the runs that
+``runs/signoff.csv`` records.
+
+Base
+----
 
 .. code-block:: text
 
@@ -12,85 +17,146 @@ stage in the constraints, with ``--record``, and gave ``SIGNOFF PASS``. The proj
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 11 s
-   PASS  bench        16 of 16 items passed, 13 s
-   PASS  placement    3 of 3 items passed, 32 s
-   PASS  coverage     3 of 3 items passed, 37 s
-   PASS  structure    7 of 7 items passed, 41 s
-   PASS  grid         7 of 7 items passed, 66 s
-   PASS  antenna      1 of 1 items passed, 69 s
-   PASS  crossings    7 of 7 items passed, 89 s
-   PASS  equiv        6 of 6 items passed, 108 s
-   PASS  parasitics   3 of 3 items passed, 113 s
-   PASS  electrical   19 of 19 items passed, 117 s
-   PASS  slack        42 of 42 items passed, 118 s
-   PASS  corners      12 of 12 items passed, 118 s
-   PASS  macros       15 of 15 items passed, 122 s
-   PASS  constrained  19 of 19 items passed, 203 s
-   PASS  clocks       16 of 16 items passed, 204 s
-   PASS  exceptions   3 of 3 items passed, 204 s
-   PASS  sdc          23 of 23 items passed, 204 s
-   PASS  gatesim      24 of 24 items passed, 232 s
-   PASS  power        4 of 4 items passed, 316 s
-   PASS  routing      6 of 6 items passed, 349 s
-   PASS  ir           2 of 2 items passed, 403 s
-   PASS  mutants      2 of 2 items passed, 432 s
-   PASS  lvs          12 of 12 items passed, 598 s
-   PASS  drc          3 of 3 items passed, 607 s
-   PASS  rtl          7 of 7 items passed, 650 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  bench        16 of 16 items passed, 21 s
+   PASS  coverage     3 of 3 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  placement    3 of 3 items passed, 69 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  antenna      1 of 1 items passed, 100 s
+   PASS  crossings    7 of 7 items passed, 119 s
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  parasitics   3 of 3 items passed, 159 s
+   PASS  electrical   19 of 19 items passed, 160 s
+   PASS  macros       15 of 15 items passed, 164 s
+   PASS  corners      12 of 12 items passed, 164 s
+   PASS  slack        42 of 42 items passed, 165 s
+   PASS  clocks       16 of 16 items passed, 274 s
+   PASS  constrained  19 of 19 items passed, 274 s
+   PASS  exceptions   3 of 3 items passed, 274 s
+   PASS  sdc          23 of 23 items passed, 275 s
+   PASS  gatesim      24 of 24 items passed, 275 s
+   PASS  power        4 of 4 items passed, 369 s
+   PASS  routing      6 of 6 items passed, 378 s
+   PASS  mutants      2 of 2 items passed, 415 s
+   PASS  ir           2 of 2 items passed, 455 s
+   PASS  lvs          12 of 12 items passed, 626 s
+   PASS  drc          3 of 3 items passed, 634 s
+   PASS  rtl          7 of 7 items passed, 670 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS srr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The first run of the fixed outline failed two checks. ``structure`` found the
-lockup latch of the last scan chain, which is now listed with its reason, and
-``record`` found no row in ``runs/signoff.csv``. A second run with
-``--record`` passed. A path report of that layout then showed that the stage
-from the solver's delta register to its update register had only 1.858 ns of
-setup slack at the slow corner, short of the 2.0 ns that the later clamp
-needs. The functional constraints now bound that stage to 5.30 ns, the flow
-repairs it, and this third run measures it: the stage has 0.846 ns left under
-its bound after the flow's extraction, 2.85 ns of the period.
+Before this run, a run of the same layout failed ``crossings``: chain 7 ended
+on the first stage of the queue's core-up synchronizer, whose name has no bit
+index and slipped past the flow's first-stage patterns. The pattern was fixed
+and the layout rebuilt (commit 3401477).
 
-===================================  ==============  ===============
-Run                                  Update stage    Verdict
-===================================  ==============  ===============
-First, fixed outline                 1.858 ns        FAIL (2 checks)
-Second, with ``--record``            1.858 ns        PASS
-Third, update stage bounded          2.85 ns         PASS
-===================================  ==============  ===============
+Respin
+------
 
-``make signoff`` from a clean checkout of commit 88e8cf0, with an empty build
-folder, rebuilt the layout to GDS, gave ``SIGNOFF PASS`` with every recorded
-figure within the 2% of ``runs/signoff.csv`` (record 16 of 16), and passed the
-own checks with the figures below. The lock check was not applicable there,
-since that checkout had no locked limits beside it.
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 16 s
+   PASS  placement    3 of 3 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  antenna      1 of 1 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 86 s
+   PASS  coverage     3 of 3 items passed, 103 s
+   PASS  crossings    7 of 7 items passed, 104 s
+   PASS  parasitics   3 of 3 items passed, 130 s
+   PASS  electrical   19 of 19 items passed, 133 s
+   PASS  slack        42 of 42 items passed, 139 s
+   PASS  corners      12 of 12 items passed, 145 s
+   PASS  macros       15 of 15 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  mutants      2 of 2 items passed, 230 s
+   PASS  clocks       16 of 16 items passed, 236 s
+   PASS  constrained  19 of 19 items passed, 236 s
+   PASS  exceptions   3 of 3 items passed, 236 s
+   PASS  sdc          23 of 23 items passed, 237 s
+   PASS  gatesim      24 of 24 items passed, 249 s
+   PASS  frozen       7 of 7 items passed, 313 s
+   PASS  power        4 of 4 items passed, 347 s
+   PASS  routing      6 of 6 items passed, 420 s
+   PASS  ir           2 of 2 items passed, 472 s
+   PASS  lvs          12 of 12 items passed, 695 s
+   PASS  drc          3 of 3 items passed, 701 s
+   PASS  rtl          7 of 7 items passed, 745 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srr_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The respin's ``frozen`` check compares its DEF with the base's routed DEF: 0
+changes of ports, placement, base layers, clock tree, pins, pin order and
+outline, with 0 cells added, removed, resized or moved and 71 nets rerouted.
+Its first run failed ``electrical`` (the sign bit's fanout of 23) and
+``crossings`` (a scan chain ending on a synchronizer's source flop), as
+``runs/respin.rst`` and the crossing entries of both configurations now
+handle. ``--only faults`` then planted the moved-cell fault in 378 s and saw
+the layer comparison fail.
 
 Figures
 -------
 
-==========================================  ============================
-Figure                                      Value
-==========================================  ============================
-Setup slack, func, slow corner              +0.635 ns
-Hold slack, func and shift, fast corner     +0.069 ns and +0.055 ns
-Setup slack, shift, slow corner             +18.84 ns
-Clock skew, port skew                       0.240 ns, 0.122 ns
-Clock latency, clock slew (typical)         1.840 ns, 68.2 ps
-Static IR drop, worst rail                  0.114% (1.37 mV)
-Power on the workload, typical corner       50.2 mW
-Utilization, die                            52.15%, 2261.76 x 1413.72 um
-Placed cells, cell area                     67,009, 1,092,363 um2
-Synthesized cells (logic cells)             55,575 (53,919)
-Router violations, DRC markers, LVS         0, 0, clean
-Coverage: lines, branches                   99.0%, 97.3%
-Mutants caught: all, control                26 of 30, 16 of 20
-Cycles per echo (workload run)              60
-==========================================  ============================
+==========================================  ======================  ======================
+Figure                                      Base                    Respin
+==========================================  ======================  ======================
+Setup slack, func, slow corner              +0.926 ns               +0.926 ns
+Hold slack, func, fast corner               +0.095 ns               +0.095 ns
+Hold slack, shift, fast corner              +0.027 ns               +0.027 ns
+Setup slack, shift, slow corner             +18.11 ns               +18.11 ns
+Clock latency, skew, port skew              2.258, 0.187, 0.101 ns  2.258, 0.187, 0.101 ns
+Clock slew (typical)                        70.2 ps                 70.2 ps
+Static IR drop, worst rail                  0.096% (1.16 mV)        0.096% (1.16 mV)
+Power on the workload, typical corner       51.03 mW                51.04 mW
+Utilization, die                            52.79%, 2261.76 x       52.79%
+                                            1413.72 um
+Placed cells, cell area                     70,000, 1,112,296 um2   70,000, 1,112,296 um2
+Synthesized cells (logic cells)             55,335 (53,863)         55,065 (53,672)
+Router violations, DRC markers, LVS         0, 0, clean             0, 0, clean
+Coverage: lines, branches                   98.97%, 97.34%          98.98%, 97.37%
+Mutants caught: all, control                28 of 30, 17 of 20      28 of 30, 16 of 20
+Cycles per echo (workload run)              60                      60
+Own checks (``make own-checks``)            5 of 5 pass             5 of 5 pass
+Strict antenna deck, markers                0                       0
+==========================================  ======================  ======================
 
-Not run or not judged: the kit's extra DRC decks (left out as at a release of
-over 10,000 cells), density rules, the inside of the SRAM macros (the kit's
-black boxes). The IR drop is fed over all of the block's TopMetal2 straps as
-supply pins, so the chip's own feed points can add to it.
+The worst hold, +0.027 ns, is in shift mode at the fast corner, from the
+queue's core-up flag into its synchronizer, a path that only shift times with
+both clocks in phase. The worst functional hold is +0.095 ns. The respin's
+synthesized count is lower than the base's because its netlist is the
+resynthesized respin RTL, which sign-off's equivalence check compares with
+the ECO layout.
+
+Layer comparison
+----------------
+
+``make layer-compare`` (167 s) found every front-end and contact layer
+identical and these metal and via layers changed, counted in polygons of the
+XOR:
+
+========  ======  ======  ======  ======  ======  ======  ======  ======
+Layer     Metal2  Via1    Via2    Metal3  Via3    Metal4  Via4    Metal5
+========  ======  ======  ======  ======  ======  ======  ======  ======
+Polygons  2250    247     646     820     90      242     34      59
+========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Metal1, TopMetal1 and TopMetal2 are unchanged.
+
+Not run or not judged
+---------------------
+
+* The kit's extra DRC decks are left out of these runs (``extra_rules =
+  false``). They were run once on both GDS apart (section Release).
+* Density rules, and the inside of the SRAM macros (the kit's black boxes).
+* The IR drop is fed over all of the block's TopMetal2 straps as supply pins,
+  so the chip's own feed points can add to it.
