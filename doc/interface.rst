@@ -61,13 +61,13 @@ Revisions
 The base and the respin have the same ports, links and timing. They differ
 only in the content of a report (``doc/plan.rst``, section Respin):
 
-=============  ==============================  ==============================================
-Revision       ``rpt_data[63]``                Time update in each iteration
-=============  ==============================  ==============================================
-base           always 0                        as the fit gives it
-respin         1 when the last update exceeded limited to half a sample either way
-               a sixteenth of a sample
-=============  ==============================  ==============================================
+=========  ======================================  ==================================
+Revision   ``rpt_data[63]``                        Time update in each iteration
+=========  ======================================  ==================================
+base       always 0                                as the fit gives it
+respin     1 when the last update exceeded a       limited to half a sample either
+           sixteenth of a sample                   way
+=========  ======================================  ==================================
 
 A window whose fit never needs more than half a sample in one iteration gets
 the same report from both revisions, except for bit 63.

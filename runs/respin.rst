@@ -12,13 +12,13 @@ stage's netlist against the RTL with the changes made so far.
 Stages
 ------
 
-========  =====  ======  =======  ==========  =======  ===============================
-Change    Gates  Spares  Nets     Router      Run      Equivalence with the RTL
-                 used    rerouted violations  time     (changes so far)
-========  =====  ======  =======  ==========  =======  ===============================
-Clamp     23     25      42       0           5 s      equivalent, ``SRR_TIME_CLAMP``
-Flag      11     15      29       0           5 s      equivalent, both defines
-========  =====  ======  =======  ==========  =======  ===============================
+========  =====  ======  ========  ==========  ====  ===============================
+Change    Gates  Spares  Nets      Router      Run   Equivalence with the RTL
+                 used    rerouted  violations  time  (changes so far)
+========  =====  ======  ========  ==========  ====  ===============================
+Clamp     23     25      42        0           5 s   equivalent, ``SRR_TIME_CLAMP``
+Flag      11     15      29        0           5 s   equivalent, both defines
+========  =====  ======  ========  ==========  ====  ===============================
 
 Besides its gates, the clamp takes two spare buffers that share the loads of
 the delta register's sign bit, and the flag takes the spare flop, a small and
@@ -54,16 +54,15 @@ Timing of the changed paths
 From the flow's extraction of each final layout, slow corner, with the
 constraints of each revision:
 
-=================================================  ============  ==========
-Path                                               Base          Respin
-=================================================  ============  ==========
-Delta register to update register, setup           +1.017 ns     +1.289 ns
-                                                   under 5.30 ns against
-                                                   (3.0 ns of    7.30 ns
-                                                   reserve)
-Flag flop to the queue's bit-63 pin, hold          tie cell      +0.083 ns
-Delta register to the flag flop, setup             no path       +3.790 ns
-=================================================  ============  ==========
+=============================================  ==================  ==================
+Path, slow corner                              Base                Respin
+=============================================  ==================  ==================
+Delta register to update register, setup       +1.017 ns under     +1.289 ns against
+                                               the 5.30 ns bound   the 7.30 ns period
+                                               (3.0 ns reserve)
+Flag flop to the queue's bit-63 pin, hold      (tie cell)          +0.083 ns
+Delta register to the flag flop, setup         (no path)           +3.790 ns
+=============================================  ==================  ==================
 
 The clamp took about 1.7 ns of the reserve.
 

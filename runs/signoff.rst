@@ -152,11 +152,30 @@ Polygons  2250    247     646     820     90      242     34      59
 
 Metal1, TopMetal1 and TopMetal2 are unchanged.
 
+Release
+-------
+
+``signoff run --release`` ran on both configurations on the same layouts:
+
+===========================  ==============================================  ======
+Configuration                Verdict                                         Time
+===========================  ==============================================  ======
+``signoff/srr.toml``         SIGNOFF PASS, 30 passed, record 16 of 16        811 s
+``signoff/srr_respin.toml``  SIGNOFF PASS, 32 passed, faults and record 16   1425 s
+                             of 16 among them
+===========================  ==============================================  ======
+
+The kit's extra DRC rules ran once on each GDS, apart from these runs, from a
+copy of each configuration with ``extra_rules = true`` and a patience of 20,
+with ``--only drc`` and an output folder of its own. Both passed: 862 KLayout
+rules, no marker, in 2296 s (base) and 2320 s (respin). The SRAMs' insides
+(the kit's black boxes) and density were not checked.
+
 Not run or not judged
 ---------------------
 
-* The kit's extra DRC decks are left out of these runs (``extra_rules =
-  false``). They were run once on both GDS apart (section Release).
+* The kit's extra DRC decks are left out of the sign-off runs
+  (``extra_rules = false``). They were run once on both GDS apart (above).
 * Density rules, and the inside of the SRAM macros (the kit's black boxes).
 * The IR drop is fed over all of the block's TopMetal2 straps as supply pins,
   so the chip's own feed points can add to it.
