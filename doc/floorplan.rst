@@ -141,6 +141,21 @@ core point lies more than 150 um from a spare of any type. Spare gates are
 dont_touch and spare flops are not, since the tree builder refuses a flop that
 it may not touch.
 
+One more cluster of 71 cells sits at the mean place of the solver's delta
+register, for the respin's clamp and flag. It holds half again as many gates
+of each type as their patch needs (18 and2, 15 nor2, 9 nand2, 6 a21oi, 3 or2),
+three each of o21ai and inv, two of each other type, two ``sg13g2_buf_4`` for
+the route to the queue's bit-63 pin and two flops. ``runs/base_closure.rst``
+derives it.
+
+Antenna diodes
+--------------
+
+The SRAM abstracts carry no antenna values, so the global-route stage puts an
+``sg13g2_antennanp`` beside every SRAM input pin and beside every gate input on
+a net that an SRAM drives, 1,889 in all, before the router's own antenna
+repair.
+
 Window-buffer gaps
 ------------------
 
