@@ -171,6 +171,34 @@ with ``--only drc`` and an output folder of its own. Both passed: 862 KLayout
 rules, no marker, in 2296 s (base) and 2320 s (respin). The SRAMs' insides
 (the kit's black boxes) and density were not checked.
 
+Clean checkout
+--------------
+
+``bash .ci/run`` ran on a clean clone of commit e2d42c5 with an empty build
+folder and an empty ``HOME``, and passed every step in 4,357 s:
+
+=================  ======  ============================================
+Step               Time    Result
+=================  ======  ============================================
+``model-check``    2 s     both revisions within the precision bounds
+``bench-sim``      24 s    every run of both revisions
+``flow-ci``        46 s    placement report and floorplan check
+``equiv``          35 s    placed netlist equivalent to the RTL
+``early``          55 s    early sign-off
+``signoff``        3714 s  base and respin ``SIGNOFF PASS``, record 16
+                           of 16 on each, own checks 5 of 5 on each,
+                           both changes equivalent, layers compared,
+                           strict antenna deck 0 markers
+``handoff``        481 s   views of both revisions written and read back
+=================  ======  ============================================
+
+The rebuilt layouts gave the recorded figures exactly (setup +0.92625 and
++0.92623 ns, hold +0.026745 and +0.026743 ns), and the rebuilt base matched
+the committed front-end digest, so ``make signoff`` rebuilds what the README
+gives. The lock check was not applicable there, since that clone had no
+locked limits beside it. The commits after e2d42c5 change only documents.
+This is release 1.0, tagged ``v1.0``.
+
 Not run or not judged
 ---------------------
 
