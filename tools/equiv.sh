@@ -53,7 +53,7 @@ if [ -n "${EQUIV_RESET:-}" ]; then
   for pair in $EQUIV_RESET; do
     resets+="${pair%%=*}: ${pair#*=}, "
   done
-  printf 'reset: {%s}\nreset_cycles: 16\n' "${resets%, }" >> "$folder/job.yaml"
+  printf 'reset: {%s}\nreset_cycles: 16\nunset_registers: chosen_after_reset\n' "${resets%, }" >> "$folder/job.yaml"
 fi
 
 # CHECK
