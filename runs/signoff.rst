@@ -197,7 +197,7 @@ The rebuilt layouts gave the recorded figures exactly (setup +0.92625 and
 the committed front-end digest, so ``make signoff`` rebuilds what the README
 gives. The lock check was not applicable there, since that clone had no
 locked limits beside it. The commits after e2d42c5 change only documents.
-This is release 1.0, tagged ``v1.0``.
+This is release 1.0, commit ``c753fb1`` (``doc/releases.rst``).
 
 Not run or not judged
 ---------------------

@@ -1,0 +1,25 @@
+Releases
+========
+
+A release is named by its commit. Each row gives the designs it holds, the
+sign-off runs that judged them and what stayed open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Designs and revisions
+     - Sign-off runs
+     - Open at release
+   * - 1.0
+     - ``c753fb14cb9d3645e77a8f2521410fd407ffa7aa``
+     - ``srr`` base (``design.json``) and its metal-only respin
+       (``designs/srr_respin.json``), layouts from commit ``ba29d9e``
+     - ``signoff/srr.toml`` and ``signoff/srr_respin.toml``: ``SIGNOFF PASS``
+       with record 16 of 16, and ``--release`` ``SIGNOFF PASS`` on both
+       (``runs/signoff.rst``)
+     - size 55,335 cells against the planned 32,000, small hold margins
+       (+0.027 ns shift, +0.095 ns func), one global-route track of margin at
+       the third window buffer, IR fed at every TopMetal2 strap, density rules
+       not run, mutants 15, 99, 28, 102 and 104 listed
