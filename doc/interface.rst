@@ -58,7 +58,9 @@ were transferred. Configuration packets and reserved headers produce no report.
 Revisions
 ---------
 
-The base and the respin have the same ports, links and timing. They differ
+The base, the respin and the compact stepping have the same ports, links and
+timing. The compact stepping reports exactly what the respin reports
+(``doc/plan.rst``, section Compact stepping). The base and the respin differ
 only in the content of a report (``doc/plan.rst``, section Respin):
 
 =========  ======================================  ==================================
@@ -107,7 +109,11 @@ cycle                                      robin. The order among them is free a
                                            not change any result. An engine has at most
                                            one request pending, so a request waits at
                                            most two cycles and a solve loop takes at
-                                           most 20 ``clk`` cycles.
+                                           most 20 ``clk`` cycles. In the compact
+                                           stepping the solver also keeps apart the
+                                           requests that would share a multiplier, a
+                                           request waits at most four cycles and the
+                                           loop still takes at most 20.
 Report write against the host's read of    Cannot occur. The host reads only committed
 the same slot                              slots, and a slot is written again only after
                                            the host has read it and it was reallocated.
@@ -164,7 +170,8 @@ sustained workload reports the measured figure as ``FIGURE cycles_per_echo``.
 The solver's wait of at most two cycles bounds the engine time of a window at
 190 ``clk`` cycles: 34 for load and estimate, four iterations of 21, and four
 solver turns of at most 18 (16 and the wait), three between the iterations and
-the final solve. Three engines therefore sustain one window every 64 ``clk``
+the final solve. In the compact stepping a turn is 14 cycles and a wait of at
+most four, so the same bounds hold. Three engines therefore sustain one window every 64 ``clk``
 cycles or fewer (190 over three, rounded up), and the workload is held to that
 figure as well. The choice of engine
 for a window stays free, and any choice that keeps every engine busy while

@@ -466,6 +466,145 @@ The reductions listed in ``runs/first_synthesis.rst`` (the solver's own input
 registers, accumulators presented as requests, tag stores in the input unit)
 are left for a later area-recovery release and stay open.
 
+Compact stepping
+----------------
+
+The compact stepping (design ``srr_compact``) is a full-mask stepping of the
+same block. It keeps the top ``srr``, its ports, clocks, modes, the 11 macros,
+every target of the base and the respin's function (clamp and flag), and every
+report is bit-exact with the respin's. It recovers area that costs no
+function, by three means that the define ``SRR_COMPACT`` selects in the same
+RTL source:
+
+* The solver has no input registers. Stage 1 reads the granted engine's
+  accumulators, amplitude, time and last flag straight from the engine, and
+  stage 11 reads amplitude, time and last flag there again.
+* Each engine's accumulators are its request. The 175-flop request register
+  goes, and the engine raises its request in the cycle before its last sum.
+* The solver's 26 product halves run on 14 16x8 multipliers. Each of 12
+  multipliers serves one stage-2 product and one product of an odd stage
+  (3, 5, 7, 9 or 11), and two serve stage 9 alone.
+* The window's slot, channel and timestamp ride in the unused bits 15:11 of
+  the first nine words of its buffer entry. The engine's intake registers for
+  them and its 8-entry tag store go, and the engine collects the tags while it
+  reads the window.
+
+Multiplier sharing
+~~~~~~~~~~~~~~~~~~
+
+A request in stage register ``k`` forms the products of stage ``k + 1``, so a
+request in register 1 uses the stage-2 multipliers and a request in register
+2, 4, 6, 8 or 10 uses those of an odd stage. A shared multiplier takes its
+operands from stage register 1 whenever that register holds a request, and
+from its odd stage's register otherwise.
+
+The solver grants a request at an edge unless a grant was made at the edge
+before, or a request sits in register 2, 4, 6 or 8. Such a request would reach
+register 4 to 10 just as the new one reaches register 1, and both would need
+the same multipliers. Requests that are further on have no product ahead of
+them and do not hold a grant back. Among the requests that may be granted the
+choice stays round robin after the last grant.
+
+Two requests therefore never use one multiplier in the same cycle, no product
+is split over two edges, and no stage holds more logic than in the base, apart
+from the operand multiplexer in front of each shared multiplier.
+
+================  ==========================  ===================================
+Multiplier        Stage-2 use                 Odd-stage use
+================  ==========================  ===================================
+1 to 6            low halves (signed 16 x     ``n_v r_a`` halves (stage 7),
+                  unsigned 8) of ``a e``,     ``n_a r_det`` and ``n_q r_det``
+                  ``c c``, ``e u``, ``c z``,  halves (stage 11), signed 16 x
+                  ``c u``, ``a z``            unsigned 8
+7 to 12           high halves (signed 16 x    ``m_a r0_a`` halves (stage 3),
+                  signed 8) of the same six   ``r0_a t_a`` halves (stage 5),
+                                              ``m r0`` halves (stage 7), unsigned
+                                              16 x unsigned 8, as a 17 x 9 signed
+                                              product whose sign bits follow the use
+13, 14            none                        ``r0 t`` halves (stage 9)
+================  ==========================  ===================================
+
+Grant wait
+~~~~~~~~~~
+
+Let ``E0`` be the edge at which an engine's last product enters its sums. The
+request is valid in the cycle before, so the registered grant loads at
+``E0 + w`` and stage 1 at ``E1 + w``. A request waits for at most two other
+requests, one for each other engine, and each grant holds the next one back
+for one cycle, so three requests raised in one cycle are granted at waits of
+0, 2 and 4. A request that meets a request in flight of the other parity waits
+one cycle more, but then at most one request is still ahead of it, since the
+engine of the request in flight has no request of its own: 1 + 2 = 3. The wait
+``w`` is therefore 0 to 4 cycles.
+
+Solve loop
+~~~~~~~~~~
+
+==========================================================  ===================
+Step                                                        Edges
+==========================================================  ===================
+Last product into the sums, request valid in the cycle      ``E0``
+before
+Arbitration wait ``w`` (parity and three engines)           0 to 4
+Stage 1 reads the sums (the edge after the grant)           1
+Solver stages 2 to 13                                       12
+Engine address register loads from the update register      1
+Table and buffer macros sample the address                  1
+Read data captured                                          1
+Total                                                       16 + w, at most 20
+==========================================================  ===================
+
+The sums must hold until stage 1 has taken them, at the edge after the grant.
+They do, because the engine starts its next iteration only on the solver's
+response, as in the base. A solver turn between two iterations is 14 + w
+cycles, at most 18, the same bound as in the base, so an engine still takes
+at most 190 cycles a window (34, four iterations of 21, and four turns of at
+most 18) and three engines at most 64 cycles a window.
+
+The engine's assertion ``solve_loop_bound`` fails when the loop takes 21 edges
+or more, and the solver's ``grant_wait_bound`` when a request waits five
+cycles or more. The solver's ``shared_multiplier`` assertion fails when a
+request sits in register 1 while another sits in register 2, 4, 6, 8 or 10.
+
+Stage 1 now holds the grant multiplexer, the wire from the engine tiles and
+the normalization in one period. The accumulators sit 0.9 to 1.35 mm from
+the solver's middle, so the floorplan places stage 1 where the three request
+buses meet, and the placed timing of stage 1 is read before routing.
+
+Window tags
+~~~~~~~~~~~
+
+The input unit writes word ``k`` of a window (``k`` from 0 to 8) with bits
+15:11 set to bits ``5k + 4`` to ``5k`` of the tag ``{timestamp, channel,
+slot}`` (44 bits, bit 44 zero), and bits 15:11 of the other words to zero.
+The engine captures bits 15:11 beside the sample of every word it reads and
+shifts the first nine into its tag register. The tags then hold from the end
+of the window's load to the start of the next window's load, which follows the
+last response, so the solver's report reads the right window's tags.
+
+Size plan
+~~~~~~~~~
+
+The plan starts from the first synthesis of the base (55,485 cells):
+
+============================  ========  ========  =================================================
+Unit                          1.0       Compact   Change
+============================  ========  ========  =================================================
+Solver                        22,678    15,400    no input registers (597 flops), 14 multipliers
+                                                  instead of 26 (about 600 cells each), less the
+                                                  operand multiplexers and sign controls
+Engine (each of 3)            8,722     8,100     no request register (175 flops), no intake tag
+                                                  registers (44) and no tag store (352 flops and
+                                                  its multiplexers), plus a 44-bit tag shift
+                                                  register
+Input unit                    2,292     2,350     tag bits written into the buffer words
+Report queue and top level    4,349     4,350     unchanged
+Total                         55,485    46,400    goal 48,000 synthesized cells
+============================  ========  ========  =================================================
+
+At the base's ratio of routed to synthesized area, the compact's die at 52%
+utilization and 1.6:1 is about 2,170 x 1,360 um (2.95 mm2 or less).
+
 Sign-off and RTL freeze
 -----------------------
 
