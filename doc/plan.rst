@@ -494,20 +494,29 @@ Multiplier sharing
 
 A request in stage register ``k`` forms the products of stage ``k + 1``, so a
 request in register 1 uses the stage-2 multipliers and a request in register
-2, 4, 6, 8 or 10 uses those of an odd stage. A shared multiplier takes its
-operands from stage register 1 whenever that register holds a request, and
-from its odd stage's register otherwise.
+2, 4, 6 or 10 uses those of its odd stage (the stage-9 products have
+multipliers of their own). A shared multiplier takes its operands from stage
+register 1 whenever that register holds a request, and from its odd stage's
+register otherwise.
 
 The solver grants a request at an edge unless a grant was made at the edge
-before, or a request sits in register 2, 4, 6 or 8. Such a request would reach
-register 4 to 10 just as the new one reaches register 1, and both would need
-the same multipliers. Requests that are further on have no product ahead of
-them and do not hold a grant back. Among the requests that may be granted the
-choice stays round robin after the last grant.
+before, or a request sits in register 2, 4 or 8. Such a request reaches
+register 4, 6 or 10 just as the new one reaches register 1, and both would
+need the same multipliers. A request in register 6 reaches register 8, whose
+products are not shared, and requests further on have no product ahead of
+them, so they do not hold a grant back. Among the requests that may be granted
+the choice stays round robin after the last grant.
 
-Two requests therefore never use one multiplier in the same cycle, no product
-is split over two edges, and no stage holds more logic than in the base, apart
-from the operand multiplexer in front of each shared multiplier.
+Two requests therefore never use one multiplier in the same cycle and no
+product is split over two edges. Each shared stage gains the operand
+multiplexer in front of its multipliers, and the six 17 x 9 multipliers are a
+little deeper than the 16 x 8 ones they replace.
+
+An engine's request is valid for one cycle. The solver's pending register
+holds it until the grant, and the engine raises no new request before its
+response (``request_when_idle``), so a request is granted exactly once. A
+flush clears the engines' requests and the solver's pending requests, grant
+and stage valid bits at the same edge.
 
 ================  ==========================  ===================================
 Multiplier        Stage-2 use                 Odd-stage use
@@ -529,13 +538,14 @@ Grant wait
 
 Let ``E0`` be the edge at which an engine's last product enters its sums. The
 request is valid in the cycle before, so the registered grant loads at
-``E0 + w`` and stage 1 at ``E1 + w``. A request waits for at most two other
+``E0 + w`` and stage 1 at the edge after (``E0 + 1 + w``). A request waits for at most two other
 requests, one for each other engine, and each grant holds the next one back
 for one cycle, so three requests raised in one cycle are granted at waits of
 0, 2 and 4. A request that meets a request in flight of the other parity waits
 one cycle more, but then at most one request is still ahead of it, since the
 engine of the request in flight has no request of its own: 1 + 2 = 3. The wait
-``w`` is therefore 0 to 4 cycles.
+``w`` is therefore 0 to 4 cycles. With a fourth engine it would reach 6 and
+break the 20-edge loop, so the compact stepping keeps three.
 
 Solve loop
 ~~~~~~~~~~
@@ -564,7 +574,7 @@ most 18) and three engines at most 64 cycles a window.
 The engine's assertion ``solve_loop_bound`` fails when the loop takes 21 edges
 or more, and the solver's ``grant_wait_bound`` when a request waits five
 cycles or more. The solver's ``shared_multiplier`` assertion fails when a
-request sits in register 1 while another sits in register 2, 4, 6, 8 or 10.
+request sits in register 1 while another sits in register 2, 4, 6 or 10.
 
 Stage 1 now holds the grant multiplexer, the wire from the engine tiles and
 the normalization in one period. The accumulators sit 0.9 to 1.35 mm from
@@ -577,33 +587,64 @@ Window tags
 The input unit writes word ``k`` of a window (``k`` from 0 to 8) with bits
 15:11 set to bits ``5k + 4`` to ``5k`` of the tag ``{timestamp, channel,
 slot}`` (44 bits, bit 44 zero), and bits 15:11 of the other words to zero.
-The engine captures bits 15:11 beside the sample of every word it reads and
-shifts the first nine into its tag register. The tags then hold from the end
+The engine captures bits 15:11 beside the sample of every word it reads, and
+shifts those of words 0 to 8 of the window's load pass into its tag register.
+The reads of the iterations never shift it (``tags_held_in_fit``). The tags then hold from the end
 of the window's load to the start of the next window's load, which follows the
 last response, so the solver's report reads the right window's tags.
 
 Size plan
 ~~~~~~~~~
 
-The plan starts from the first synthesis of the base (55,485 cells):
+The figures come from synthesis with the four units kept in place, so that
+each unit is built with the timing of the whole design and the units add up to
+the whole (``runs/compact_synthesis.rst``). On that basis release 1.0 has
+55,264 cells, and the first synthesis's "queue and top level" of 4,349 was
+mostly the units' growth in context. Inside a unit, each gate counts for the
+registers that it feeds.
 
-============================  ========  ========  =================================================
-Unit                          1.0       Compact   Change
-============================  ========  ========  =================================================
-Solver                        22,678    15,400    no input registers (597 flops), 14 multipliers
-                                                  instead of 26 (about 600 cells each), less the
-                                                  operand multiplexers and sign controls
-Engine (each of 3)            8,722     8,100     no request register (175 flops), no intake tag
-                                                  registers (44) and no tag store (352 flops and
-                                                  its multiplexers), plus a 44-bit tag shift
-                                                  register
-Input unit                    2,292     2,350     tag bits written into the buffer words
-Report queue and top level    4,349     4,350     unchanged
-Total                         55,485    46,400    goal 48,000 synthesized cells
-============================  ========  ========  =================================================
+Release 1.0's solver spends 13,568 logic cells on its 26 product halves
+(387 to 559 cells each with its register), 2,250 on stage 1 and 597 flops on
+its input registers. Each engine spends 1,194 cells on its tag store, 341 on
+the tag registers and their read multiplexer, 178 on its request register and
+44 on its intake tag registers.
 
-At the base's ratio of routed to synthesized area, the compact's die at 52%
-utilization and 1.6:1 is about 2,170 x 1,360 um (2.95 mm2 or less).
+================================  =========  ========  ===================================================
+Change                            Unit       Cells     Basis
+================================  =========  ========  ===================================================
+No input registers                solver     -600      597 flops and 3 clock gates
+14 shared multipliers for 26      solver     -5,100    six shared signed x unsigned (524 logic cells each)
+uses                                                   and six shared 17 x 9 (611), two unshared (505),
+                                                       all 8.3% larger in place, against 13,568; every
+                                                       product register stays
+No request register               engine     -178      174 flops and the clock gate
+Tags in the buffer words          engine     -1,240    intake registers and tag store go, a 45-bit shift
+                                                       register replaces the read multiplexer
+Tag bits into the buffer words    input      +40       a 9:1 multiplexer of 5 bits
+================================  =========  ========  ===================================================
+
+================================  ========  ========  ========  ===========
+Unit                              1.0       Budget    Estimate  Synthesized
+================================  ========  ========  ========  ===========
+Solver                            22,611    15,400    16,900    17,029
+Engine (average of 3)             9,256     8,100     7,840     7,644
+Input unit                        2,349     2,350     2,390     2,390
+Report queue and top level        2,537     4,350     2,537     2,549
+Total                             55,264    46,400    44,850    44,901
+================================  ========  ========  ========  ===========
+
+The budget column is the architecture's, on the first-synthesis basis. The
+solver misses its budget by about 1,600 cells, because a shared use saves
+only its multiplier's logic (430 to 505 cells) while every stage keeps its
+product register, and the engines come in about 450 cells under theirs,
+because the tag registers' read multiplexer goes with the store. The flat
+synthesis of the compact stepping has 44,619 cells (5,950 flops), against the
+goal of 48,000.
+
+At the base's ratio of routed to synthesized cell area (1.28), the compact's
+cells take about 845,000 um2 routed. With the 533,858 um2 of macros at 52%
+utilization and 1.6:1, the die is about 2,080 x 1,300 um (2.70 mm2). The
+floorplan notes derive the outline that the macros allow.
 
 Sign-off and RTL freeze
 -----------------------
