@@ -65,6 +65,17 @@ module srr_engine (
     end
   end
 
+`ifdef SRR_COMPACT
+  // The window's tags arrive in the buffer words themselves.
+  logic [43:0] unused_window_tags;
+
+  assign unused_window_tags = {window_slot, window_channel, window_timestamp};
+
+  always_ff @(posedge clk) begin
+    intake_word <= buffer_word;
+    intake_data <= buffer_data;
+  end
+`else
   always_ff @(posedge clk) begin
     intake_word <= buffer_word;
     intake_data <= buffer_data;
@@ -72,6 +83,7 @@ module srr_engine (
     intake_channel <= window_channel;
     intake_timestamp <= window_timestamp;
   end
+`endif
 
   // HELD WINDOWS
   logic [2:0] write_entry;
@@ -113,6 +125,7 @@ module srr_engine (
     end
   end
 
+`ifndef SRR_COMPACT
   // TAG STORE
   logic [7:0]  store_slot      [8];
   logic [3:0]  store_channel   [8];
@@ -125,6 +138,7 @@ module srr_engine (
       store_timestamp[write_entry] <= intake_timestamp;
     end
   end
+`endif
 
   // FIT CONTROL
   typedef enum logic [2:0] {
@@ -253,6 +267,17 @@ module srr_engine (
   assign request_time = fit_time;
 
   // WINDOW TAGS
+`ifdef SRR_COMPACT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_flags <= 2'd0;
+    end else if (start_load) begin
+      tag_flags <= 2'd0;
+    end else if (response_accept && !response_last) begin
+      tag_flags <= tag_flags | response_flags;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_slot <= 8'd0;
@@ -273,6 +298,7 @@ module srr_engine (
       end
     end
   end
+`endif
 
   // WINDOW BUFFER
   logic        buffer_read_enable;
@@ -371,7 +397,6 @@ module srr_engine (
   logic signed [15:0] value_word;
   logic signed [15:0] slope_word;
   logic [10:0]        sample_word;
-  logic [4:0]         unused_buffer_bits;
 
   always_ff @(posedge clk) begin
     value_word <= value_read_data;
@@ -379,7 +404,17 @@ module srr_engine (
     sample_word <= buffer_read_data[10:0];
   end
 
+`ifdef SRR_COMPACT
+  logic [4:0] tag_word;
+
+  always_ff @(posedge clk) begin
+    tag_word <= buffer_read_data[15:11];
+  end
+`else
+  logic [4:0] unused_buffer_bits;
+
   assign unused_buffer_bits = buffer_read_data[15:11];
+`endif
 
   // READ PIPELINE FLAGS
   logic load_issue;
@@ -402,7 +437,9 @@ module srr_engine (
   logic first_product;
   logic last_product;
   logic weight_product;
+`ifndef SRR_COMPACT
   logic sums_done;
+`endif
   logic datapath_enable;
   logic [31:0] clip_mask;
 
@@ -428,7 +465,9 @@ module srr_engine (
       first_product <= 1'b0;
       last_product <= 1'b0;
       weight_product <= 1'b0;
+`ifndef SRR_COMPACT
       sums_done <= 1'b0;
+`endif
       datapath_enable <= 1'b0;
       request_valid <= 1'b0;
     end else if (flush) begin
@@ -452,7 +491,9 @@ module srr_engine (
       first_product <= 1'b0;
       last_product <= 1'b0;
       weight_product <= 1'b0;
+`ifndef SRR_COMPACT
       sums_done <= 1'b0;
+`endif
       datapath_enable <= 1'b0;
       request_valid <= 1'b0;
     end else begin
@@ -484,8 +525,14 @@ module srr_engine (
       weight_product <= weight_partial;
 
       // Request
+`ifdef SRR_COMPACT
+      // The request is valid in the cycle before the last sum, so the grant
+      // loads with it and stage 1 reads the sums at the edge after.
+      request_valid <= last_partial;
+`else
       sums_done <= last_product;
       request_valid <= sums_done;
+`endif
 
       // The gate opens for the edges that load the partial products, the
       // products and the sums, which follow the captures by one to three cycles.
@@ -551,6 +598,28 @@ module srr_engine (
 
   assign tag_clipped = window_clipped;
 
+`ifdef SRR_COMPACT
+  // TAG REGISTER
+  // Words 0 to 8 of the window carry the tag in bits 15:11, lowest bits first,
+  // so nine shifts leave the whole tag in place.
+  logic [44:0] tag_register;
+  logic        tag_shift;
+
+  assign tag_shift = load_captured && fold_word < 5'd9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_register <= 45'd0;
+    end else if (tag_shift) begin
+      tag_register <= {tag_word, tag_register[44:5]};
+    end
+  end
+
+  assign tag_slot = tag_register[7:0];
+  assign tag_channel = tag_register[11:8];
+  assign tag_timestamp = tag_register[43:12];
+`endif
+
   // INITIAL ESTIMATE
   logic [16:0] clipped_amplitude;
   logic [5:0]  clipped_center;
@@ -573,7 +642,6 @@ module srr_engine (
 
   // DATAPATH CLOCKS
   logic datapath_clock;
-  logic request_clock;
 
   srr_clock_gate u_datapath_gate (
     .clk         (clk),
@@ -582,12 +650,16 @@ module srr_engine (
     .gated_clk   (datapath_clock)
   );
 
+`ifndef SRR_COMPACT
+  logic request_clock;
+
   srr_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (sums_done),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
+`endif
 
   // PARTIAL PRODUCTS
   // A 16x16 multiply does not fit in one cycle at the slow corner. Each product
@@ -671,6 +743,17 @@ module srr_engine (
   end
 
   // REQUEST
+`ifdef SRR_COMPACT
+  // The sums hold from the last product until the next iteration, which starts
+  // only on the solver's response.
+  assign sum_pp = accumulator_pp;
+  assign sum_pd = accumulator_pd;
+  assign sum_dd = accumulator_dd;
+  assign sum_py = accumulator_py;
+  assign sum_dy = accumulator_dy;
+  assign no_weight = weight_count == 5'd0;
+  assign request_last = iteration == 2'd3;
+`else
   always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       sum_pp <= 36'd0;
@@ -690,6 +773,7 @@ module srr_engine (
       request_last <= iteration == 2'd3;
     end
   end
+`endif
 
   // CHECKS
   // The engine waits on the solver with complete sums from the last
@@ -701,6 +785,12 @@ module srr_engine (
     else $error("solve loop longer than 20 cycles");
   // verilator lint_on TICKCOUNT
 
+`ifdef SRR_COMPACT
+  tags_held_in_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (phase == PHASE_ITERATE || phase == PHASE_SOLVE) |-> !tag_shift)
+    else $error("tag register shifted during the fit");
+
+`endif
   tables_written_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_write |-> idle)
     else $error("table written while the engine is busy");

@@ -379,7 +379,28 @@ module srr_input
   // WINDOW PORT
   assign alloc = window_start;
   assign buffer_word = word_index;
+
+`ifdef SRR_COMPACT
+  // Words 0 to 8 carry the window's tag in the sample's unused bits 15:11,
+  // five bits a word from the slot up.
+  logic [44:0] window_tag;
+  logic [4:0]  tag_bits;
+
+  assign window_tag = {1'b0, window_timestamp, window_channel, window_slot};
+
+  always_comb begin
+    tag_bits = 5'd0;
+    for (int word = 0; word < 9; word++) begin
+      if (word_index == 5'(word)) begin
+        tag_bits = window_tag[5 * word +: 5];
+      end
+    end
+  end
+
+  assign buffer_data = {tag_bits, head_word[10:0]};
+`else
   assign buffer_data = head_word;
+`endif
 
   always_comb begin
     for (int i = 0; i < ENGINES; i++) begin

@@ -85,6 +85,23 @@ module srr_solver
     times_byte = 24'(value) * 24'(factor);
   endfunction
 
+`ifdef SRR_COMPACT
+  // A shared multiplier forms a signed 16 x signed 8 product or an unsigned
+  // 16 x unsigned 8 one, as one 17 x 9 signed product whose sign bits follow
+  // the use.
+  function automatic logic [23:0] times_either_byte(input logic [15:0] value,
+                                                    input logic [7:0] factor,
+                                                    input logic signs);
+    logic signed [16:0] wide_value;
+    logic signed [8:0]  wide_factor;
+    logic signed [25:0] product;
+    wide_value = {signs & value[15], value};
+    wide_factor = {signs & factor[7], factor};
+    product = 26'(wide_value) * 26'(wide_factor);
+    times_either_byte = product[23:0];
+  endfunction
+
+`endif
   function automatic logic signed [31:0] join_signed(input logic signed [23:0] low,
                                                      input logic signed [23:0] high);
     join_signed = $signed({high, 8'b0}) + 32'(low);
@@ -145,6 +162,36 @@ module srr_solver
     .gated_clk   (pipeline_clk)
   );
 
+`ifdef SRR_COMPACT
+  // REQUEST FIELDS
+  // Stage 1 reads the engine's sums directly. The engine holds them, with its
+  // amplitude, time and last flag, until the response.
+  typedef struct packed {
+    logic [35:0]  pp;
+    logic [35:0]  pd;
+    logic [35:0]  dd;
+    logic [31:0]  py;
+    logic [31:0]  dy;
+    logic         no_weight;
+    logic [15:0]  amplitude;
+    logic [8:0]   time_value;
+    logic         last;
+  } request_fields;
+
+  request_fields [ENGINES-1:0] captured;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_request
+    assign captured[engine].pp = sum_pp[engine];
+    assign captured[engine].pd = sum_pd[engine];
+    assign captured[engine].dd = sum_dd[engine];
+    assign captured[engine].py = sum_py[engine];
+    assign captured[engine].dy = sum_dy[engine];
+    assign captured[engine].no_weight = no_weight[engine];
+    assign captured[engine].amplitude = request_amplitude[engine];
+    assign captured[engine].time_value = request_time[engine];
+    assign captured[engine].last = request_last[engine];
+  end
+`else
   // INPUT REGISTERS
   // An engine holds its request until the response, so these registers stay
   // valid through stage 11, which reads amplitude, time and the last flag
@@ -188,6 +235,7 @@ module srr_solver
 
     assign captured[engine] = held;
   end
+`endif
 
   // ARBITRATION
   // The grant is registered one cycle ahead, so stage 1 sees a flop on its
@@ -208,6 +256,13 @@ module srr_solver
     candidates = (|(pending_next & later_engines)) ? (pending_next & later_engines) : pending_next;
 
     grant_next = '0;
+`ifdef SRR_COMPACT
+    // A request in register 2, 4 or 8 would use its shared odd-stage
+    // multipliers in the cycle in which a new one uses those of stage 2.
+    if (|grant || stage_valid[2] || stage_valid[4] || stage_valid[8]) begin
+      candidates = '0;
+    end
+`endif
     for (int engine = ENGINES - 1; engine >= 0; engine--) begin
       if (candidates[engine]) begin
         grant_next = ENGINES'(1) << engine;
@@ -298,6 +353,17 @@ module srr_solver
     stage1_degenerate <= selected_no_weight | (selected_amplitude == '0);
   end
 
+`ifdef SRR_COMPACT
+  // SHARED MULTIPLIERS
+  logic               even_use;
+  logic signed [15:0] low_value    [6];
+  logic [7:0]         low_factor   [6];
+  logic signed [23:0] low_product  [6];
+  logic [15:0]        high_value   [6];
+  logic [7:0]         high_factor  [6];
+  logic [23:0]        high_product [6];
+
+`endif
   // STAGE 2: PRODUCT HALVES AND AMPLITUDE SEED
   // Shift counts are kept as 16 minus the final exponent, so that the delta
   // stage shifts right only.
@@ -319,6 +385,29 @@ module srr_solver
   logic signed [7:0]   stage2_delta_shift;
   logic                stage2_degenerate;
 
+`ifdef SRR_COMPACT
+  always_ff @(posedge pipeline_clk) begin
+    stage_engine[2] <= stage_engine[1];
+    stage2_ae_low <= low_product[0];
+    stage2_ae_high <= high_product[0];
+    stage2_cc_low <= low_product[1];
+    stage2_cc_high <= high_product[1];
+    stage2_eu_low <= low_product[2];
+    stage2_eu_high <= high_product[2];
+    stage2_cz_low <= low_product[3];
+    stage2_cz_high <= high_product[3];
+    stage2_cu_low <= low_product[4];
+    stage2_cu_high <= high_product[4];
+    stage2_az_low <= low_product[5];
+    stage2_az_high <= high_product[5];
+    stage2_amplitude_mantissa <= stage1_amplitude_mantissa;
+    stage2_amplitude_seed <= SEED[stage1_amplitude_mantissa[14:9]];
+    stage2_amplitude_shift <= 8'sd14 + 8'(stage1_model_scale) - 8'(stage1_data_scale);
+    stage2_delta_shift <= 8'sd21 + 8'(stage1_amplitude_length) + 8'(stage1_model_scale)
+                          - 8'(stage1_data_scale);
+    stage2_degenerate <= stage1_degenerate;
+  end
+`else
   always_ff @(posedge pipeline_clk) begin
     stage_engine[2] <= stage_engine[1];
     stage2_ae_low <= times_unsigned_byte(stage1_a, stage1_e[7:0]);
@@ -340,6 +429,7 @@ module srr_solver
                           - 8'(stage1_data_scale);
     stage2_degenerate <= stage1_degenerate;
   end
+`endif
 
   // STAGE 3: PRODUCTS
   logic signed [31:0]  stage3_ae;
@@ -355,6 +445,23 @@ module srr_solver
   logic signed [7:0]   stage3_delta_shift;
   logic                stage3_degenerate;
 
+`ifdef SRR_COMPACT
+  always_ff @(posedge pipeline_clk) begin
+    stage_engine[3] <= stage_engine[2];
+    stage3_ae <= join_signed(stage2_ae_low, stage2_ae_high);
+    stage3_cc <= join_signed(stage2_cc_low, stage2_cc_high);
+    stage3_eu <= join_signed(stage2_eu_low, stage2_eu_high);
+    stage3_cz <= join_signed(stage2_cz_low, stage2_cz_high);
+    stage3_cu <= join_signed(stage2_cu_low, stage2_cu_high);
+    stage3_az <= join_signed(stage2_az_low, stage2_az_high);
+    stage3_amplitude_low <= high_product[0];
+    stage3_amplitude_high <= high_product[1];
+    stage3_amplitude_seed <= stage2_amplitude_seed;
+    stage3_amplitude_shift <= stage2_amplitude_shift;
+    stage3_delta_shift <= stage2_delta_shift;
+    stage3_degenerate <= stage2_degenerate;
+  end
+`else
   always_ff @(posedge pipeline_clk) begin
     stage_engine[3] <= stage_engine[2];
     stage3_ae <= join_signed(stage2_ae_low, stage2_ae_high);
@@ -370,6 +477,7 @@ module srr_solver
     stage3_delta_shift <= stage2_delta_shift;
     stage3_degenerate <= stage2_degenerate;
   end
+`endif
 
   // STAGE 4: DETERMINANT AND NUMERATORS
   logic signed [31:0]  stage4_determinant;
@@ -419,6 +527,22 @@ module srr_solver
   logic signed [7:0]   stage5_delta_shift;
   logic                stage5_degenerate;
 
+`ifdef SRR_COMPACT
+  always_ff @(posedge pipeline_clk) begin
+    stage_engine[5] <= stage_engine[4];
+    stage5_determinant_length <= determinant_length;
+    stage5_determinant_mantissa <= determinant_mantissa;
+    stage5_n_a <= scaled(36'(stage4_numerator_a), numerator_a_scale);
+    stage5_n_v <= scaled(36'(stage4_numerator_v), numerator_v_scale);
+    stage5_e_a <= numerator_a_scale;
+    stage5_e_v <= numerator_v_scale;
+    stage5_amplitude_low <= high_product[2];
+    stage5_amplitude_high <= high_product[3];
+    stage5_amplitude_shift <= stage4_amplitude_shift;
+    stage5_delta_shift <= stage4_delta_shift;
+    stage5_degenerate <= stage4_degenerate | (stage4_determinant <= 0);
+  end
+`else
   always_ff @(posedge pipeline_clk) begin
     stage_engine[5] <= stage_engine[4];
     stage5_determinant_length <= determinant_length;
@@ -433,6 +557,7 @@ module srr_solver
     stage5_delta_shift <= stage4_delta_shift;
     stage5_degenerate <= stage4_degenerate | (stage4_determinant <= 0);
   end
+`endif
 
   // STAGE 6: DETERMINANT SEED AND AMPLITUDE RECIPROCAL
   logic signed [7:0]   amplitude_shift_full;
@@ -472,6 +597,20 @@ module srr_solver
   logic signed [7:0]   stage7_delta_shift;
   logic                stage7_degenerate;
 
+`ifdef SRR_COMPACT
+  always_ff @(posedge pipeline_clk) begin
+    stage_engine[7] <= stage_engine[6];
+    stage7_determinant_low <= high_product[4];
+    stage7_determinant_high <= high_product[5];
+    stage7_determinant_seed <= stage6_determinant_seed;
+    stage7_velocity_low <= low_product[0];
+    stage7_velocity_high <= low_product[1];
+    stage7_n_a <= stage6_n_a;
+    stage7_amplitude_shift <= stage6_amplitude_shift;
+    stage7_delta_shift <= stage6_delta_shift;
+    stage7_degenerate <= stage6_degenerate;
+  end
+`else
   always_ff @(posedge pipeline_clk) begin
     stage_engine[7] <= stage_engine[6];
     stage7_determinant_low <= times_byte(stage6_determinant_mantissa, stage6_determinant_seed[7:0]);
@@ -484,6 +623,7 @@ module srr_solver
     stage7_delta_shift <= stage6_delta_shift;
     stage7_degenerate <= stage6_degenerate;
   end
+`endif
 
   // STAGE 8: DETERMINANT CORRECTION AND VELOCITY PRODUCT
   logic [15:0]         stage8_determinant_correction;
@@ -551,6 +691,40 @@ module srr_solver
     stage10_degenerate <= stage9_degenerate;
   end
 
+`ifdef SRR_COMPACT
+  // OPERAND SELECTION
+  // Register 1 holds a request only while registers 2, 4, 6 and 10 are empty,
+  // so each multiplier serves stage 2 then and its odd stage otherwise.
+  assign even_use = stage_valid[1];
+
+  always_comb begin
+    if (even_use) begin
+      low_value = '{stage1_a, stage1_c, stage1_e, stage1_c, stage1_c, stage1_a};
+      low_factor = '{stage1_e[7:0], stage1_c[7:0], stage1_u[7:0],
+                     stage1_z[7:0], stage1_u[7:0], stage1_z[7:0]};
+      high_value = '{stage1_a, stage1_c, stage1_e, stage1_c, stage1_c, stage1_a};
+      high_factor = '{stage1_e[15:8], stage1_c[15:8], stage1_u[15:8],
+                      stage1_z[15:8], stage1_u[15:8], stage1_z[15:8]};
+    end else begin
+      low_value = '{stage6_n_v, stage6_n_v, stage10_n_a, stage10_n_a, stage10_n_q, stage10_n_q};
+      low_factor = '{stage6_amplitude_reciprocal[7:0], stage6_amplitude_reciprocal[15:8],
+                     stage10_determinant_reciprocal[7:0], stage10_determinant_reciprocal[15:8],
+                     stage10_determinant_reciprocal[7:0], stage10_determinant_reciprocal[15:8]};
+      high_value = '{stage2_amplitude_mantissa, stage2_amplitude_mantissa,
+                     stage4_amplitude_seed, stage4_amplitude_seed,
+                     stage6_determinant_mantissa, stage6_determinant_mantissa};
+      high_factor = '{stage2_amplitude_seed[7:0], stage2_amplitude_seed[15:8],
+                      stage4_amplitude_correction[7:0], stage4_amplitude_correction[15:8],
+                      stage6_determinant_seed[7:0], stage6_determinant_seed[15:8]};
+    end
+
+    for (int index = 0; index < 6; index++) begin
+      low_product[index] = times_unsigned_byte(low_value[index], low_factor[index]);
+      high_product[index] = times_either_byte(high_value[index], high_factor[index], even_use);
+    end
+  end
+
+`endif
   // STAGE 11: DELTA PRODUCT HALVES
   logic signed [23:0]  stage11_amplitude_low;
   logic signed [23:0]  stage11_amplitude_high;
@@ -560,6 +734,18 @@ module srr_solver
   logic [5:0]          stage11_delta_shift;
   logic                stage11_degenerate;
 
+`ifdef SRR_COMPACT
+  always_ff @(posedge pipeline_clk) begin
+    stage_engine[11] <= stage_engine[10];
+    stage11_amplitude_low <= low_product[2];
+    stage11_amplitude_high <= low_product[3];
+    stage11_delta_low <= low_product[4];
+    stage11_delta_high <= low_product[5];
+    stage11_amplitude_shift <= stage10_amplitude_shift;
+    stage11_delta_shift <= stage10_delta_shift;
+    stage11_degenerate <= stage10_degenerate;
+  end
+`else
   always_ff @(posedge pipeline_clk) begin
     stage_engine[11] <= stage_engine[10];
     stage11_amplitude_low <= times_unsigned_byte(stage10_n_a, stage10_determinant_reciprocal[7:0]);
@@ -570,6 +756,7 @@ module srr_solver
     stage11_delta_shift <= stage10_delta_shift;
     stage11_degenerate <= stage10_degenerate;
   end
+`endif
 
   // STAGE 12: DELTA REGISTER
   // Both products are placed 16 bits up and shifted right by 16 minus their
@@ -827,5 +1014,34 @@ module srr_solver
   request_when_idle : assert property (@(posedge clk) disable iff (in_reset)
     (request_valid & engine_busy) == '0)
     else $error("request from an engine that is still waiting");
+
+`ifdef SRR_COMPACT
+  logic [ENGINES-1:0] waiting;
+  logic               odd_uses;
+
+  assign waiting = pending & ~grant;
+  assign odd_uses = stage_valid[2] | stage_valid[4] | stage_valid[6] | stage_valid[10];
+
+  shared_multiplier : assert property (@(posedge clk) disable iff (in_reset)
+    !(stage_valid[1] && odd_uses))
+    else $error("two requests on the shared multipliers");
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_wait
+    grant_wait_bound : assert property (@(posedge clk) disable iff (in_reset || flush)
+      !(waiting[engine] && $past(waiting[engine], 1) && $past(waiting[engine], 2)
+        && $past(waiting[engine], 3) && $past(waiting[engine], 4)))
+      else $error("request waited five cycles for its grant");
+
+    longest_wait : cover property (@(posedge clk) disable iff (in_reset || flush)
+      waiting[engine] && $past(waiting[engine], 1) && $past(waiting[engine], 2)
+        && $past(waiting[engine], 3) && !$past(waiting[engine], 4));
+  end
+
+  three_requests : cover property (@(posedge clk) disable iff (in_reset || flush)
+    &request_valid);
+
+  parity_wait : cover property (@(posedge clk) disable iff (in_reset || flush)
+    |(request_valid & ~pending) && !(|grant) && |{stage_valid[2], stage_valid[4], stage_valid[8]});
+`endif
 
 endmodule
