@@ -3,6 +3,8 @@ export SYNTH_THREADS := 4
 SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_VERSION = gatesyn --version
 SYNTH_SUMMARY = grep -h "FLOW-040"
+# Synthesis with the four units kept in place, for the per-unit size tables.
+SYNTHESIZE_UNITS = gatesyn tools/synth_units.tcl
 
 # LAYOUT
 LAYOUT = laypnr -exit -no_splash
