@@ -626,11 +626,11 @@ Tag bits into the buffer words    input      +40       a 9:1 multiplexer of 5 bi
 ================================  ========  ========  ========  ===========
 Unit                              1.0       Budget    Estimate  Synthesized
 ================================  ========  ========  ========  ===========
-Solver                            22,611    15,400    16,900    17,029
-Engine (average of 3)             9,256     8,100     7,840     7,644
-Input unit                        2,349     2,350     2,390     2,390
-Report queue and top level        2,537     4,350     2,537     2,549
-Total                             55,264    46,400    44,850    44,901
+Solver                            22,611    15,400    16,900    17,088
+Engine (average of 3)             9,256     8,100     7,840     7,609
+Input unit                        2,349     2,350     2,390     2,372
+Report queue and top level        2,537     4,350     2,537     2,561
+Total                             55,264    46,400    44,850    44,847
 ================================  ========  ========  ========  ===========
 
 The budget column is the architecture's, on the first-synthesis basis. The
