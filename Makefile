@@ -2,7 +2,7 @@ include tools/tools.mk
 
 BUILD := build/flow
 RTL := rtl/srr_pkg.sv $(filter-out rtl/srr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SETTINGS := flow/settings.tcl flow/common.tcl
+SETTINGS := flow/settings.tcl flow/common.tcl $(if $(FLOW_STEPPING),flow/$(FLOW_STEPPING).tcl)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -19,7 +19,8 @@ all: flow-ci
 # A stage runs again only when the content of its inputs changes. Each sum
 # holds the sums of its own inputs and the sum of the stage before it, and its
 # file is rewritten only when that text changes. The first synthesis and layout
-# sums also hold the tool versions.
+# sums also hold the tool versions, and the synthesis sum the defines of a
+# stepping.
 define content_sum
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); $(or $(1),true); } > $@.new
@@ -27,7 +28,7 @@ define content_sum
 endef
 
 $(BUILD)/synth.sum: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(call content_sum,$(SYNTH_VERSION))
+	$(call content_sum,$(SYNTH_VERSION)$(if $(SYNTH_DEFINES),; echo "defines $(SYNTH_DEFINES)"))
 $(BUILD)/floorplan.sum: $(BUILD)/synth.sum flow/floorplan.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(call content_sum,$(LAYOUT_VERSION))
 $(BUILD)/scan_swap.sum: $(BUILD)/floorplan.sum flow/scan_swap.tcl $(SETTINGS) FORCE
@@ -159,6 +160,7 @@ model-check:
 	python3 model/check_precision.py
 	python3 model/check_precision.py --revision respin
 	python3 model/gen_cases.py --check
+	python3 model/grant_rule.py
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties its folder first.
@@ -167,22 +169,26 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off of both revisions: the base to GDS and the respin from
-# its routed database, every check of the sign-off command on each, then the
-# project's own checks on each, the equivalence of each change, the layer
-# comparison and the strict antenna deck. Every step runs even when one before
-# it failed.
+# The whole sign-off of the three designs: the base to GDS, the respin from
+# the base's routed database and the compact stepping to GDS, every check of
+# the sign-off command on each, then the project's own checks on each, the
+# equivalence of each respin change, the compact's placement checks and
+# equivalence, the layer comparison and the strict antenna deck. Every step
+# runs even when one before it failed.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
-signoff: layout respin
+signoff: layout respin compact
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
 	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
+	signoff run signoff/srr_compact.toml --out build/signoff/srr_compact || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
+	$(MAKE) --no-print-directory compact-ci || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
-	$(MAKE) --no-print-directory -j2 antenna-strict || status=1; \
+	$(MAKE) --no-print-directory -j3 antenna-strict || status=1; \
 	exit $$status
 
 # The bench in the four-state simulator, where an unknown control output
@@ -190,6 +196,7 @@ signoff: layout respin
 bench-sim:
 	$(BENCH_SIM) build/bench_sim
 	$(BENCH_SIM) build/bench_sim_respin designs/srr_respin.json
+	$(BENCH_SIM) build/bench_sim_compact designs/srr_compact.json
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
@@ -207,6 +214,10 @@ ci: model-check bench-sim flow-ci equiv early signoff handoff
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
 include flow/respin.mk
+include flow/compact.mk
 
 include checks/checks.mk
 include flow/handoff.mk
+include flow/released.mk
+include flow/area.mk
+include checks/solver_bench.mk

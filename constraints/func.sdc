@@ -98,9 +98,9 @@ set_false_path -hold -to $scan_outputs
 # SOLVER UPDATE RESERVE
 # The respin's time-update clamp goes between the solver's delta register and
 # its update register, so in the base that stage keeps 2.0 ns of the 7.30 ns
-# period free. The respin (SRR_REVISION respin) spends the reserve and times
-# the stage to the period.
-if {!([info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) eq "respin")} {
+# period free. The respin and the compact stepping (SRR_REVISION respin or
+# compact) have the clamp and time the stage to the period.
+if {!([info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) in {respin compact})} {
   set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
   # A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
   set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers

@@ -74,3 +74,9 @@ set update_spare_flops 2
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
+
+# STEPPING
+# A stepping's own settings file follows these and overrides them.
+if {[info exists ::env(FLOW_STEPPING)] && $::env(FLOW_STEPPING) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_STEPPING).tcl]
+}

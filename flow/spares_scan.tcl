@@ -236,61 +236,64 @@ foreach site $sites {
 # The clusters above hold one gate of each type every 150 um or so, which would
 # spread the clamp's nine AND gates over as many clusters. A cluster of the
 # patch's mix, with half again as many of each type, sits at the delta register.
-set sum_x 0.0
-set sum_y 0.0
-set delta_flops 0
-foreach inst [$block getInsts] {
-  if {![string match {u_solver.stage12_delta*} [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  set sum_x [expr {$sum_x + [microns $x]}]
-  set sum_y [expr {$sum_y + [microns $y]}]
-  incr delta_flops
-}
-if {!$delta_flops} { error "no delta register found for the update stage spares" }
-set update_x [expr {$sum_x / $delta_flops}]
-set update_y [expr {$sum_y / $delta_flops}]
+# A stepping with the clamp in its RTL lists no cells here and gets no cluster.
+if {[llength $update_spare_gates] || $update_spare_flops} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set delta_flops 0
+  foreach inst [$block getInsts] {
+    if {![string match {u_solver.stage12_delta*} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+    incr delta_flops
+  }
+  if {!$delta_flops} { error "no delta register found for the update stage spares" }
+  set update_x [expr {$sum_x / $delta_flops}]
+  set update_y [expr {$sum_y / $delta_flops}]
 
-set low [odb::dbNet_create $block spare_update_low]
-set high [odb::dbNet_create $block spare_update_high]
-set tie_low [odb::dbInst_create $block $low_master spare_update_tielo]
-set tie_high [odb::dbInst_create $block $high_master spare_update_tiehi]
-[$tie_low findITerm L_LO] connect $low
-[$tie_high findITerm L_HI] connect $high
-set cells [list $tie_low $tie_high]
-foreach {gate count} $update_spare_gates {
-  set master [$db findMaster sg13g2_$gate]
-  for {set i 0} {$i < $count} {incr i} {
-    set inst [odb::dbInst_create $block $master spare_update_${gate}_$i]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $low }
+  set low [odb::dbNet_create $block spare_update_low]
+  set high [odb::dbNet_create $block spare_update_high]
+  set tie_low [odb::dbInst_create $block $low_master spare_update_tielo]
+  set tie_high [odb::dbInst_create $block $high_master spare_update_tiehi]
+  [$tie_low findITerm L_LO] connect $low
+  [$tie_high findITerm L_HI] connect $high
+  set cells [list $tie_low $tie_high]
+  foreach {gate count} $update_spare_gates {
+    set master [$db findMaster sg13g2_$gate]
+    for {set i 0} {$i < $count} {incr i} {
+      set inst [odb::dbInst_create $block $master spare_update_${gate}_$i]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $low }
+      }
+      $inst setDoNotTouch 1
+      lappend cells $inst
     }
-    $inst setDoNotTouch 1
+  }
+  for {set i 0} {$i < $update_spare_flops} {incr i} {
+    set inst [odb::dbInst_create $block [$db findMaster $spare_flop] spare_update_flop$i]
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm D] connect $low
+    [$inst findITerm RESET_B] connect $high
+    [$inst findITerm SCE] connect $scan_enable
+    lappend spare_flops $inst
     lappend cells $inst
   }
-}
-for {set i 0} {$i < $update_spare_flops} {incr i} {
-  set inst [odb::dbInst_create $block [$db findMaster $spare_flop] spare_update_flop$i]
-  [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm D] connect $low
-  [$inst findITerm RESET_B] connect $high
-  [$inst findITerm SCE] connect $scan_enable
-  lappend spare_flops $inst
-  lappend cells $inst
-}
 
-# Four rows around the delta register; the legalizer settles them.
-set row 0
-set offset 0.0
-foreach inst $cells {
-  $inst setLocation [units [expr {$update_x - 30.0 + $offset}]] [units [expr {$update_y + ($row - 2) * 3.78}]]
-  $inst setPlacementStatus PLACED
-  incr row
-  if {$row == 4} {
-    set row 0
-    set offset [expr {$offset + 4.0}]
+  # Four rows around the delta register; the legalizer settles them.
+  set row 0
+  set offset 0.0
+  foreach inst $cells {
+    $inst setLocation [units [expr {$update_x - 30.0 + $offset}]] [units [expr {$update_y + ($row - 2) * 3.78}]]
+    $inst setPlacementStatus PLACED
+    incr row
+    if {$row == 4} {
+      set row 0
+      set offset [expr {$offset + 4.0}]
+    }
   }
+  puts [format "update stage spares: %d cells at (%.0f, %.0f) um" [llength $cells] $update_x $update_y]
 }
-puts [format "update stage spares: %d cells at (%.0f, %.0f) um" [llength $cells] $update_x $update_y]
 
 # SCAN DOMAINS
 # A flop's domain is the clock port behind its clock pin, through buffers and
