@@ -23,7 +23,7 @@ global-route: $(BUILD)/8_global_route.odb
 route: $(BUILD)/9_detail_route.odb
 finish: $(BUILD)/final/srr.odb
 gds: $(BUILD)/final/srr.gds
-layout: gds doc/layout.png
+layout: gds $(LAYOUT_PICTURE)
 
 $(BUILD)/7_clock_tree.odb: $(BUILD)/clock_tree.sum | $(BUILD)/6_place.odb
 	$(call run_stage,clock_tree)
@@ -54,7 +54,9 @@ $(BUILD)/final/srr.gds: $(BUILD)/gds.sum | $(BUILD)/final/srr.odb
 	$(call stream_gds,$(BUILD))
 
 # PICTURE
-doc/layout.png: $(BUILD)/picture.sum | $(BUILD)/final/srr.odb
+LAYOUT_PICTURE ?= doc/layout.png
+
+$(LAYOUT_PICTURE): $(BUILD)/picture.sum | $(BUILD)/final/srr.odb
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 

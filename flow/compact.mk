@@ -7,10 +7,10 @@
 COMPACT := build/compact
 COMPACT_DEFINES := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
 COMPACT_MAKE := FLOW_STEPPING=compact SRR_REVISION=compact SYNTH_DEFINES="$(COMPACT_DEFINES)" \
-  $(MAKE) --no-print-directory BUILD=$(COMPACT)
+  $(MAKE) --no-print-directory BUILD=$(COMPACT) LAYOUT_PICTURE=doc/layout_compact.png
 
 compact:
-	+$(COMPACT_MAKE) synth gds
+	+$(COMPACT_MAKE) synth layout
 
 # CHECKS
 # The placement report in each mode, the floorplan check and the placed

@@ -127,22 +127,44 @@ def report(name, box, count, wires):
         print(f"  {layer:8} {direction:10} {tracks:7.0f} {tracks * reserve:9.0f} {used:7.1f} {tracks - used:7.1f}")
 
 
+# SPARE REACH
+# Distance from an area's centre to the nearest regular spare clusters, each
+# taken at its spare flop.
+def spare_reach(name, box, places, reach=150.0):
+    centre_x = (box[0] + box[2]) / 2
+    centre_y = (box[1] + box[3]) / 2
+    clusters = [place for cell, place in places.items() if re.fullmatch(r"spare_\d+_flop0", cell)]
+    if not clusters:
+        raise RoomFault("no regular spare cluster found")
+    distances = sorted(abs(x - centre_x) + abs(y - centre_y) for x, y in clusters)
+    within = sum(1 for distance in distances if distance <= reach)
+    print(f"  spares near the {name}: nearest cluster {distances[0]:.0f} um, "
+          f"{within} clusters within {reach:.0f} um of ({centre_x:.0f}, {centre_y:.0f})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--stepping", choices=["base", "compact"], default="base",
+                        help="the compact stepping has no update-stage cluster and no flag flop spare")
     arguments = parser.parse_args()
     try:
         places = read_places(arguments.def_file)
         usage = read_wires(arguments.def_file)
-        update, count = area_of(places, [r"u_solver\.stage12_delta.*", r"u_solver\.report_time.*",
-                                         r"u_solver\.response_time.*", r"u_solver\.response_flags.*",
-                                         r"spare_update_.*"], 10.0)
+        update_cells = [r"u_solver\.stage12_delta.*", r"u_solver\.report_time.*",
+                        r"u_solver\.response_time.*", r"u_solver\.response_flags.*"]
+        if arguments.stepping == "base":
+            update_cells.append(r"spare_update_.*")
+        update, count = area_of(places, update_cells, 10.0)
         report("solver update stage", update, count, usage)
-        flop, count = area_of(places, [r"spare_update_flop\d+", r"spare_update_buf_4_\d+"], 30.0)
-        report("flag flop and its driver", flop, count, usage)
+        spare_reach("update stage", update, places)
+        if arguments.stepping == "base":
+            flop, count = area_of(places, [r"spare_update_flop\d+", r"spare_update_buf_4_\d+"], 30.0)
+            report("flag flop and its driver", flop, count, usage)
         neighbours = pin_neighbours(arguments.def_file, r"u_report_queue.u_ram_high.u_sram", "A_DIN[31]")
         pin_area, count = area_of(places, [re.escape(name) for name in neighbours], 30.0)
         report("queue pin of report bit 63", pin_area, count, usage)
+        spare_reach("report write", pin_area, places)
     except (OSError, RoomFault, ValueError) as fault:
         print(f"eco room: {fault}", file=sys.stderr)
         return 1

@@ -13,6 +13,20 @@ srr,setup_slack_ns,0.926252
 srr,synth_cells,55335
 srr,timed_endpoints,37889
 srr,wire_length_um,3.22814e+06
+srr_compact,bench_cycles_per_echo,58
+srr_compact,cell_area_um2,858603
+srr_compact,core_area_um2,2.67384e+06
+srr_compact,die_area_um2,2.74727e+06
+srr_compact,excepted_endpoints,88
+srr_compact,exceptions,14
+srr_compact,hold_slack_ns,0.082581
+srr_compact,max_delays_ns,7.3
+srr_compact,period_ns,7.3
+srr_compact,power_mw,43.9494
+srr_compact,setup_slack_ns,0.474309
+srr_compact,synth_cells,44620
+srr_compact,timed_endpoints,27597
+srr_compact,wire_length_um,2.62209e+06
 srr_respin,bench_cycles_per_echo,60
 srr_respin,cell_area_um2,1.1123e+06
 srr_respin,core_area_um2,3.11816e+06
