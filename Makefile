@@ -209,7 +209,7 @@ early: $(BUILD)/6_place.odb
 # CI
 # .ci/run calls the same steps one by one, so that a failure does not hide the
 # steps after it.
-ci: model-check bench-sim flow-ci equiv early signoff handoff
+ci: model-check bench-sim solver-bench flow-ci equiv released-equiv early signoff handoff
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
