@@ -126,3 +126,26 @@ are the base's). These checks serve the two revisions beside them:
 ``flow/eco_room.py`` measures the free tracks over the update stage and the
 flag's path in the base's detailed route (``runs/base_closure.rst``). It
 bounds nothing.
+
+Compact stepping
+----------------
+
+``make own-checks`` runs on the compact stepping with its own DEF, netlist and
+scan chains (``COMPACT_CHECKS`` in ``flow/compact.mk``), with the same bounds.
+Three more checks of ours and one measurement serve the compact stepping and
+the release:
+
+* ``model/grant_rule.py`` searches the solver's grant rule over every arrival
+  pattern of three engines and fails on two requests on one multiplier, a wait
+  above 4 or a loop above 20 edges. It failed on the rule without the hold-back
+  for register 8 and on four engines.
+* ``make solver-bench`` (``tb/README.rst``) fails on a wrong result or a wait
+  that differs from its model. It failed on the RTL without the hold-back.
+* ``make released-equiv`` proves the RTL of release 1.0, synthesized with the
+  base's and the respin's defines, equal to the current RTL with the same
+  defines. It failed (not equivalent) when the current side was given the
+  compact's defines.
+* ``flow/eco_room.py --stepping compact`` measures free tracks and spare reach
+  at the update stage and the report write. It is a measurement and judges
+  nothing.
+

@@ -140,40 +140,40 @@ whether that cover exists and passes at the commit named in the README.
      - serious
      - No product is split over two edges. Each of 12 multipliers serves one stage-2 use and one odd-stage use, and the solver grants only where no two requests meet on a multiplier.
      - Assertions ``solve_loop_bound``, ``grant_wait_bound`` and ``shared_multiplier`` in every bench run of the compact stepping, the solver bench (``make solver-bench``), which reaches waits of 4 with three engines requesting in one cycle, and the placed timing of each shared multiplier's stages.
-     - open
+     - passes
    * - CR-2
      - Dropping the request and input registers left the valid chain and the registered grant, so stage 1 still loaded three edges after the sums: 22 edges with the new wait.
      - serious
      - The engine raises its request in the cycle before its last sum, so the grant loads with the sums and stage 1 reads them at the edge after: 16 + w, at most 20.
      - As CR-1, and the edge-by-edge table in the specification's solve loop.
-     - open
+     - passes
    * - CR-3
      - The cell budget did not reach its own goal: the named removals left the total near 46,300 against a goal of 46,000.
      - serious
      - The budget is recounted per means and the goal set at 48,000 synthesized cells and 2.95 mm2 of die.
      - The per-unit synthesis table in the specification's size plan, and sign-off's goal check.
-     - open
+     - passes
    * - CR-4
      - The plan did not say when an engine drops its request. A request still high two edges after its grant would be granted again, write its report twice and let a later slot commit before its report.
      - serious
      - The request is valid for one cycle and the solver's pending register holds it until the grant. The specification says so.
      - Assertions ``grant_pending`` and ``request_when_idle``, and the solver bench, which checks every response against the request's result alone.
-     - open
+     - passes
    * - CR-5
      - The grant rule held requests back for register 6, whose next products (stage 9) are not shared, against the plan's own multiplier table, and the assertion named register 8.
      - minor
      - The rule holds a grant back for registers 2, 4 and 8 only, and the assertion checks registers 2, 4, 6 and 10 against register 1, as the table gives.
      - ``shared_multiplier`` and the solver bench's case of a request meeting one in register 6 without a wait.
-     - open
+     - passes
    * - CR-6
      - A tag shift decoded from the word index alone would shift again on the iterations' reads of words 2 to 8 and send the report to a wrong slot.
      - minor
      - The shift runs only in the window's load pass, on words 0 to 8.
      - Assertion ``tags_held_in_fit``, and every bench run of the compact stepping, whose reports carry slot, channel and timestamp.
-     - open
+     - passes
    * - CR-7
      - The compact kept the base's outline target while its die shrinks, so either the utilization or the outline target could not hold.
      - minor
      - The compact stepping has its own outline, derived at 52% with the macro area written out and fixed from its first routed layout.
      - The floorplan notes, the utilization check and sign-off's die-area goal.
-     - open
+     - passes

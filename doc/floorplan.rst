@@ -185,3 +185,37 @@ then on, so that the routed layout keeps at least 3% and the 150 um reach.
 this plan: utilization, keep-outs, pin sides, macro orientation and positions,
 eight balanced chains and the routing layers. It was seen to fail on a DEF with
 one value table turned to R180, and on settings with seven chains.
+
+Compact stepping
+----------------
+
+The compact stepping keeps the macros, their placement rules, the pins, the
+grid and the spare scheme of the base. Only its outline is its own
+(``flow/compact.tcl``), and the update stage has no spare cluster, since the
+clamp and the flag are in its RTL.
+
+The outline was derived from the compact stepping's first routed layout, whose
+cells with spares, tree and repair took 853,773 um2:
+
+- Cells and macros take 853,773 + 533,858 = 1,387,631 um2, so a core at 52%
+  needs 2,668,521 um2.
+- At 1.6:1 that is a height of 1291.4 um, rounded to 342 rows (1292.76 um),
+  and a width of 2068.32 um on the site grid.
+- With the core 10.08 um and 11.34 um inside the die, the die is
+  2088.48 x 1315.44 um (2,747,270 um2, against the goal of 2,950,000 um2).
+
+The routed layout holds 52.1% of the core. The north band of three tiles
+(1,551 um with the 60 um gaps) is centred in the 2068 um core. The report queue
+stack stands at the south-east corner, 703 um wide and 394 um tall, and its top
+lies 226 um below the third window buffer, which starts at y = 631 um.
+
+Solver stage 1 now reads the engines' accumulators, which sit between the
+tables and the window buffers of each tile. The three request buses meet below
+the second tile, in the channel between its window buffer and the first
+engine's, and the timing-driven placer put stage 1 there, at (882, 685) um,
+with no region. The placed slack into stage 1 and into each stage of the
+shared multipliers was read before routing (``make compact-stages``,
+``runs/compact.rst``) and needed no change to the floorplan.
+
+.. image:: layout_compact.png
+   :width: 640

@@ -7,7 +7,8 @@ needs to place, feed, clock and test it, and how each view of the hand-off was
 made and checked. The ports and link protocols are in ``doc/interface.rst``.
 
 The block has two revisions with the same ports and pins, the base and its
-metal-only respin (``doc/interface.rst``, section Revisions). Unless a run is
+metal-only respin (``doc/interface.rst``, section Revisions). The compact
+stepping, a full-mask stepping with its own outline, is in the last section. Unless a run is
 named, the figures come from one ``make handoff`` of both revisions on their
 final layouts, which were built from commit 1e5b69f (``build/flow/final`` and
 ``build/respin/final``, not rebuilt for these notes). The hand-off took 3 min
@@ -416,3 +417,50 @@ for the hold delay that the pin needs, then ``spare_update_buf_4_1`` for the
 The respin starts only from a base whose GDS matches ``eco/base_frontend.sha256``,
 the digest of the base's front-end layers and contacts. ``flow/base_digest.py``
 checks it before the first change is made.
+
+Compact stepping
+----------------
+
+The compact stepping is a hard macro of its own, 2088.48 x 1315.44 um, with
+the same 156 ports, clocks, modes, scan ports and supplies as the base, and the
+respin's reports (``doc/interface.rst``, section Revisions). Its pins stand on
+the same edges and layers at its own positions, read from its ``block.txt``:
+
+=====================================  ======  =====  =======  =======================
+Pins                                   Dir     Edge   Layer    Position
+=====================================  ======  =====  =======  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3   y = 558.18 to 692.58
+``echo_data[63:0]``
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3   y = 180.18 to 250.74
+``rpt_valid``, ``rpt_ready``,
+``rpt_data[63:0]``
+``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2   x = 1066.08 to 1356.00
+``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       inout   --     TopMetal2  straps over the core
+=====================================  ======  =====  =======  =======================
+
+Its views come from the same ``make handoff`` (``HANDOFF_FINAL_compact`` is
+``build/compact/final``, built from commit 7f800a1, with
+``SRR_REVISION=compact``), and every read-back passed: the GDS and LEF at the
+compact's outline with 428 cells and 156 pins, Liberty at each corner with
+every port group within 0.010 ns of the block, the netlist and its power
+netlist (160,376 cells, every cell on ``VDD`` and ``VSS``), the SPEF and both
+modes' SDC with ``check_setup`` clean. The flat timing of the views in sta,
+worst setup / hold slack in ns:
+
+========  =================  =================
+Corner    func               shift
+========  =================  =================
+slow      +0.372 / +0.137    +18.651 / +0.116
+typ       +1.510 / +0.090    +19.039 / +0.057
+fast      +1.786 / +0.065    +19.264 / +0.019
+========  =================  =================
+
+The mean clock insertion is 1.440 ns on ``clk`` and 1.655 ns on ``host_clk``
+at the slow corner, and 0.631 and 0.717 ns at the fast corner, shorter than
+the base's on the smaller die. The top must balance its clocks to these
+figures. The SPEF of each corner comes from the one nominal extraction, as for
+the base. Sign-off's worst setup on the routed layout is +0.474 ns, and the
+views' flat timing in sta gives +0.372 ns with the one extraction.
+

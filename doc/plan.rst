@@ -641,10 +641,10 @@ because the tag registers' read multiplexer goes with the store. The flat
 synthesis of the compact stepping has 44,619 cells (5,950 flops), against the
 goal of 48,000.
 
-At the base's ratio of routed to synthesized cell area (1.28), the compact's
-cells take about 845,000 um2 routed. With the 533,858 um2 of macros at 52%
-utilization and 1.6:1, the die is about 2,080 x 1,300 um (2.70 mm2). The
-floorplan notes derive the outline that the macros allow.
+The compact stepping's routed cells, with spares, tree and repair, take
+853,773 um2, and its outline at 52% and 1.6:1 is 2088.48 x 1315.44 um
+(2,747,270 um2, against the goal of 2,950,000 um2), derived in the floorplan
+notes.
 
 Sign-off and RTL freeze
 -----------------------
@@ -662,4 +662,10 @@ equivalence check of the placed base against it proves at every build. The
 layout changes of the respin are scripts and gate patches in ``eco/``. The
 outline is fixed from the first routed layout at 52% utilization: a die of
 2261.76 x 1413.72 um (3,197,495 um2, 1.6:1), derived in the floorplan notes.
+
+The compact stepping adds its changes behind ``SRR_COMPACT`` in the same
+source (commit e3fde48), and the base and the respin of release 1.0 are built
+from it unchanged. ``make released-equiv`` synthesizes the RTL of release 1.0
+with the base's and the respin's defines and proves each equal to the current
+RTL with the same defines.
 

@@ -138,3 +138,33 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 1,112,296 cells + 533,858 macros, 52.79%
      - ``signoff.rst``, ``respin.rst``
+   * - Compact stepping, synthesis by unit
+     - dc1140d
+     - synthesis
+     - +0.10 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 659,522 cells (44,847 cells, units kept)
+     - ``compact_synthesis.rst``
+   * - Compact stepping, outline for the 48,000-cell goal
+     - e3fde48
+     - sign-off
+     - +0.694 (sign-off)
+     - 0
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0 (DRC and router)
+     - 853,773 cells + 533,858 macros, 48.6%
+     - ``compact.rst``
+   * - Compact stepping, sign-off recorded
+     - 7f800a1
+     - sign-off
+     - +0.474 (sign-off)
+     - 0
+     - +0.083 (sign-off, fast, shift)
+     - 0
+     - 0 (DRC and router)
+     - 858,603 cells + 533,858 macros, 52.08%
+     - ``compact.rst``
