@@ -199,6 +199,54 @@ gives. The lock check was not applicable there, since that clone had no
 locked limits beside it. The commits after e2d42c5 change only documents.
 This is release 1.0, commit ``c753fb1`` (``doc/releases.rst``).
 
+Release 1.1
+-----------
+
+For release 1.1 the base and the respin were rebuilt from the current RTL,
+flow and settings, which now also serve the compact stepping. Their synthesis
+netlists and DEFs are byte for byte those of release 1.0, and ``make
+released-equiv`` proves the current RTL equal to both released revisions.
+``signoff run --release`` then ran on all three configurations, one at a time
+beside other runs:
+
+============================  ==================================================  ======
+Configuration                 Verdict                                             Time
+============================  ==================================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed, record 16 of 16            646 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed, faults and record 16 of    761 s
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed, record 16 of 16            537 s
+============================  ==================================================  ======
+
+The base and the respin gave the figures of release 1.0 exactly (setup
++0.92625 and +0.92623 ns, hold +0.026745 and +0.026743 ns). The kit's extra
+DRC rules ran once on the compact stepping's GDS, in the same way as for
+release 1.0, and passed with no marker in 1608 s. The strict antenna deck
+found no marker on it (``make antenna-strict``).
+
+``bash .ci/run`` then ran on a clean clone of commit 6f3dcbe with an empty
+build folder and an empty ``HOME``, partly beside the release runs above, and
+passed every step in 4,434 s (74 minutes, against the limit of 180):
+
+=================  ======  ==================================================
+Step               Time    Result
+=================  ======  ==================================================
+``model-check``    2 s     precision of both revisions, cases, grant rule
+``bench-sim``      23 s    every run of the three designs
+``solver-bench``   1 s     solver unit testbench, waits 0 to 4
+``flow-ci``        38 s    placement report and floorplan check of the base
+``equiv``          35 s    placed base against the RTL
+``released-equiv`` 31 s    current RTL equal to both revisions of release 1.0
+``early``          38 s    early sign-off
+``signoff``        3680 s  three designs ``SIGNOFF PASS``, each record 16 of 16
+``handoff``        586 s   views of the three designs written and read back
+=================  ======  ==================================================
+
+The rebuilt layouts gave the recorded figures exactly (setup +0.926252,
++0.926232 and +0.474309 ns, hold +0.026745, +0.026743 and +0.082581 ns) and the
+same DEFs as the layouts signed off here. The commits after 6f3dcbe change
+only documents.
+
 Not run or not judged
 ---------------------
 
