@@ -23,3 +23,16 @@ sign-off runs that judged them and what stayed open.
        (+0.027 ns shift, +0.095 ns func), one global-route track of margin at
        the third window buffer, IR fed at every TopMetal2 strap, density rules
        not run, mutants 15, 99, 28, 102 and 104 listed
+   * - 1.1
+     - ``9e5e68860ecc3ab3dfba356a13373c29e1c68e2f`` (clean-checkout CI on ``6f3dcbe``, documents only after it)
+     - base and respin as in 1.0, rebuilt to the same DEFs; compact stepping
+       ``srr_compact`` (``designs/srr_compact.json``), layout of commit
+       ``7f800a1``
+     - ``signoff/srr.toml``, ``signoff/srr_respin.toml`` and
+       ``signoff/srr_compact.toml``: ``SIGNOFF PASS`` with record 16 of 16,
+       and ``--release`` ``SIGNOFF PASS`` on all three (``runs/signoff.rst``,
+       ``runs/compact.rst``)
+     - as 1.0, and in the compact stepping: hold +0.083 ns (shift), the
+       solver 1,688 cells over its own budget, mutants 13, 108 and 110 not
+       proved, a 105% gcell where the request buses meet
+
