@@ -1,5 +1,17 @@
+# CLOCK PERIOD
+# The core clock's period of each design, set here once. Every bound below that
+# follows the period takes it from clk_period. SRR_REVISION names the design
+# (respin, compact or fast); the base sets none or an empty one. A name not in
+# the table stops the constraints with an error.
+set srr_revision [expr {[info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) ne "" ? $::env(SRR_REVISION) : "base"}]
+set clk_periods {base 7.30 respin 7.30 compact 7.30 fast 6.67}
+if {![dict exists $clk_periods $srr_revision]} {
+  error "func.sdc: no clock period for design revision '$srr_revision'"
+}
+set clk_period [dict get $clk_periods $srr_revision]
+
 # CLOCKS
-create_clock -name clk -period 7.30 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name host_clk -period 10.0 [get_ports host_clk]
 
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
@@ -75,7 +87,7 @@ set_input_delay {*}$outside 0.0 [get_ports rst_n]
 set_input_delay {*}$host_outside 0.0 [get_ports host_rst_n]
 set reset_ports [get_ports {rst_n host_rst_n}]
 # Asynchronous input: a bound on the way into its synchronizer.
-set_max_delay 7.30 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 # The synchronizer absorbs a hold miss at its first stage.
 set_false_path -hold -from $reset_ports
 
@@ -87,9 +99,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0.0 $scan_inputs
 set_output_delay {*}$outside 0.0 $scan_outputs
 # Only shift reads the chains, so a bound replaces the clock relation here.
-set_max_delay 7.30 -ignore_clock_latency -from $scan_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $scan_inputs
 # The same bound toward the tester on the chain outputs.
-set_max_delay 7.30 -ignore_clock_latency -to $scan_outputs
+set_max_delay $clk_period -ignore_clock_latency -to $scan_outputs
 # Hold into a chain matters only in shift, which times it there.
 set_false_path -hold -from $scan_inputs
 # Hold at the tester matters only in shift, which times it there.
@@ -98,9 +110,9 @@ set_false_path -hold -to $scan_outputs
 # SOLVER UPDATE RESERVE
 # The respin's time-update clamp goes between the solver's delta register and
 # its update register, so in the base that stage keeps 2.0 ns of the 7.30 ns
-# period free. The respin and the compact stepping (SRR_REVISION respin or
-# compact) have the clamp and time the stage to the period.
-if {!([info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) in {respin compact})} {
+# period free. The respin, the compact stepping and the speed grade have the
+# clamp and time the stage to the period.
+if {$srr_revision ni {respin compact fast}} {
   set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
   # A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
   set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers
@@ -111,7 +123,7 @@ if {!([info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) in {respin compa
 # the two Gray pointers and the reset state of each half.
 set first_stages [get_pins {*.u_sync_*.stage1*/D}]
 # Bounded, not timed, because clk and host_clk are asynchronous.
-set_max_delay 7.30 -ignore_clock_latency -from [all_clocks] -to $first_stages
+set_max_delay $clk_period -ignore_clock_latency -from [all_clocks] -to $first_stages
 # A hold miss at a first stage is only a later sample.
 set_false_path -hold -to $first_stages
 
@@ -122,7 +134,7 @@ set lockups [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockups]} {
   # The hop through the lockup is live only in shift, so here it is bounded
   # like a crossing.
-  set_max_delay 7.30 -ignore_clock_latency -from $lockups
+  set_max_delay $clk_period -ignore_clock_latency -from $lockups
   # Hold across the lockup is timed in shift, where the hop is used.
   set_false_path -hold -from $lockups
 }
