@@ -20,13 +20,14 @@ mkdir -p "$out"
   python3 -c "import json; d = json.load(open('$design')); print('\n'.join(d['files'] + d['bench']['files']))"
 } > "$out/files.f"
 
+period=$(python3 -c "import json; print([c for c in json.load(open('$design'))['clocks'] if c['port'] == 'clk'][0]['period_ns'])")
 top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])")
 failed=0
 count=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
   count=$((count + 1))
-  poppy sim -f "$out/files.f" --top "$top" --seed 1 $plusargs +period_ns=7.3 > "$out/$name.log" 2>&1
+  poppy sim -f "$out/files.f" --top "$top" --seed 1 $plusargs +period_ns=$period > "$out/$name.log" 2>&1
   status=$?
   last=$(tail -1 "$out/$name.log")
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
