@@ -285,6 +285,26 @@ module srr_solver
     end
   end
 
+`ifdef SRR_FAST
+  // GRANT COPIES
+  // Stage 1's multiplexers read their own copies of the grant, one for each
+  // sum bus, so that no select tree sits between the register and the buses.
+  localparam int GRANT_COPIES = 6;
+
+  logic [GRANT_COPIES-1:0][ENGINES-1:0] grant_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_copy <= '0;
+    end else if (flush) begin
+      grant_copy <= '0;
+    end else begin
+      grant_copy <= {GRANT_COPIES{grant_next}};
+    end
+  end
+
+`endif
+
   // STAGE 1: GRANT AND NORMALIZATION
   logic signed [35:0]  selected_pp;
   logic signed [35:0]  selected_pd;
@@ -306,6 +326,29 @@ module srr_solver
     selected_dy = '0;
     selected_no_weight = 1'b0;
     selected_amplitude = '0;
+`ifdef SRR_FAST
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (grant_copy[0][engine]) begin
+        selected_pp = captured[engine].pp;
+      end
+      if (grant_copy[1][engine]) begin
+        selected_pd = captured[engine].pd;
+      end
+      if (grant_copy[2][engine]) begin
+        selected_dd = captured[engine].dd;
+      end
+      if (grant_copy[3][engine]) begin
+        selected_py = 36'($signed(captured[engine].py));
+      end
+      if (grant_copy[4][engine]) begin
+        selected_dy = 36'($signed(captured[engine].dy));
+      end
+      if (grant_copy[5][engine]) begin
+        selected_no_weight = captured[engine].no_weight;
+        selected_amplitude = captured[engine].amplitude;
+      end
+    end
+`else
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (grant[engine]) begin
         selected_pp = captured[engine].pp;
@@ -317,6 +360,7 @@ module srr_solver
         selected_amplitude = captured[engine].amplitude;
       end
     end
+`endif
 
     model_scale = scale_for(bit_length(magnitude_bits(selected_pp)
                                        | magnitude_bits(selected_pd)
@@ -697,6 +741,58 @@ module srr_solver
   // so each multiplier serves stage 2 then and its odd stage otherwise.
   assign even_use = stage_valid[1];
 
+`ifdef SRR_FAST
+  // Each multiplier pair reads its own copy of stage_valid[1], loaded from the
+  // same value, so that the operand selects need no buffer tree.
+  logic [5:0] lane_even_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_even_use <= '0;
+    end else if (flush) begin
+      lane_even_use <= '0;
+    end else begin
+      lane_even_use <= {6{|grant}};
+    end
+  end
+
+  logic signed [15:0] even_low_value   [6];
+  logic [7:0]         even_low_factor  [6];
+  logic [15:0]        even_high_value  [6];
+  logic [7:0]         even_high_factor [6];
+  logic signed [15:0] odd_low_value    [6];
+  logic [7:0]         odd_low_factor   [6];
+  logic [15:0]        odd_high_value   [6];
+  logic [7:0]         odd_high_factor  [6];
+
+  always_comb begin
+    even_low_value = '{stage1_a, stage1_c, stage1_e, stage1_c, stage1_c, stage1_a};
+    even_low_factor = '{stage1_e[7:0], stage1_c[7:0], stage1_u[7:0],
+                        stage1_z[7:0], stage1_u[7:0], stage1_z[7:0]};
+    even_high_value = '{stage1_a, stage1_c, stage1_e, stage1_c, stage1_c, stage1_a};
+    even_high_factor = '{stage1_e[15:8], stage1_c[15:8], stage1_u[15:8],
+                         stage1_z[15:8], stage1_u[15:8], stage1_z[15:8]};
+    odd_low_value = '{stage6_n_v, stage6_n_v, stage10_n_a, stage10_n_a, stage10_n_q, stage10_n_q};
+    odd_low_factor = '{stage6_amplitude_reciprocal[7:0], stage6_amplitude_reciprocal[15:8],
+                       stage10_determinant_reciprocal[7:0], stage10_determinant_reciprocal[15:8],
+                       stage10_determinant_reciprocal[7:0], stage10_determinant_reciprocal[15:8]};
+    odd_high_value = '{stage2_amplitude_mantissa, stage2_amplitude_mantissa,
+                       stage4_amplitude_seed, stage4_amplitude_seed,
+                       stage6_determinant_mantissa, stage6_determinant_mantissa};
+    odd_high_factor = '{stage2_amplitude_seed[7:0], stage2_amplitude_seed[15:8],
+                        stage4_amplitude_correction[7:0], stage4_amplitude_correction[15:8],
+                        stage6_determinant_seed[7:0], stage6_determinant_seed[15:8]};
+
+    for (int index = 0; index < 6; index++) begin
+      low_value[index] = lane_even_use[index] ? even_low_value[index] : odd_low_value[index];
+      low_factor[index] = lane_even_use[index] ? even_low_factor[index] : odd_low_factor[index];
+      high_value[index] = lane_even_use[index] ? even_high_value[index] : odd_high_value[index];
+      high_factor[index] = lane_even_use[index] ? even_high_factor[index] : odd_high_factor[index];
+      low_product[index] = times_unsigned_byte(low_value[index], low_factor[index]);
+      high_product[index] = times_either_byte(high_value[index], high_factor[index], lane_even_use[index]);
+    end
+  end
+`else
   always_comb begin
     if (even_use) begin
       low_value = '{stage1_a, stage1_c, stage1_e, stage1_c, stage1_c, stage1_a};
@@ -723,6 +819,7 @@ module srr_solver
       high_product[index] = times_either_byte(high_value[index], high_factor[index], even_use);
     end
   end
+`endif
 
 `endif
   // STAGE 11: DELTA PRODUCT HALVES
@@ -1025,6 +1122,12 @@ module srr_solver
   shared_multiplier : assert property (@(posedge clk) disable iff (in_reset)
     !(stage_valid[1] && odd_uses))
     else $error("two requests on the shared multipliers");
+
+`ifdef SRR_FAST
+  select_copies : assert property (@(posedge clk) disable iff (in_reset)
+    grant_copy == {GRANT_COPIES{grant}} && lane_even_use == {6{stage_valid[1]}})
+    else $error("a copy of the grant or of stage_valid[1] differs from its register");
+`endif
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_wait
     grant_wait_bound : assert property (@(posedge clk) disable iff (in_reset || flush)
