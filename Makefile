@@ -169,26 +169,30 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off of the three designs: the base to GDS, the respin from
-# the base's routed database and the compact stepping to GDS, every check of
-# the sign-off command on each, then the project's own checks on each, the
-# equivalence of each respin change, the compact's placement checks and
-# equivalence, the layer comparison and the strict antenna deck. Every step
-# runs even when one before it failed.
+# The whole sign-off of the four designs: the base to GDS, the respin from
+# the base's routed database, the compact stepping and the speed grade to GDS,
+# every check of the sign-off command on each, then the project's own checks
+# on each, the equivalence of each respin change, the placement checks and
+# equivalence of the compact and the grade, the layer comparison and the strict
+# antenna deck. Every step runs even when one before it failed. It runs before
+# a landing that changes a layout and at each release, outside CI.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
-signoff: layout respin compact
+signoff: layout respin compact fast
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
 	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
 	signoff run signoff/srr_compact.toml --out build/signoff/srr_compact || status=1; \
+	signoff run signoff/srr_fast.toml --out build/signoff/srr_fast || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory compact-ci || status=1; \
+	$(MAKE) --no-print-directory fast-ci || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
-	$(MAKE) --no-print-directory -j3 antenna-strict || status=1; \
+	$(MAKE) --no-print-directory -j4 antenna-strict || status=1; \
 	exit $$status
 
 # The bench in the four-state simulator, where an unknown control output
@@ -197,24 +201,66 @@ bench-sim:
 	$(BENCH_SIM) build/bench_sim
 	$(BENCH_SIM) build/bench_sim_respin designs/srr_respin.json
 	$(BENCH_SIM) build/bench_sim_compact designs/srr_compact.json
+	$(BENCH_SIM) build/bench_sim_fast designs/srr_fast.json
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# The sign-off command's RTL checks on each design whose RTL differs, two at a
+# time under make -j2.
+SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast
+.PHONY: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
+
+signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
+
+$(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS)): signoff-ci-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$* \
+	  > build/signoff/ci_$*.log 2>&1 || { tail -30 build/signoff/ci_$*.log; exit 1; }
+	@grep -h "^PASS\|^FAIL\|SIGNOFF" build/signoff/ci_$*.log
 
 # The constraints and taps of the placed layout, which holds the stitched chains
 # that the SDC names.
+EARLY_CONFIG ?= $(SIGNOFF_CONFIG)
+EARLY_OUT ?= build/signoff/early
+
 early: $(BUILD)/6_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.def --out build/signoff/early
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/6_place.def --out $(EARLY_OUT)
 
 # CI
-# .ci/run calls the same steps one by one, so that a failure does not hide the
-# steps after it.
-ci: model-check bench-sim solver-bench flow-ci equiv released-equiv early signoff handoff
+# .ci/run calls the same steps one by one, with make -j2, so that a failure does
+# not hide the steps after it. The flow, its equivalence and the early sign-off
+# run on each design with a layout of its own: the base, the compact stepping
+# and the speed grade.
+.PHONY: ci-steps ci-flow ci-equiv ci-early compact-flow compact-equiv compact-early fast-flow fast-equiv fast-early
+
+CI_STEPS := model-check bench-sim solver-bench signoff-ci ci-flow ci-equiv released-equiv ci-early
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-flow: flow-ci compact-flow fast-flow
+ci-equiv: equiv compact-equiv fast-equiv
+ci-early: early compact-early fast-early
+
+compact-flow:
+	+$(COMPACT_MAKE) flow-ci
+compact-equiv:
+	+EQUIV_DEFINES="$(COMPACT_DEFINES)" $(COMPACT_MAKE) EQUIV=$(COMPACT)/equiv equiv
+compact-early:
+	+$(COMPACT_MAKE) early EARLY_CONFIG=signoff/srr_compact.toml EARLY_OUT=build/signoff/early_compact
+
+fast-flow:
+	+$(FAST_MAKE) flow-ci
+fast-equiv:
+	+EQUIV_DEFINES="$(FAST_DEFINES)" $(FAST_MAKE) EQUIV=$(FAST)/equiv equiv
+fast-early:
+	+$(FAST_MAKE) early EARLY_CONFIG=signoff/srr_fast.toml EARLY_OUT=build/signoff/early_fast
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
 include flow/respin.mk
 include flow/compact.mk
+include flow/fast.mk
 
 include checks/checks.mk
 include flow/handoff.mk

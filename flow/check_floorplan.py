@@ -275,6 +275,34 @@ def check_pins(layout, boxes, roles, checks):
     print("pins: %d checked" % len(sides))
 
 
+# ECHO LINK REGISTERS
+# The echo link leaves 1.70 ns inside the block at 6.67 ns, which holds while
+# each pin register and the ready flop stand within this distance of their pin.
+ECHO_REACH = 150.0
+
+
+def check_echo_registers(layout, checks):
+    pins = {name: place for name, (layer, place, use) in layout.pins.items() if place}
+    registers = []
+    for name, (master, status, x, y, orientation) in layout.components.items():
+        plain = name.replace("\\", "")
+        match = re.match(r"u_input\.(pin_data\[(\d+)\]|pin_valid|echo_ready)\$", plain)
+        if not match:
+            continue
+        pin = ("echo_data[%s]" % match.group(2) if match.group(2) is not None else
+               "echo_valid" if match.group(1) == "pin_valid" else "echo_ready")
+        registers.append((name, pin, x, y))
+    checks.expect(len(registers) == 66, "%d echo link registers found, 66 expected" % len(registers))
+    farthest = 0.0
+    for name, pin, x, y in registers:
+        if not checks.expect(pin in pins and x is not None, "echo register %s or its pin %s is not placed" % (name, pin)):
+            continue
+        distance = abs(x - pins[pin][0]) + abs(y - pins[pin][1])
+        farthest = max(farthest, distance)
+        checks.expect(distance <= ECHO_REACH, "echo register %s is %.1f um from %s" % (name, distance, pin))
+    print("echo link registers: %d, farthest %.1f um from its pin" % (len(registers), farthest))
+
+
 # SCAN CHAINS
 def follow_chain(layout, chain, lockup_cell, checks):
     net = layout.net_of.get(("PIN", "scan_in[%d]" % chain))
@@ -357,6 +385,7 @@ def main():
     check_outline(layout, sizes, settings, checks)
     boxes, roles = check_macros(layout, sizes, settings, checks)
     check_pins(layout, boxes, roles, checks)
+    check_echo_registers(layout, checks)
     check_chains(layout, settings, checks)
 
     for miss in checks.misses:

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from its final folder into
 # build/handoff/REVISION and read back by the tools that will use them. The
-# respin and the compact stepping join the list once their final databases
-# exist. The final folders are not prerequisites, so that a hand-off never
+# respin, the compact stepping and the speed grade join the list once their
+# final databases exist. The final folders are not prerequisites, so that a hand-off never
 # starts the layout flow, and the views follow them through a sum of their
 # database and GDS.
 .PHONY: handoff handoff-bad-arc
@@ -11,11 +11,13 @@ HANDOFF := build/handoff
 HANDOFF_FINAL_base := $(BUILD)/final
 HANDOFF_FINAL_respin := build/respin/final
 HANDOFF_FINAL_compact := build/compact/final
-# The respin's and the compact's constraints time the solver's update stage to
-# the period.
+HANDOFF_FINAL_fast := build/fast/final
+# The constraints take each design's period and update-stage rule from its
+# revision.
 HANDOFF_ENV_respin := SRR_REVISION=respin
 HANDOFF_ENV_compact := SRR_REVISION=compact
-REVISIONS ?= base $(foreach revision,respin compact,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
+HANDOFF_ENV_fast := SRR_REVISION=fast
+REVISIONS ?= base $(foreach revision,respin compact fast,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMON := flow/handoff/common.tcl flow/settings.tcl

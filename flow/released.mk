@@ -1,39 +1,50 @@
 # RELEASED REVISIONS
-# The RTL of release 1.0 is synthesized with each revision's defines and proved
-# against the current RTL with the same defines. A source file that the base
-# or the respin shares with a later design may change only where that design's
-# own define selects the change.
+# The RTL of each release is synthesized with each of its designs' defines and
+# proved against the current RTL with the same defines: the base and the respin
+# of release 1.0 and the compact stepping of release 1.1. A source file that a
+# released design shares with a later one may change only where the later
+# design's own define selects the change.
 .PHONY: released-equiv
 
-RELEASE_1_0 := c753fb14cb9d3645e77a8f2521410fd407ffa7aa
+RELEASE_1.0 := c753fb14cb9d3645e77a8f2521410fd407ffa7aa
+RELEASE_1.1 := 9e5e68860ecc3ab3dfba356a13373c29e1c68e2f
 RELEASED := build/released
+RELEASED_DESIGNS := base respin compact
+RELEASED_FROM_base := 1.0
+RELEASED_FROM_respin := 1.0
+RELEASED_FROM_compact := 1.1
 RELEASED_DEFINES_base :=
 RELEASED_DEFINES_respin := SRR_TIME_CLAMP SRR_UPDATE_FLAG
-RELEASED_RTL := $(patsubst rtl/%,$(RELEASED)/rtl/%,$(RTL))
+RELEASED_DEFINES_compact := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
 
-released-equiv: $(RELEASED)/base/passed $(RELEASED)/respin/passed
+released-equiv: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/passed)
 
-.SECONDARY: $(RELEASED)/base/synth/srr.v $(RELEASED)/respin/synth/srr.v
+.SECONDARY: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/synth/srr.v) \
+  $(foreach release,1.0 1.1,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
 
-$(RELEASED)/rtl.sum: FORCE
+$(RELEASED)/%/rtl.sum: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse --verify -q $(RELEASE_1_0)^{commit} > $@.new || { echo "release 1.0 ($(RELEASE_1_0)) is not in this clone"; rm -f $@.new; exit 1; }
+	@git rev-parse --verify -q $(RELEASE_$*)^{commit} > $@.new || { echo "release $* ($(RELEASE_$*)) is not in this clone"; rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(RELEASED)/rtl/srr.sv: $(RELEASED)/rtl.sum
-	rm -rf $(RELEASED)/rtl
-	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASED)
+$(RELEASED)/%/rtl/srr.sv: $(RELEASED)/%/rtl.sum
+	rm -rf $(RELEASED)/$*/rtl
+	git archive $(RELEASE_$*) rtl | tar -x -C $(RELEASED)/$*
 	@touch $@
 
-$(RELEASED)/%/synth/srr.v: $(RELEASED)/rtl/srr.sv tools/synth.tcl tools/tools.mk
-	@mkdir -p $(@D)
-	SYNTH_DEFINES="$(RELEASED_DEFINES_$*)" $(SYNTHESIZE) $(@D) constraints/func.sdc $(RELEASED_RTL) > $(RELEASED)/$*/synth.log 2>&1 \
-	  || { tail -20 $(RELEASED)/$*/synth.log; exit 1; }
+define released_design
+$(RELEASED)/$(1)/synth/srr.v: $(RELEASED)/$(RELEASED_FROM_$(1))/rtl/srr.sv tools/synth.tcl tools/tools.mk constraints/func.sdc
+	@mkdir -p $$(@D)
+	SRR_REVISION=$(filter-out base,$(1)) SYNTH_DEFINES="$(RELEASED_DEFINES_$(1))" $$(SYNTHESIZE) $$(@D) constraints/func.sdc \
+	  $$(patsubst rtl/%,$(RELEASED)/$(RELEASED_FROM_$(1))/rtl/%,$$(RTL)) > $(RELEASED)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(RELEASED)/$(1)/synth.log; exit 1; }
+endef
+$(foreach design,$(RELEASED_DESIGNS),$(eval $(call released_design,$(design))))
 
 $(RELEASED)/%/passed: $(RELEASED)/%/synth/srr.v $(RTL) $(EQUIV_FILES)
 	@rm -f $@
 	EQUIV_DEFINES="$(RELEASED_DEFINES_$*)" $(EQUIVALENCE) $(RELEASED)/$*/equiv $< $(RELEASED)/$*/synth/stages $(RTL) \
 	  > $(RELEASED)/$*/equiv.log 2>&1 || { tail -20 $(RELEASED)/$*/equiv.log; exit 1; }
 	@tail -1 $(RELEASED)/$*/equiv.log
-	@echo "release 1.0 $*: the current RTL elaborates to the released revision"
+	@echo "release $(RELEASED_FROM_$*) $*: the current RTL elaborates to the released design"
 	@touch $@
