@@ -173,8 +173,8 @@ bench:
 # the base's routed database, the compact stepping and the speed grade to GDS,
 # every check of the sign-off command on each, then the project's own checks
 # on each, the equivalence of each respin change, the placement checks and
-# equivalence of the compact and the grade, the layer comparison and the strict
-# antenna deck. Every step runs even when one before it failed. It runs before
+# equivalence of the compact and the grade, the layer comparison, the digests
+# of the released designs' netlists and DEFs, and the strict antenna deck. Every step runs even when one before it failed. It runs before
 # a landing that changes a layout and at each release, outside CI.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
@@ -192,6 +192,7 @@ signoff: layout respin compact fast
 	$(MAKE) --no-print-directory compact-ci || status=1; \
 	$(MAKE) --no-print-directory fast-ci || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
+	$(MAKE) --no-print-directory released-builds-check || status=1; \
 	$(MAKE) --no-print-directory -j4 antenna-strict || status=1; \
 	exit $$status
 

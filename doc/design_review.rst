@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. A second
 set of cases came later from a reading of the plan and the requirements. The
 respin's clamp and flag, and the corrected size, had the same review (rows
 R3), and so did the compact stepping's plan, once before it was written into
-the specification (CR-1 to CR-3) and once after (CR-4 to CR-7). Each
+the specification (CR-1 to CR-3) and once after (CR-4 to CR-7). The speed
+grade's timing plan had one review before sign-off (SG-1 to SG-4 against the
+plan's starting set, SG-5 to SG-8 against the specification's section). Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -176,4 +178,52 @@ whether that cover exists and passes at the commit named in the README.
      - minor
      - The compact stepping has its own outline, derived at 52% with the macro area written out and fixed from its first routed layout.
      - The floorplan notes, the utilization check and sign-off's die-area goal.
+     - passes
+   * - SG-1
+     - The grade's plan named too few failing stages. With 0.63 ns less period, stage 5 (+0.58 ns at global route in the compact), stage 7 (+0.54) and stage 1 from the accumulators' wire (+0.45) fail as well, and a copy of the grant shortens none of them.
+     - serious
+     - The compact's layout and then the compact's RTL synthesized for 6.67 ns were laid out first, and every failing group was listed with its fix.
+     - The failing-group table in the specification (section Speed grade), with each group's slack on the grade's layout, and sign-off's setup check.
+     - passes
+   * - SG-2
+     - Stage 1 had no later stage to borrow from. A late capture of stage 1 by 0.16 ns would take that from stages 2, 3, 5, 7 and 11, which stood at -0.12 to +0.07 ns.
+     - serious
+     - No register is skewed. Stage 1's time comes from synthesis at the grade's period and from copies of the grant, one per sum bus, loaded at the grant's own edge.
+     - The constraints hold no clock latency on a register, and the failing-group table gives stage 1 and every stage that it feeds on the grade's layout.
+     - passes
+   * - SG-3
+     - An echo-interval goal of 560 ns failed a part at exactly 84 cycles an echo, which at 6.67 ns takes 560.28 ns.
+     - serious
+     - The interval goal was dropped. The cycle goal of 84 is the requirement.
+     - The grade's limits as locked, and sign-off's goal check (58 cycles an echo).
+     - passes
+   * - SG-4
+     - A skew of about 0.20 ns at the slow corner keeps about 0.10 ns at the fast one, more than the compact's shift hold margin of +0.083 ns, so every scan hop into a skewed register would fail hold.
+     - serious
+     - No register is skewed, so no hold repair beyond the flow's own is needed. The grade's hold figures come from its own sign-off.
+     - Sign-off's hold checks at the fast corner in func and shift, and the scan shift simulation through all eight chains.
+     - passes
+   * - SG-5
+     - The plan loaded each operand-select copy from ``|grant``. At a flush with a grant held, ``stage_valid[1]`` clears while such a copy would load 1, and a copy on the gated stage clock would hold 1 while the request sits in register 2.
+     - minor
+     - Each copy has its original's next value, asynchronous reset, flush clear and ungated ``clk``, and synthesis keeps every register.
+     - Assertion ``select_copies`` in every bench run and in the extra testbench that raises ``host_rst_n`` at every ``clk`` cycle of three fits; the grade's netlist holds 24 flops more than the compact's.
+     - passes
+   * - SG-6
+     - The release equivalence covered release 1.0 only, and a proof that pairs registers freely would also pass a copy of the grant that leaked out from under ``SRR_FAST``.
+     - minor
+     - ``make released-equiv`` also proves the compact of release 1.1, and ``make released-builds-check`` compares the netlists and DEFs of the base, the respin and the compact with those of release 1.1.
+     - Both targets, seen to fail with the compact's defines left out and with an edited digest.
+     - passes
+   * - SG-7
+     - The echo register region spans 220 um along the pins, so a register could sit legally up to 300 um from its pin.
+     - minor
+     - The floorplan check fails any of the 66 registers more than 150 um from its pin, in CI. Bands of the region per pin group are the next step if it fails.
+     - ``make fast-flow`` in CI; the farthest register is 124.9 um from its pin.
+     - passes
+   * - SG-8
+     - The interface notes gave ``clk`` as 7.30 ns for every revision, so a view written from them would clock the grade wrongly.
+     - minor
+     - The interface notes give 6.67 ns for the speed grade, and the four-state bench takes the period from the design file.
+     - ``make bench-sim`` on the grade's design file at 6.67 ns.
      - passes

@@ -219,3 +219,38 @@ shared multipliers was read before routing (``make compact-stages``,
 
 .. image:: layout_compact.png
    :width: 640
+
+Speed grade
+-----------
+
+The speed grade keeps the compact stepping's macros, placement rules, pins,
+grid and spares, with no update-stage cluster. Its outline and the region of
+its echo link registers are its own (``flow/fast.tcl``).
+
+The outline was derived from the grade's first routed layout of its own RTL,
+on the compact's die, whose cells with spares, tree and repair took
+865,719 um2 (52.3% there):
+
+- Cells and macros take 865,719 + 533,858 = 1,399,577 um2, so a core at 52%
+  needs 2,691,494 um2.
+- At 1.6:1 that is a height of 1297.0 um, rounded to 343 rows (1296.54 um),
+  and a width of 2074.08 um on the site grid.
+- With the core 10.08 um and 11.34 um inside the die, the die is
+  2094.24 x 1319.22 um (2,762,763 um2, against the goal of 2,950,000 um2).
+
+The echo link leaves only 1.70 ns inside the block at 6.67 ns. On the
+compact's outline the placer put ``pin_valid`` and ``echo_ready`` 315 um and
+307 um from their pins, and an echo input was sign-off's worst path
+(+0.463 ns). A placement region 80 um deep from the core's west edge and
+220 um tall about the die's centre, which holds the 200 um span of the west
+pins, now keeps the 64 data registers, ``pin_valid`` and the ``echo_ready``
+flop beside their pins. The region is inclusive, so other cells may share it.
+The floorplan check fails any of the 66 registers more than 150 um (x plus y)
+from its pin; the farthest is 124.9 um in the placed layout.
+
+Stage 1 sits where the three request buses meet, below the second tile, as in
+the compact stepping, with no region. The grant and operand-select copies are
+placed by the timing-driven placer beside the multiplexers that they drive.
+
+.. image:: layout_fast.png
+   :width: 640

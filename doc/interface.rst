@@ -13,7 +13,7 @@ Ports
 ==============  ====  =====  ========  ================================================
 Port            Dir   Width  Clock     Function
 ==============  ====  =====  ========  ================================================
-``clk``         in    1                core clock, 7.30 ns
+``clk``         in    1                core clock, 7.30 ns (6.67 ns in the speed grade)
 ``rst_n``       in    1      clk       core reset, active low
 ``host_clk``    in    1                host clock, 10.0 ns, asynchronous to ``clk``
 ``host_rst_n``  in    1      host_clk  host reset, active low
@@ -58,9 +58,11 @@ were transferred. Configuration packets and reserved headers produce no report.
 Revisions
 ---------
 
-The base, the respin and the compact stepping have the same ports, links and
-timing. The compact stepping reports exactly what the respin reports
-(``doc/plan.rst``, section Compact stepping). The base and the respin differ
+The base, the respin, the compact stepping and the speed grade have the same
+ports, links and cycle timing. The speed grade runs ``clk`` at 6.67 ns instead
+of 7.30 ns, with the same 4.75 ns echo link budget outside the block. The
+compact stepping and the speed grade report exactly what the respin reports
+(``doc/plan.rst``, sections Compact stepping and Speed grade). The base and the respin differ
 only in the content of a report (``doc/plan.rst``, section Respin):
 
 =========  ======================================  ==================================

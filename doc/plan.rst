@@ -646,6 +646,105 @@ The compact stepping's routed cells, with spares, tree and repair, take
 (2,747,270 um2, against the goal of 2,950,000 um2), derived in the floorplan
 notes.
 
+Speed grade
+-----------
+
+The speed grade (design ``srr_fast``) is the compact stepping with the core
+clock at 6.67 ns (150 MHz). It keeps the top ``srr``, its ports, pins, clocks,
+modes, the 11 macros, the respin's function and every cycle budget (solve loop
+of at most 20 edges, 84 cycles an echo), so the echo rate rises by 9.4%. The
+host clock, the report link, the shift clocks and the echo link's 4.75 ns
+outside the block stay, which leaves the echo link 1.70 ns inside after the
+0.22 ns uncertainty. The bounds that follow the period (reset and scan ports,
+pointer crossings) take 6.67 ns from the constraints' period table, and the
+update stage is timed to the period, as in the compact stepping. The grade's
+RTL changes sit behind the define ``SRR_FAST``, on top of the compact's.
+
+Failing groups at 6.67 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first timed the compact stepping's own layout at 6.67 ns, then laid out its
+RTL synthesized for 6.67 ns on the compact's outline, and then the grade's RTL
+on its own outline. The table gives the worst setup slack at the slow corner
+in ns, from the router's estimate at global route before repair, and the
+number of failing endpoints in brackets. ``make fast-groups`` and
+``flow/group_paths.py --plan`` gather the endpoints into these groups; stage 1
+from the sums comes from ``make fast-stages``.
+
+=====================================  ==================  ================  ================
+Group                                  Compact layout      Compact RTL       Grade RTL and
+                                       at 6.67 ns          synthesized       outline
+                                                           at 6.67 ns
+=====================================  ==================  ================  ================
+Stage 1 from the grant select          -0.353 (45)         -0.003 (1)        +0.321
+Stage 1 from the engines' sums         -0.182              +0.513            +0.386
+Stage 2, shared even use               -0.118 (12)         +0.278            +0.407
+Stage 3, shared odd use                +0.065              +0.435            +0.425
+Stage 5, shared odd use                -0.051 (3)          +0.355            +0.438
+Stage 7, shared odd use                -0.095 (3)          +0.281            +0.407
+Stage 9, own multipliers               -0.203 (3)          +0.382            +0.467
+Stage 11, shared odd use               -0.118 (6)          +0.278            +0.421
+Other solver stages (4, 6, 8, 10)      -0.136 (4)          +0.472            +0.397
+Next grant                             above +1.0          above +1.0        +0.700
+SRAM pins (report queue write side)    -0.188 (3)          +0.934            +0.585
+Model-address return                   +0.744              above +1.0        above +1.0
+Echo link in                           +0.374              +0.345            +0.427
+Echo link out                          +0.761              +0.795            +0.833
+Engine products and sums               -0.344 (67)         +0.193            +0.361
+Everything else                        +0.161              +0.621            +0.455
+Failing endpoints                      146                 1                 0
+=====================================  ==================  ================  ================
+
+The compact's layout loses the 0.63 ns everywhere, as expected: every stage
+with less slack than that at 7.30 ns fails, and so do the engines' product and
+accumulate registers, which were not on the list. Most of that is how the
+netlist was built, not what the RTL asks for. Synthesized for 6.67 ns, the
+same RTL takes 45,192 cells (1.3% more) and every group but one endpoint of
+stage 1 clears at global route. At sign-off that layout had +0.240 ns of setup
+slack, from ``grant[2]`` to ``stage1_z[8]``.
+
+Means and gains
+~~~~~~~~~~~~~~~
+
+* Synthesis and repair at 6.67 ns. The first means costs no RTL and took 145
+  of the 146 endpoints out (the second column).
+* Grant copies. Stage 1's multiplexers read six copies of the grant, one for
+  each of the sums ``pp``, ``pd``, ``dd``, ``py``, ``dy`` and the amplitude
+  with the weight flag. Each copy loads ``grant_next`` at the same edge as the
+  grant, with the grant's reset and flush clear on the ungated ``clk``, so no
+  cycle is added and the loop count is unchanged. On the compact's
+  outline, stage 1 from the grant went from -0.003 to +0.574 ns at global
+  route, and sign-off's worst path moved out of stage 1.
+* Operand-select copies. Each of the six multiplier pairs reads its own copy
+  of ``stage_valid[1]``, loaded from ``|grant`` at the same edge as the
+  register, with its reset and flush clear. Synthesis keeps every register, so
+  the copies are not merged back. The shared stages went from +0.28 to between +0.51 and +0.55 ns at
+  global route on the same outline.
+* Echo link registers beside their pins. With stage 1 fixed, sign-off's worst
+  path on the compact's outline was the echo link (``echo_data[23]`` into its
+  pin register, +0.463 ns), whose registers the placer had spread up to 315 um
+  from their pins. A placement region 80 um deep along the 220 um about the
+  west pins holds the 64 data registers, ``pin_valid`` and the ``echo_ready``
+  flop, and the floorplan check holds each within 150 um of its pin.
+
+The copies add 24 flops and their clock load. The grade synthesizes to 45,400
+cells, 780 (1.7%) more than the compact stepping, against the goal of 48,000.
+
+The remaining means of the plan were not needed and were not used: no work
+moved to the accumulate cycle, no register is skewed, and no stage was
+rebalanced. The assertion ``select_copies`` fails when a copy differs from its
+register, and ``solve_loop_bound``, ``grant_wait_bound`` and
+``shared_multiplier`` hold in the grade's bench runs and in the solver's unit
+testbench with the grade's defines.
+
+Hold
+~~~~
+
+Since no register is skewed, no hold repair beyond the flow's own is planned:
+the tree is built with the same skew bound as the other designs, and the
+grade's hold figures, func and shift at the fast corner, come from its own
+sign-off.
+
 Sign-off and RTL freeze
 -----------------------
 

@@ -145,8 +145,9 @@ def spare_reach(name, box, places, reach=150.0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--stepping", choices=["base", "compact"], default="base",
-                        help="the compact stepping has no update-stage cluster and no flag flop spare")
+    parser.add_argument("--stepping", choices=["base", "compact", "fast"], default="base",
+                        help="the compact stepping and the speed grade have no update-stage cluster "
+                             "and no flag flop spare")
     arguments = parser.parse_args()
     try:
         places = read_places(arguments.def_file)

@@ -48,3 +48,20 @@ $(RELEASED)/%/passed: $(RELEASED)/%/synth/srr.v $(RTL) $(EQUIV_FILES)
 	@tail -1 $(RELEASED)/$*/equiv.log
 	@echo "release $(RELEASED_FROM_$*) $*: the current RTL elaborates to the released design"
 	@touch $@
+
+# RELEASED BUILDS
+# The synthesis netlists and routed DEFs of the designs of releases 1.0 and
+# 1.1, as those releases built them. An equivalence proof pairs registers
+# freely, so it would pass an extra copy of a register; the digests do not.
+.PHONY: released-builds released-builds-check
+
+RELEASED_BUILDS := runs/released_builds.sha256
+RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact,$(folder)/synth/srr.v $(folder)/final/srr.def)
+
+released-builds:
+	{ echo "# Written by make released-builds from the builds of release 1.1, commit 9e5e688."; \
+	  sha256sum $(RELEASED_FILES); } > $(RELEASED_BUILDS)
+
+released-builds-check:
+	grep -v '^#' $(RELEASED_BUILDS) | sha256sum --strict -c -
+	@echo "the base, the respin and the compact rebuild exactly as released"
