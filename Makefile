@@ -129,7 +129,7 @@ $(EQUIV)/passed: $(EQUIV)/equiv.sum
 # the RTL itself from the state that both resets leave. Exit 0 proves it equal
 # to the design, 1 shows a difference and keeps it a survivor, 2 is no answer.
 # A failed synthesis fails the target.
-MUTANT_PROOFS := 102 104
+MUTANT_PROOFS := 102 104 109
 
 mutant-proofs: $(foreach mutant,$(MUTANT_PROOFS),build/mutants/$(mutant)/result)
 

@@ -85,3 +85,11 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK
 # 10,000 cells.
 [decks]
 extra_rules = false
+
+# EXTRA BENCH
+# host_rst_n at every clk cycle of the fits of three windows (tb/README.rst).
+# The bench takes the design file's defines.
+[[extra_bench]]
+top = "flush_tb"
+files = ["tb/flush_tb.sv"]
+plusargs = ["+test=fit", "+test=fit +host_ns=13.1", "+test=fit +host_ns=4.1"]

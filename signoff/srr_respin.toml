@@ -101,3 +101,11 @@ build = "python3 tests/faults/move_cell.py --mode cell build/respin/final/srr.gd
 command = "make layer-compare"
 says = "layer compare: FAIL"
 needs = ["build/flow/final/srr.gds", "build/respin/final/srr.gds"]
+
+# EXTRA BENCH
+# host_rst_n at every clk cycle of the fits of three windows (tb/README.rst).
+# The bench takes the design file's defines.
+[[extra_bench]]
+top = "flush_tb"
+files = ["tb/flush_tb.sv"]
+plusargs = ["+test=fit", "+test=fit +host_ns=13.1", "+test=fit +host_ns=4.1"]
