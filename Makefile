@@ -95,7 +95,7 @@ $(BUILD)/reports/passed: $(BUILD)/report.sum | $(BUILD)/6_place.odb
 	@touch $@
 
 check-floorplan: $(BUILD)/6_place.odb
-	python3 flow/check_floorplan.py --settings flow/settings.tcl --def $(BUILD)/6_place.def
+	python3 flow/check_floorplan.py --settings flow/settings.tcl $(if $(FLOW_STEPPING),--settings flow/$(FLOW_STEPPING).tcl) --def $(BUILD)/6_place.def
 
 flow-ci: report check-floorplan
 

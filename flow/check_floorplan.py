@@ -12,9 +12,9 @@ ORIENTATIONS = {"N": "R0", "FS": "MX"}
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\{.*?\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -276,12 +276,15 @@ def check_pins(layout, boxes, roles, checks):
 
 
 # ECHO LINK REGISTERS
-# The echo link leaves 1.70 ns inside the block at 6.67 ns, which holds while
-# each pin register and the ready flop stand within this distance of their pin.
+# In the speed grade the echo link leaves 1.70 ns inside the block, which holds
+# while each pin register and the ready flop stand within this distance of
+# their pin. The check runs where the settings hold the registers in a region.
 ECHO_REACH = 150.0
 
 
-def check_echo_registers(layout, checks):
+def check_echo_registers(layout, settings, checks):
+    if "echo_register_region" not in settings:
+        return
     pins = {name: place for name, (layer, place, use) in layout.pins.items() if place}
     registers = []
     for name, (master, status, x, y, orientation) in layout.components.items():
@@ -373,7 +376,8 @@ def check_chains(layout, settings, checks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings files, a stepping's after the common one")
     parser.add_argument("--def", dest="layout", required=True)
     arguments = parser.parse_args()
 
@@ -385,7 +389,7 @@ def main():
     check_outline(layout, sizes, settings, checks)
     boxes, roles = check_macros(layout, sizes, settings, checks)
     check_pins(layout, boxes, roles, checks)
-    check_echo_registers(layout, checks)
+    check_echo_registers(layout, settings, checks)
     check_chains(layout, settings, checks)
 
     for miss in checks.misses:

@@ -168,3 +168,43 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 858,603 cells + 533,858 macros, 52.08%
      - ``compact.rst``
+   * - Compact layout timed at 6.67 ns
+     - 8dc9744
+     - global route (timing only)
+     - -0.353 (global route)
+     - -15.99 (146 endpoints)
+     - n/a
+     - 1 track (as built)
+     - n/a
+     - compact's layout
+     - ``fast.rst``
+   * - Speed grade 1, compact RTL synthesized for 6.67 ns
+     - f3440d6 (compact's defines)
+     - sign-off timing
+     - +0.240 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast, shift)
+     - 1 track
+     - 0 (router)
+     - 870,856 cells + 533,858 macros, 52.5% (compact's die)
+     - ``fast.rst``
+   * - Speed grade 2, grant and select copies
+     - f3440d6 (compact's outline)
+     - sign-off timing
+     - +0.463 (sign-off)
+     - 0
+     - +0.075 (sign-off, fast, shift)
+     - 1 track
+     - 0 (router)
+     - 865,719 cells + 533,858 macros, 52.3% (compact's die)
+     - ``fast.rst``
+   * - Speed grade 4, own outline and echo region
+     - f3440d6
+     - sign-off
+     - +0.356 (sign-off)
+     - 0
+     - +0.085 (sign-off, fast, shift)
+     - 19 tracks on 19 edges, all with free tracks
+     - 0 (DRC and router)
+     - 871,001 cells + 533,858 macros, 52.24%
+     - ``fast.rst``

@@ -27,6 +27,20 @@ srr_compact,setup_slack_ns,0.474309
 srr_compact,synth_cells,44620
 srr_compact,timed_endpoints,27597
 srr_compact,wire_length_um,2.62209e+06
+srr_fast,bench_cycles_per_echo,58
+srr_fast,cell_area_um2,871001
+srr_fast,core_area_um2,2.68913e+06
+srr_fast,die_area_um2,2.76276e+06
+srr_fast,excepted_endpoints,88
+srr_fast,exceptions,14
+srr_fast,hold_slack_ns,0.085181
+srr_fast,max_delays_ns,6.67
+srr_fast,period_ns,6.67
+srr_fast,power_mw,48.893
+srr_fast,setup_slack_ns,0.355608
+srr_fast,synth_cells,45389
+srr_fast,timed_endpoints,27741
+srr_fast,wire_length_um,2.67569e+06
 srr_respin,bench_cycles_per_echo,60
 srr_respin,cell_area_um2,1.1123e+06
 srr_respin,core_area_um2,3.11816e+06
