@@ -426,19 +426,19 @@ the same 156 ports, clocks, modes, scan ports and supplies as the base, and the
 respin's reports (``doc/interface.rst``, section Revisions). Its pins stand on
 the same edges and layers at its own positions, read from its ``block.txt``:
 
-=====================================  ======  =====  =======  =======================
-Pins                                   Dir     Edge   Layer    Position
-=====================================  ======  =====  =======  =======================
-``echo_valid``, ``echo_ready``,        in/out  west   Metal3   y = 558.18 to 692.58
+=====================================  ======  =====  =========  =======================
+Pins                                   Dir     Edge   Layer      Position
+=====================================  ======  =====  =========  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3     y = 558.18 to 692.58
 ``echo_data[63:0]``
-``host_clk``, ``host_rst_n``,          in/out  east   Metal3   y = 180.18 to 250.74
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3     y = 180.18 to 250.74
 ``rpt_valid``, ``rpt_ready``,
 ``rpt_data[63:0]``
-``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2   x = 1066.08 to 1356.00
+``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2     x = 1066.08 to 1356.00
 ``scan_mode``, ``scan_in[7:0]``,
 ``scan_out[7:0]``
-``VDD``, ``VSS``                       inout   --     TopMetal2  straps over the core
-=====================================  ======  =====  =======  =======================
+``VDD``, ``VSS``                       inout   --     TopMetal2    straps over the core
+=====================================  ======  =====  =========  =======================
 
 Its views come from the same ``make handoff`` (``HANDOFF_FINAL_compact`` is
 ``build/compact/final``, built from commit 7f800a1, with
@@ -464,3 +464,52 @@ figures. The SPEF of each corner comes from the one nominal extraction, as for
 the base. Sign-off's worst setup on the routed layout is +0.474 ns, and the
 views' flat timing in sta gives +0.372 ns with the one extraction.
 
+
+Speed grade
+-----------
+
+The speed grade is a hard macro of its own, 2094.24 x 1319.22 um, with the
+same 156 ports, modes, scan ports and supplies as the compact stepping and the
+respin's reports. Its core clock runs at 6.67 ns. The echo link keeps its
+4.75 ns outside the block in and out, so the detector's side is unchanged and
+the block's inside budget is 1.70 ns after the uncertainty. Its pin registers
+and ``echo_ready`` flop stand within 125 um of their pins. No register is
+skewed, so the top needs no clock offset beyond the insertion delays below.
+
+=====================================  ======  =====  =========  =======================
+Pins                                   Dir     Edge   Layer      Position
+=====================================  ======  =====  =========  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3     y = 592.62 to 758.94
+``echo_data[63:0]``
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3     y = 181.86 to 258.30
+``rpt_valid``, ``rpt_ready``,
+``rpt_data[63:0]``
+``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2     x = 1071.84 to 1370.40
+``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       inout   --     TopMetal2    straps over the core
+=====================================  ======  =====  =========  =======================
+
+Its views come from ``make handoff`` (``HANDOFF_FINAL_fast`` is
+``build/fast/final``, with ``SRR_REVISION=fast``, whose constraints take the
+6.67 ns period). Every read-back passed: the GDS and LEF at the grade's outline
+with 428 cells and 156 pins, Liberty at each corner with every port group
+within 0.010 ns of the block, the netlist and its power netlist (162,083
+cells, every cell on ``VDD`` and ``VSS``), the SPEF and both modes' SDC with
+``check_setup`` clean. Each corner's views were written in a session of their
+own. The flat timing of the views in sta, worst setup / hold slack in ns:
+
+========  =================  =================
+Corner    func               shift
+========  =================  =================
+slow      +0.260 / +0.136    +18.209 / +0.136
+typ       +0.938 / +0.118    +18.767 / +0.097
+fast      +1.196 / +0.071    +19.088 / +0.033
+========  =================  =================
+
+The mean clock insertion is 1.306 ns on ``clk`` and 1.451 ns on ``host_clk``
+at the slow corner, and 0.576 and 0.641 ns at the fast corner. Sign-off's
+worst setup on the routed layout is +0.356 ns and its worst hold +0.085 ns
+(shift, fast corner). The views' flat timing with the one nominal extraction
+gives +0.260 ns and +0.033 ns, so the top should leave at least that hold
+margin at the block's scan ports.
