@@ -48,6 +48,37 @@ pins, and the floorplan check now fails any register more than 150 um from
 its pin. Run 3's region of 100 x 240 um left one register at 152.9 um; run 4's
 80 x 220 um left the farthest at 124.9 um. Run 4 is the signed-off layout.
 
+Failing groups before and after
+-------------------------------
+
+Worst setup slack in ns at the slow corner, from the router's estimate at
+global route before repair, with the failing endpoints in brackets
+(``make fast-groups``, ``flow/group_paths.py --plan``, ``make fast-stages``).
+"Before" is the compact stepping's own layout timed at 6.67 ns, "after" the
+grade's run 4. Sign-off reads the whole routed layout and gives only the worst
+path, +0.356 ns from ``u_engine[0].u_unit.accumulator_pp[5]`` to
+``u_solver.stage1_e[1]``, so the groups were not read one by one there.
+
+=====================================  ===============  ===============
+Group                                  Before           After
+=====================================  ===============  ===============
+Stage 1 from the grant select          -0.353 (45)      +0.321
+Stage 1 from the engines' sums         -0.182           +0.386
+Stage 2, shared even use               -0.118 (12)      +0.407
+Stage 3, shared odd use                +0.065           +0.425
+Stage 5, shared odd use                -0.051 (3)       +0.438
+Stage 7, shared odd use                -0.095 (3)       +0.407
+Stage 9, own multipliers               -0.203 (3)       +0.467
+Stage 11, shared odd use               -0.118 (6)       +0.421
+Other solver stages                    -0.136 (4)       +0.397
+Next grant                             above +1.0       +0.700
+SRAM pins (report queue write side)    -0.188 (3)       +0.585
+Model-address return                   +0.744           above +1.0
+Echo link in / out                     +0.374 / +0.761  +0.427 / +0.833
+Engine products and sums               -0.344 (67)      +0.361
+Everything else                        +0.161           +0.455
+=====================================  ===============  ===============
+
 Global route
 ------------
 
