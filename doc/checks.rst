@@ -149,3 +149,33 @@ the release:
   at the update stage and the report write. It is a measurement and judges
   nothing.
 
+
+Speed grade
+-----------
+
+``make own-checks`` runs on the speed grade with its own DEF, netlist and scan
+chains (``FAST_CHECKS`` in ``flow/fast.mk``), with the same bounds. These
+checks and measurements serve the grade and release 1.2:
+
+* ``flow/check_floorplan.py`` also reads a stepping's settings after the common
+  ones. Where they hold the echo link registers in a region, it fails any of
+  the 64 data registers, ``pin_valid`` or the ``echo_ready`` flop more than
+  150 um (x plus y) from its pin. It failed on the placement of a run whose
+  region was 100 x 240 um (152.9 um) and on one with the report RAMs moved off
+  the east edge (152.4 um).
+* ``make released-equiv`` now also proves the RTL of release 1.1, synthesized
+  with the compact's defines, equal to the current RTL. It failed (not
+  equivalent, 2,633 registers without a partner) when the current side was
+  given the respin's defines only.
+* ``make released-builds-check`` compares the synthesis netlists and routed
+  DEFs of the base, the respin and the compact with the digests in
+  ``runs/released_builds.sha256``, written by ``make released-builds`` from
+  builds of release 1.1. An equivalence proof pairs registers freely, so only
+  the digests show that a released design rebuilds exactly. It failed on a
+  copy of the file with one digest edited.
+* ``make fast-groups`` writes every setup endpoint under a slack bar at the
+  slow corner, at placement and at global route, and ``flow/group_paths.py``
+  gathers them into register groups or, with ``--plan``, into the groups of
+  the speed grade's timing plan. It stops on a missing header or a line that
+  does not parse. Like ``make fast-stages`` and ``flow/eco_room.py --stepping
+  fast``, it is a measurement and judges nothing.
