@@ -228,24 +228,81 @@ found no marker on it (``make antenna-strict``).
 build folder and an empty ``HOME``, partly beside the release runs above, and
 passed every step in 4,434 s (74 minutes, against the limit of 180):
 
-=================  ======  ==================================================
-Step               Time    Result
-=================  ======  ==================================================
-``model-check``    2 s     precision of both revisions, cases, grant rule
-``bench-sim``      23 s    every run of the three designs
-``solver-bench``   1 s     solver unit testbench, waits 0 to 4
-``flow-ci``        38 s    placement report and floorplan check of the base
-``equiv``          35 s    placed base against the RTL
-``released-equiv`` 31 s    current RTL equal to both revisions of release 1.0
-``early``          38 s    early sign-off
-``signoff``        3680 s  three designs ``SIGNOFF PASS``, each record 16 of 16
-``handoff``        586 s   views of the three designs written and read back
-=================  ======  ==================================================
+==================  ======  ==================================================
+Step                Time    Result
+==================  ======  ==================================================
+``model-check``     2 s     precision of both revisions, cases, grant rule
+``bench-sim``       23 s    every run of the three designs
+``solver-bench``    1 s     solver unit testbench, waits 0 to 4
+``flow-ci``         38 s    placement report and floorplan check of the base
+``equiv``           35 s    placed base against the RTL
+``released-equiv``  31 s    current RTL equal to both revisions of release 1.0
+``early``           38 s    early sign-off
+``signoff``         3680 s  three designs ``SIGNOFF PASS``, each record 16 of 16
+``handoff``         586 s   views of the three designs written and read back
+==================  ======  ==================================================
 
 The rebuilt layouts gave the recorded figures exactly (setup +0.926252,
 +0.926232 and +0.474309 ns, hold +0.026745, +0.026743 and +0.082581 ns) and the
 same DEFs as the layouts signed off here. The commits after 6f3dcbe change
 only documents.
+
+Release 1.2
+-----------
+
+For release 1.2 ``make signoff`` ran on a clean clone of commit d8fea5e with
+an empty build folder and an empty ``HOME``, and passed in 4,729 s (79
+minutes). It built the four designs to GDS and signed off each:
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 31 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 29 passed, record 16 of 16
+============================  ==================================================
+
+The lock check had nothing to compare in a clone outside the project's own
+folder and was not applicable there; it passed in the work tree. The own
+checks passed on all four (0 of 5 failed each), as did the respin's change
+equivalence, the placement checks and equivalence of the compact and the
+grade, the layer comparison, ``make released-builds-check`` (the base's, the
+respin's and the compact's netlists and DEFs equal to those of release 1.1)
+and the strict antenna deck on the four GDS (no marker). The speed grade's
+netlist and DEF are those of the work tree in which it was recorded.
+
+.. code-block:: text
+
+   SIGNOFF PASS srr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srr_respin: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS srr_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srr_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   the base, the respin and the compact rebuild exactly as released
+
+``signoff run --release`` then ran on the four configurations in the same
+clone, one at a time:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 29 passed             646 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 31 passed             1276 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 29 passed             618 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 29 passed             597 s
+============================  ==================================  ======
+
+The kit's extra DRC rules ran once on the speed grade's GDS, from a copy of
+its configuration with ``extra_rules = true`` and a patience of 20, with
+``--only drc``, on a GDS streamed from the same DEF in the work tree. It
+passed: 862 KLayout rules, no marker, in 1,474 s.
+
+``bash .ci/run`` ran on a clean clone of commit 5f4a222 (documents only after
+d8fea5e) with an empty ``HOME``, beside the release runs, and passed all eight
+steps in 721 s (12 minutes, against the specification's aim of about 20). The
+step times are in the README. ``make handoff`` then wrote and read back the
+views of the four designs in the release clone (957 s, every read-back passed for each; the speed grade's views gave the same flat timing as those of the work tree).
 
 Not run or not judged
 ---------------------
