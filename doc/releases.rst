@@ -36,3 +36,14 @@ sign-off runs that judged them and what stayed open.
        solver 1,688 cells over its own budget, mutants 13, 108 and 110 not
        proved, a 105% gcell where the request buses meet
 
+   * - 1.2
+     - ``80759a04b51f528d657c1eac257863539139caa9`` (layouts and sign-off runs of ``d8fea5e``, documents only after it)
+     - base, respin and compact as in 1.1, rebuilt to the same netlists and
+       DEFs; speed grade ``srr_fast`` (``designs/srr_fast.json``), layout of
+       commit ``d8fea5e``
+     - ``make signoff`` on a clean checkout of ``d8fea5e``: ``SIGNOFF PASS``
+       on all four with record 16 of 16, and ``--release`` ``SIGNOFF PASS`` on
+       all four (``runs/signoff.rst``, ``runs/fast.rst``)
+     - as 1.1, and in the speed grade: hold +0.085 ns (shift), 19 gcell edges
+       one track over the router's adjusted capacity east of the report RAMs,
+       mutants 13 and 108 (and 109 of the base and respin) not proved
