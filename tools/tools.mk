@@ -21,6 +21,7 @@ EQUIV_FILES = tools/equiv.sh tools/equiv.yaml tools/drop_outputs.py
 BENCH_SIM = tools/bench_sim.sh
 GATE_SIM = tools/gate_sim.sh
 UNIT_SIM = tools/unit_sim.sh
+FORCED_SIM = tools/forced_sim.sh
 
 # METAL-ONLY CHANGES
 # Synthesis of a change's gates from the spare cell types alone.
