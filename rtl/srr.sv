@@ -198,6 +198,9 @@ module srr
     .rst_n        (core_rst_n),
     .host_clk     (host_clk),
     .host_rst_n   (host_half_rst_n),
+`ifdef SRR_LOW_POWER
+    .scan_en      (scan_en),
+`endif
     .alloc        (alloc),
     .alloc_ready  (alloc_ready),
     .alloc_slot   (alloc_slot),

@@ -71,10 +71,29 @@ module srr_engine (
 
   assign unused_window_tags = {window_slot, window_channel, window_timestamp};
 
+`ifdef SRR_LOW_POWER
+  logic intake_load;
+  logic intake_clk;
+
+  assign intake_load = buffer_write;
+
+  srr_clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (intake_load),
+    .test_enable (scan_en),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake_word <= buffer_word;
+    intake_data <= buffer_data;
+  end
+`else
   always_ff @(posedge clk) begin
     intake_word <= buffer_word;
     intake_data <= buffer_data;
   end
+`endif
 `else
   always_ff @(posedge clk) begin
     intake_word <= buffer_word;
@@ -231,13 +250,37 @@ module srr_engine (
     end
   end
 
+`ifdef SRR_LOW_POWER
+  // FIT START
+  logic fit_clk;
+
+  srr_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (start_iteration),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_time <= 9'd0;
+      fit_amplitude <= 16'd0;
+    end else begin
+      fit_time <= start_time;
+      fit_amplitude <= start_amplitude;
+    end
+  end
+
+`endif
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term <= 4'd0;
       read_index <= 7'd0;
       iteration <= 2'd0;
+`ifndef SRR_LOW_POWER
       fit_time <= 9'd0;
       fit_amplitude <= 16'd0;
+`endif
     end else begin
       if (start_load) begin
         read_index <= 7'd0;
@@ -247,6 +290,13 @@ module srr_engine (
         read_index <= read_index + 7'd1;
       end
 
+`ifdef SRR_LOW_POWER
+      if (start_iteration) begin
+        term <= 4'd0;
+      end else if (term_next) begin
+        term <= term + 4'd1;
+      end
+`else
       if (start_iteration) begin
         term <= 4'd0;
         fit_time <= start_time;
@@ -254,6 +304,7 @@ module srr_engine (
       end else if (term_next) begin
         term <= term + 4'd1;
       end
+`endif
 
       if (start_load) begin
         iteration <= 2'd0;
@@ -347,6 +398,68 @@ module srr_engine (
     end
   end
 
+`ifdef SRR_LOW_POWER
+  // The data pins load for a table write and the address pins for any access,
+  // and both for the early reset.
+  logic table_data_load;
+  logic table_data_clk;
+  logic table_address_load;
+  logic table_address_clk;
+
+  assign table_data_load = !table_rst_n || table_write;
+  assign table_address_load = !table_rst_n || table_write || term_next;
+
+  srr_clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      (table_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_clk)
+  );
+
+  srr_clock_gate u_table_address_gate (
+    .clk         (clk),
+    .enable      (table_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_address_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      value_enable <= 1'b0;
+      value_write <= 1'b0;
+      slope_enable <= 1'b0;
+      slope_write <= 1'b0;
+    end else begin
+      value_enable <= (table_write && !table_select) || term_next;
+      value_write <= table_write && !table_select;
+      slope_enable <= (table_write && table_select) || term_next;
+      slope_write <= table_write && table_select;
+    end
+  end
+
+  always_ff @(posedge table_data_clk) begin
+    if (!table_rst_n) begin
+      value_write_data <= 16'd0;
+      slope_write_data <= 16'd0;
+    end else begin
+      value_write_data <= table_data;
+      slope_write_data <= table_data;
+    end
+  end
+
+  always_ff @(posedge table_address_clk) begin
+    if (!table_rst_n) begin
+      value_address <= 8'd0;
+      slope_address <= 8'd0;
+    end else if (table_write) begin
+      value_address <= table_address;
+      slope_address <= table_address;
+    end else begin
+      value_address <= model_address;
+      slope_address <= model_address;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!table_rst_n) begin
       value_enable <= 1'b0;
@@ -373,6 +486,7 @@ module srr_engine (
       end
     end
   end
+`endif
 
   srr_sram_1p_256x16 u_value_table (
     .clk        (clk),
@@ -398,18 +512,22 @@ module srr_engine (
   logic signed [15:0] slope_word;
   logic [10:0]        sample_word;
 
+`ifndef SRR_LOW_POWER
   always_ff @(posedge clk) begin
     value_word <= value_read_data;
     slope_word <= slope_read_data;
     sample_word <= buffer_read_data[10:0];
   end
 
+`endif
 `ifdef SRR_COMPACT
   logic [4:0] tag_word;
 
+`ifndef SRR_LOW_POWER
   always_ff @(posedge clk) begin
     tag_word <= buffer_read_data[15:11];
   end
+`endif
 `else
   logic [4:0] unused_buffer_bits;
 
@@ -440,7 +558,9 @@ module srr_engine (
 `ifndef SRR_COMPACT
   logic sums_done;
 `endif
+`ifndef SRR_LOW_POWER
   logic datapath_enable;
+`endif
   logic [31:0] clip_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -468,7 +588,9 @@ module srr_engine (
 `ifndef SRR_COMPACT
       sums_done <= 1'b0;
 `endif
+`ifndef SRR_LOW_POWER
       datapath_enable <= 1'b0;
+`endif
       request_valid <= 1'b0;
     end else if (flush) begin
       load_issue <= 1'b0;
@@ -494,7 +616,9 @@ module srr_engine (
 `ifndef SRR_COMPACT
       sums_done <= 1'b0;
 `endif
+`ifndef SRR_LOW_POWER
       datapath_enable <= 1'b0;
+`endif
       request_valid <= 1'b0;
     end else begin
       // Window words
@@ -534,11 +658,51 @@ module srr_engine (
       request_valid <= sums_done;
 `endif
 
+`ifndef SRR_LOW_POWER
       // The gate opens for the edges that load the partial products, the
       // products and the sums, which follow the captures by one to three cycles.
       datapath_enable <= term_sampled || term_captured || term_partial;
+`endif
     end
   end
+
+`ifdef SRR_LOW_POWER
+  // CAPTURE CLOCKS
+  // A read word is captured at the edge after its macro read, while its
+  // sampled flag is set.
+  logic table_capture;
+  logic table_capture_clk;
+  logic buffer_capture;
+  logic buffer_capture_clk;
+
+  assign table_capture = term_sampled;
+  assign buffer_capture = load_sampled || term_sampled;
+
+  srr_clock_gate u_table_capture_gate (
+    .clk         (clk),
+    .enable      (table_capture),
+    .test_enable (scan_en),
+    .gated_clk   (table_capture_clk)
+  );
+
+  srr_clock_gate u_buffer_capture_gate (
+    .clk         (clk),
+    .enable      (buffer_capture),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_capture_clk)
+  );
+
+  always_ff @(posedge table_capture_clk) begin
+    value_word <= value_read_data;
+    slope_word <= slope_read_data;
+  end
+
+  always_ff @(posedge buffer_capture_clk) begin
+    sample_word <= buffer_read_data[10:0];
+    tag_word <= buffer_read_data[15:11];
+  end
+
+`endif
 
   // CLIP MASK AND MAXIMA
   logic [9:0] clip_register;
@@ -557,6 +721,84 @@ module srr_engine (
     sample_clipped = sample_word[10] || captured_sample >= clip_register;
   end
 
+`ifdef SRR_LOW_POWER
+  // The clip register loads only when the level differs from it, and the
+  // fold registers only at the window's captured words.
+  logic clip_register_load;
+  logic clip_register_clk;
+  logic fold_load;
+  logic fold_clk;
+
+  assign clip_register_load = clip_level != clip_register;
+  assign fold_load = load_captured && !start_load;
+
+  srr_clock_gate u_clip_register_gate (
+    .clk         (clk),
+    .enable      (clip_register_load),
+    .test_enable (scan_en),
+    .gated_clk   (clip_register_clk)
+  );
+
+  srr_clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (fold_load),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge clip_register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_register <= 10'd1023;
+    end else begin
+      clip_register <= clip_level;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_word <= 5'd0;
+      window_clipped <= 1'b0;
+      estimate_ready <= 1'b0;
+    end else begin
+      estimate_ready <= load_captured && fold_word == 5'd31 && !flush;
+      if (start_load) begin
+        fold_word <= 5'd0;
+        window_clipped <= 1'b0;
+      end else if (load_captured) begin
+        fold_word <= fold_word + 5'd1;
+        if (sample_clipped) begin
+          window_clipped <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_clipped <= 5'd0;
+      last_clipped <= 5'd0;
+      clipped_factor <= 7'd0;
+      peak_value <= 10'd0;
+      peak_index <= 5'd0;
+      clip_mask <= 32'd0;
+    end else begin
+      clip_mask <= {sample_clipped, clip_mask[31:1]};
+      if (sample_clipped) begin
+        if (!window_clipped) begin
+          first_clipped <= fold_word;
+          clipped_factor <= 7'd10;
+        end else begin
+          clipped_factor <= {1'b0, fold_word - first_clipped, 1'b0} + 7'd10;
+        end
+        last_clipped <= fold_word;
+      end
+      if (fold_word == 5'd0 || captured_sample > peak_value) begin
+        peak_value <= captured_sample;
+        peak_index <= fold_word;
+      end
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clip_register <= 10'd1023;
@@ -595,6 +837,7 @@ module srr_engine (
       end
     end
   end
+`endif
 
   assign tag_clipped = window_clipped;
 
@@ -607,6 +850,24 @@ module srr_engine (
 
   assign tag_shift = load_captured && fold_word < 5'd9;
 
+`ifdef SRR_LOW_POWER
+  logic tag_clk;
+
+  srr_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_shift),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_register <= 45'd0;
+    end else begin
+      tag_register <= {tag_word, tag_register[44:5]};
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_register <= 45'd0;
@@ -614,6 +875,7 @@ module srr_engine (
       tag_register <= {tag_word, tag_register[44:5]};
     end
   end
+`endif
 
   assign tag_slot = tag_register[7:0];
   assign tag_channel = tag_register[11:8];
@@ -641,6 +903,46 @@ module srr_engine (
   end
 
   // DATAPATH CLOCKS
+`ifdef SRR_LOW_POWER
+  // Each datapath register loads only at the edges of its own term flag: the
+  // halves after a capture, the products after the halves and the sums after
+  // the products.
+  logic half_load;
+  logic product_load;
+  logic sum_load;
+  logic half_clock;
+  logic product_clock;
+  logic sum_clock;
+
+  assign half_load = term_captured;
+  assign product_load = term_partial;
+  assign sum_load = term_product;
+
+  srr_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (half_load),
+    .test_enable (scan_en),
+    .gated_clk   (half_clock)
+  );
+
+  srr_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  srr_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+`define SRR_HALF_CLOCK half_clock
+`define SRR_PRODUCT_CLOCK product_clock
+`define SRR_SUM_CLOCK sum_clock
+`else
   logic datapath_clock;
 
   srr_clock_gate u_datapath_gate (
@@ -649,6 +951,11 @@ module srr_engine (
     .test_enable (scan_en),
     .gated_clk   (datapath_clock)
   );
+
+`define SRR_HALF_CLOCK datapath_clock
+`define SRR_PRODUCT_CLOCK datapath_clock
+`define SRR_SUM_CLOCK datapath_clock
+`endif
 
 `ifndef SRR_COMPACT
   logic request_clock;
@@ -679,7 +986,7 @@ module srr_engine (
 
   assign sample_value = sample_word[9:0];
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge `SRR_HALF_CLOCK) begin
     pp_low <= 24'(value_word) * 24'($signed({1'b0, value_word[7:0]}));
     pp_high <= 24'(value_word) * 24'($signed(value_word[15:8]));
     pd_low <= 24'(value_word) * 24'($signed({1'b0, slope_word[7:0]}));
@@ -699,7 +1006,7 @@ module srr_engine (
   logic signed [25:0] product_py;
   logic signed [25:0] product_dy;
 
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge `SRR_PRODUCT_CLOCK) begin
     if (weight_partial) begin
       product_pp <= (32'(pp_high) <<< 8) + 32'(pp_low);
       product_pd <= (32'(pd_high) <<< 8) + 32'(pd_low);
@@ -724,7 +1031,7 @@ module srr_engine (
   logic [4:0]         weight_count;
 
   // The sums need no enable because the products are zero outside the terms.
-  always_ff @(posedge datapath_clock) begin
+  always_ff @(posedge `SRR_SUM_CLOCK) begin
     if (first_product) begin
       accumulator_pp <= 36'(product_pp);
       accumulator_pd <= 36'(product_pd);
@@ -791,6 +1098,76 @@ module srr_engine (
     else $error("tag register shifted during the fit");
 
 `endif
+`ifdef SRR_LOW_POWER
+  // LOAD CONDITIONS
+  intake_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    intake_load && !flush |=> intake_write)
+    else $error("intake loaded without a buffer write");
+
+  clip_register_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    clip_register_load |-> clip_register != clip_level)
+    else $error("clip register loaded without a new level");
+
+  table_data_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_data_load && table_rst_n |=> value_write || slope_write)
+    else $error("table data pins loaded without a table write");
+
+  table_address_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_address_load && table_rst_n |=> value_enable || slope_enable)
+    else $error("table address pins loaded without a table access");
+
+  table_capture_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_capture && !flush |=> term_captured)
+    else $error("table words captured without a read");
+
+  buffer_capture_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    buffer_capture && !flush |=> load_captured || term_captured)
+    else $error("buffer word captured without a read");
+
+  fold_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fold_load && !flush |=> fold_word == $past(fold_word) + 5'd1)
+    else $error("fold registers clocked without a captured word");
+
+  half_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    half_load && !flush |=> term_partial)
+    else $error("product halves clocked without a captured term");
+
+  product_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    product_load && !flush |=> term_product)
+    else $error("products clocked without product halves");
+
+  sum_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    sum_load |-> term_product)
+    else $error("sums clocked without a product");
+
+`endif
+  // READ PIPELINE
+  // Every flag moves one step an edge, and a flush clears them all. The first
+  // and last flags of a step hold only with its term flag.
+  flags_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    {load_sampled, term_sampled, first_sampled, last_sampled,
+     load_captured, term_captured, first_captured, last_captured, weight_captured,
+     term_partial, first_partial, last_partial, weight_partial,
+     term_product, first_product, last_product, weight_product}
+    == $past({load_issue, term_issue, term_issue && term == 4'd0, term_issue && term == 4'd15,
+              load_sampled, term_sampled, first_sampled, last_sampled, weight_sampled,
+              term_captured, first_captured, last_captured, weight_captured,
+              term_partial, first_partial, last_partial, weight_partial} & {17{!flush}}))
+    else $error("read pipeline flags out of step");
+
+`ifndef SRR_LOW_POWER
+  datapath_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    datapath_enable == (term_captured || term_partial || term_product))
+    else $error("datapath clock open without a term in the datapath");
+
+`endif
+  // INITIAL ESTIMATE
+  // The peak is the largest word folded so far, the first word included.
+  peak_is_maximum : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    load_captured && !start_load |=> peak_value == (($past(fold_word) == 5'd0
+      || $past(captured_sample) > $past(peak_value)) ? $past(captured_sample) : $past(peak_value)))
+    else $error("peak value is not the largest word of the window");
+
   tables_written_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_write |-> idle)
     else $error("table written while the engine is busy");
@@ -799,4 +1176,7 @@ module srr_engine (
     response_valid |-> phase == PHASE_SOLVE && !term_product && response_last == (iteration == 2'd3))
     else $error("response without an outstanding request");
 
+`undef SRR_HALF_CLOCK
+`undef SRR_PRODUCT_CLOCK
+`undef SRR_SUM_CLOCK
 endmodule

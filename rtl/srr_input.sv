@@ -409,6 +409,27 @@ module srr_input
     end
   end
 
+`ifdef SRR_LOW_POWER
+  // The tags load at the alloc alone, which is the last load that the
+  // following copy makes.
+  logic tag_load;
+  logic tag_clk;
+
+  assign tag_load = window_start;
+
+  srr_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    window_slot <= alloc_slot;
+    window_channel <= head_data[59:56];
+    window_timestamp <= head_data[31:0];
+  end
+`else
   // The tags follow the head while waiting for a header, so the last load
   // is the one at the alloc and the enable stays off the dispatch decision.
   always_ff @(posedge clk) begin
@@ -418,6 +439,7 @@ module srr_input
       window_timestamp <= head_data[31:0];
     end
   end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,6 +459,44 @@ module srr_input
   // These flops drive the table macros' pins and have no asynchronous clear.
   // They are cleared at clock edges while the early reset is low, so that the
   // reset never changes a macro pin inside its hold window.
+`ifdef SRR_LOW_POWER
+  logic table_data_load;
+  logic table_data_clk;
+
+  assign table_data_load = !table_rst_n || table_word;
+
+  srr_clock_gate u_table_data_gate (
+    .clk         (clk),
+    .enable      (table_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_data_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      table_write <= 1'b0;
+      table_select <= 1'b0;
+      table_address <= 8'd0;
+    end else begin
+      table_write <= table_word;
+
+      if (table_start) begin
+        table_select <= head_data[56];
+        table_address <= head_data[47:40];
+      end else if (table_write) begin
+        table_address <= table_address + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge table_data_clk) begin
+    if (!table_rst_n) begin
+      table_data <= 16'd0;
+    end else begin
+      table_data <= head_word;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!table_rst_n) begin
       table_write <= 1'b0;
@@ -458,6 +518,7 @@ module srr_input
       end
     end
   end
+`endif
 
   // CLIP LEVEL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -481,6 +542,11 @@ module srr_input
     pop |-> head_valid
   ) else $error("pop from an empty FIFO");
 
+  engine_choice: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    engine_found == (|engine_ready)
+  ) else $error("no engine chosen while one is ready");
+
   alloc_with_slot: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     alloc |-> alloc_ready
@@ -502,6 +568,19 @@ module srr_input
     state == DISPATCH_WINDOW && !flush |-> !window_abort
   ) else $error("window cut short without a flush");
 
+`ifdef SRR_LOW_POWER
+  // LOAD CONDITIONS
+  tag_load_event: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    tag_load |-> state == DISPATCH_HEADER && head_kind == WINDOW_HEADER && alloc_ready
+  ) else $error("window tags loaded without an alloc");
+
+  table_data_load_event: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    table_data_load |=> table_write || !$past(table_rst_n)
+  ) else $error("table data loaded without a table word");
+
+`endif
   table_order: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     state == DISPATCH_TABLE |-> !table_abort

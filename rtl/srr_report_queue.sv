@@ -4,6 +4,9 @@ module srr_report_queue (
   input  logic        rst_n,
   input  logic        host_clk,
   input  logic        host_rst_n,
+`ifdef SRR_LOW_POWER
+  input  logic        scan_en,
+`endif
   input  logic        alloc,
   output logic        alloc_ready,
   output logic [7:0]  alloc_slot,
@@ -167,6 +170,51 @@ module srr_report_queue (
     end
   end
 
+`ifdef SRR_LOW_POWER
+  // The done bits change only at a report write, a commit step or a flush,
+  // so their clock runs only then. Every term is on clk.
+  logic done_load;
+  logic done_clk;
+
+  assign done_load = write_enable || commit_step || core_flush;
+
+  srr_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_ptr <= 9'd0;
+      commit_ptr <= 9'd0;
+      commit_gray <= 9'd0;
+    end else if (core_flush) begin
+      alloc_ptr <= 9'd0;
+      commit_ptr <= 9'd0;
+      commit_gray <= 9'd0;
+    end else begin
+      if (alloc_take) begin
+        alloc_ptr <= alloc_ptr_next;
+      end
+      if (commit_step) begin
+        commit_ptr <= commit_ptr_next;
+        commit_gray <= bin_to_gray(commit_ptr_next);
+      end
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= '0;
+    end else if (core_flush) begin
+      done <= '0;
+    end else begin
+      done <= (done | done_set) & ~done_clear;
+    end
+  end
+`else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ptr <= 9'd0;
@@ -189,6 +237,7 @@ module srr_report_queue (
       done <= (done | done_set) & ~done_clear;
     end
   end
+`endif
 
   // HOST READ AND OUTPUT
 
@@ -202,6 +251,41 @@ module srr_report_queue (
     output_free = !rpt_valid || rpt_ready;
   end
 
+`ifdef SRR_LOW_POWER
+  // HOST CLOCK GATES
+  // The capture loads in the cycle after each read. The skid loads only from
+  // a valid capture, and its gate opens for every one; the decision on
+  // rpt_ready comes late in the cycle, so it stays in the data path.
+  logic capture_load;
+  logic capture_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  assign capture_load = read_pending;
+  assign skid_load = capture_valid;
+
+  srr_clock_gate u_capture_gate (
+    .clk         (host_clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  srr_clock_gate u_skid_gate (
+    .clk         (host_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      capture_data <= '0;
+    end else begin
+      capture_data <= {read_data_high, read_data_low};
+    end
+  end
+`else
   // capture flop beside the macro pins
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
@@ -210,6 +294,7 @@ module srr_report_queue (
       capture_data <= {read_data_high, read_data_low};
     end
   end
+`endif
 
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
@@ -253,6 +338,29 @@ module srr_report_queue (
     end
   end
 
+`ifdef SRR_LOW_POWER
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      rpt_data <= '0;
+    end else if (host_run) begin
+      if (output_free && skid_valid) begin
+        rpt_data <= skid_data;
+      end else if (output_free && capture_valid) begin
+        rpt_data <= capture_data;
+      end
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      skid_data <= '0;
+    end else if (host_run) begin
+      if (capture_valid && (skid_valid || !output_free)) begin
+        skid_data <= capture_data;
+      end
+    end
+  end
+`else
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       skid_data <= '0;
@@ -268,6 +376,7 @@ module srr_report_queue (
       end
     end
   end
+`endif
 
   // ASSERTIONS
   // Each pointer moves one slot at a time, so its Gray code crosses with one
@@ -281,4 +390,19 @@ module srr_report_queue (
     $countones(read_gray ^ $past(read_gray)) <= 1)
     else $error("read pointer changed more than one Gray bit");
 
+`ifdef SRR_LOW_POWER
+  // LOAD CONDITIONS
+  done_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done_load |-> write_enable || core_flush || (commit_ptr != alloc_ptr && done[commit_ptr[7:0]]))
+    else $error("done bits clocked without a write, commit or flush");
+
+  capture_load_event : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1)
+    capture_load |=> capture_valid || !$past(host_run))
+    else $error("capture loaded without a read");
+
+  skid_load_event : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1)
+    skid_load |-> capture_valid)
+    else $error("skid clocked without a capture");
+
+`endif
 endmodule

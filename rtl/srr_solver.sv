@@ -150,6 +150,26 @@ module srr_solver
   logic [ENGINE_BITS-1:0]        last_grant_next;
 
   // CLOCK GATES
+`ifdef SRR_LOW_POWER
+  // Each pipeline register has a gate of its own and loads only at the edge
+  // that brings it a request: register 1 at the grant, register k at
+  // stage_valid[k-1] and the update register at stage_valid[12].
+  logic [13:1]                   stage_load;
+  logic [13:1]                   stage_clk;
+
+  assign stage_load = {stage_valid, |grant};
+
+  for (genvar stage = 1; stage <= 13; stage++) begin : g_stage_gate
+    srr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+`define SRR_STAGE_CLK(stage) stage_clk[stage]
+`else
   logic                          pipeline_active;
   logic                          pipeline_clk;
 
@@ -161,6 +181,9 @@ module srr_solver
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
+
+`define SRR_STAGE_CLK(stage) pipeline_clk
+`endif
 
 `ifdef SRR_COMPACT
   // REQUEST FIELDS
@@ -383,7 +406,7 @@ module srr_solver
   logic [15:0]         stage1_amplitude_mantissa;
   logic                stage1_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(1)) begin
     stage_engine[1] <= engine_index(grant);
     stage1_a <= scaled(selected_pp, model_scale);
     stage1_c <= scaled(selected_pd, model_scale);
@@ -430,7 +453,7 @@ module srr_solver
   logic                stage2_degenerate;
 
 `ifdef SRR_COMPACT
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(2)) begin
     stage_engine[2] <= stage_engine[1];
     stage2_ae_low <= low_product[0];
     stage2_ae_high <= high_product[0];
@@ -452,7 +475,7 @@ module srr_solver
     stage2_degenerate <= stage1_degenerate;
   end
 `else
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(2)) begin
     stage_engine[2] <= stage_engine[1];
     stage2_ae_low <= times_unsigned_byte(stage1_a, stage1_e[7:0]);
     stage2_ae_high <= times_signed_byte(stage1_a, stage1_e[15:8]);
@@ -490,7 +513,7 @@ module srr_solver
   logic                stage3_degenerate;
 
 `ifdef SRR_COMPACT
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(3)) begin
     stage_engine[3] <= stage_engine[2];
     stage3_ae <= join_signed(stage2_ae_low, stage2_ae_high);
     stage3_cc <= join_signed(stage2_cc_low, stage2_cc_high);
@@ -506,7 +529,7 @@ module srr_solver
     stage3_degenerate <= stage2_degenerate;
   end
 `else
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(3)) begin
     stage_engine[3] <= stage_engine[2];
     stage3_ae <= join_signed(stage2_ae_low, stage2_ae_high);
     stage3_cc <= join_signed(stage2_cc_low, stage2_cc_high);
@@ -533,7 +556,7 @@ module srr_solver
   logic signed [7:0]   stage4_delta_shift;
   logic                stage4_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(4)) begin
     stage_engine[4] <= stage_engine[3];
     stage4_determinant <= stage3_ae - stage3_cc;
     stage4_numerator_a <= stage3_eu - stage3_cz;
@@ -572,7 +595,7 @@ module srr_solver
   logic                stage5_degenerate;
 
 `ifdef SRR_COMPACT
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(5)) begin
     stage_engine[5] <= stage_engine[4];
     stage5_determinant_length <= determinant_length;
     stage5_determinant_mantissa <= determinant_mantissa;
@@ -587,7 +610,7 @@ module srr_solver
     stage5_degenerate <= stage4_degenerate | (stage4_determinant <= 0);
   end
 `else
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(5)) begin
     stage_engine[5] <= stage_engine[4];
     stage5_determinant_length <= determinant_length;
     stage5_determinant_mantissa <= determinant_mantissa;
@@ -618,7 +641,7 @@ module srr_solver
   logic signed [7:0]   stage6_delta_shift;
   logic                stage6_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(6)) begin
     stage_engine[6] <= stage_engine[5];
     stage6_determinant_mantissa <= stage5_determinant_mantissa;
     stage6_determinant_seed <= SEED[stage5_determinant_mantissa[14:9]];
@@ -642,7 +665,7 @@ module srr_solver
   logic                stage7_degenerate;
 
 `ifdef SRR_COMPACT
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(7)) begin
     stage_engine[7] <= stage_engine[6];
     stage7_determinant_low <= high_product[4];
     stage7_determinant_high <= high_product[5];
@@ -655,7 +678,7 @@ module srr_solver
     stage7_degenerate <= stage6_degenerate;
   end
 `else
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(7)) begin
     stage_engine[7] <= stage_engine[6];
     stage7_determinant_low <= times_byte(stage6_determinant_mantissa, stage6_determinant_seed[7:0]);
     stage7_determinant_high <= times_byte(stage6_determinant_mantissa, stage6_determinant_seed[15:8]);
@@ -678,7 +701,7 @@ module srr_solver
   logic signed [7:0]   stage8_delta_shift;
   logic                stage8_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(8)) begin
     stage_engine[8] <= stage_engine[7];
     stage8_determinant_correction <= ~16'(join_unsigned(stage7_determinant_low,
                                                         stage7_determinant_high) >> 16);
@@ -704,7 +727,7 @@ module srr_solver
   logic signed [7:0]   stage9_delta_shift;
   logic                stage9_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(9)) begin
     stage_engine[9] <= stage_engine[8];
     stage9_determinant_low <= times_byte(stage8_determinant_seed, stage8_determinant_correction[7:0]);
     stage9_determinant_high <= times_byte(stage8_determinant_seed, stage8_determinant_correction[15:8]);
@@ -724,7 +747,7 @@ module srr_solver
   logic [5:0]          stage10_delta_shift;
   logic                stage10_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(10)) begin
     stage_engine[10] <= stage_engine[9];
     stage10_determinant_reciprocal <= reciprocal_limit(stage9_determinant_low,
                                                        stage9_determinant_high);
@@ -832,7 +855,7 @@ module srr_solver
   logic                stage11_degenerate;
 
 `ifdef SRR_COMPACT
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(11)) begin
     stage_engine[11] <= stage_engine[10];
     stage11_amplitude_low <= low_product[2];
     stage11_amplitude_high <= low_product[3];
@@ -843,7 +866,7 @@ module srr_solver
     stage11_degenerate <= stage10_degenerate;
   end
 `else
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(11)) begin
     stage_engine[11] <= stage_engine[10];
     stage11_amplitude_low <= times_unsigned_byte(stage10_n_a, stage10_determinant_reciprocal[7:0]);
     stage11_amplitude_high <= times_unsigned_byte(stage10_n_a, stage10_determinant_reciprocal[15:8]);
@@ -915,7 +938,7 @@ module srr_solver
   logic                stage12_last;
   logic                stage12_degenerate;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(12)) begin
     stage_engine[12] <= stage_engine[11];
     stage12_amplitude <= stage11_degenerate ? finished_amplitude : amplitude_result;
     stage12_delta <= stage11_degenerate ? 16'sd0 : delta_result;
@@ -1028,7 +1051,7 @@ module srr_solver
   logic                report_clipped;
   logic [1:0]          report_earlier_flags;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge `SRR_STAGE_CLK(13)) begin
     response_amplitude <= stage12_amplitude;
     response_time <= time_next;
     response_flags <= {time_below | time_above, stage12_degenerate};
@@ -1092,6 +1115,10 @@ module srr_solver
     end
   end
 
+  last_grant_follows : assert property (@(posedge clk) disable iff (in_reset)
+    last_grant == $past((|grant && !flush) ? engine_index(grant) : last_grant))
+    else $error("round-robin pointer does not name the last grant");
+
   grant_pending : assert property (@(posedge clk) disable iff (in_reset)
     (grant & ~pending) == '0)
     else $error("grant to an engine without a pending request");
@@ -1112,6 +1139,17 @@ module srr_solver
     (request_valid & engine_busy) == '0)
     else $error("request from an engine that is still waiting");
 
+`ifdef SRR_LOW_POWER
+  // A pipeline register loads exactly in the cycle before its valid bit rises.
+  stage_loads : assert property (@(posedge clk) disable iff (in_reset)
+    stage_valid == $past(stage_load[12:1] & {12{!flush}}))
+    else $error("pipeline register loaded without a request");
+
+  update_load : assert property (@(posedge clk) disable iff (in_reset)
+    (|response_valid) == $past(stage_load[13] && !flush))
+    else $error("update register loaded without a result");
+
+`endif
 `ifdef SRR_COMPACT
   logic [ENGINES-1:0] waiting;
   logic               odd_uses;
@@ -1147,4 +1185,5 @@ module srr_solver
     |(request_valid & ~pending) && !(|grant) && |{stage_valid[2], stage_valid[4], stage_valid[8]});
 `endif
 
+`undef SRR_STAGE_CLK
 endmodule
