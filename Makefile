@@ -262,9 +262,11 @@ include flow/back_end.mk
 include flow/respin.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/lp.mk
 
 include checks/checks.mk
 include flow/handoff.mk
 include flow/released.mk
 include flow/area.mk
 include checks/solver_bench.mk
+include checks/forced_loads.mk

@@ -110,9 +110,11 @@ proc delay_cell {time} {
 }
 
 set_propagated_clock [all_clocks]
-# The constraints give the SRAM clock pins their lead as an ideal latency, which
-# would override the propagated latency of the branches.
+# The constraints give the SRAM clock pins their lead, and the clock gates of
+# the low-power stepping theirs, as an ideal latency, which would override the
+# propagated latency of the branches.
 unset_clock_latency [get_pins {*.u_sram/A_CLK *.u_sram/B_CLK}]
+unset_clock_latency [get_pins -quiet {*.u_gate/CLK}]
 estimate_parasitics -placement
 set neighbours {}
 dict for {port pins} $macro_clock_pins {
@@ -126,46 +128,51 @@ dict for {port pins} $macro_clock_pins {
 # tester drives them in phase in shift mode, where the crossings are timed.
 # Every round times all pins afresh, since a new cell on one branch net moves
 # the other pins on it too.
-set ::clock_tree_built 1
-set trims {}
-for {set round 0} {$round < 6} {incr round} {
-  set means [dict map {port pins} $macro_clock_pins { mean_clock_arrival $port slow }]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set shortfall [dict map {port mean} $means { expr {$latest - $mean} }]
-  dict for {pin entry} [macro_offsets] {
-    lassign $entry port offset
-    dict set shortfall $port [expr {max([dict get $shortfall $port], $sram_clock_lead - $offset)}]
-  }
-  set added 0
-  dict for {port missing} $shortfall {
-    if {$missing <= $sram_clock_tolerance} continue
-    set loads {}
-    foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
-      if {[get_full_name [$pin instance]] ne "${port}_macro_root"} { lappend loads $pin }
+proc set_macro_offsets {} {
+  global macro_clock_pins sram_clock_lead sram_clock_tolerance trims
+  for {set round 0} {$round < 6} {incr round} {
+    set means [dict map {port pins} $macro_clock_pins { mean_clock_arrival $port slow }]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set shortfall [dict map {port mean} $means { expr {$latest - $mean} }]
+    dict for {pin entry} [macro_offsets] {
+      lassign $entry port offset
+      dict set shortfall $port [expr {max([dict get $shortfall $port], $sram_clock_lead - $offset)}]
     }
-    lappend trims [insert_buffer -buffer_cell [delay_cell $missing] -load_pins $loads \
-      -buffer_name ${port}_root_delay -net_name ${port}_root_delay]
-    incr added
+    set added 0
+    dict for {port missing} $shortfall {
+      if {$missing <= $sram_clock_tolerance} continue
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+        if {[get_full_name [$pin instance]] ne "${port}_macro_root"} { lappend loads $pin }
+      }
+      lappend trims [insert_buffer -buffer_cell [delay_cell $missing] -load_pins $loads \
+        -buffer_name ${port}_root_delay -net_name ${port}_root_delay]
+      incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
   }
-  if {!$added} break
-  detailed_placement
-  estimate_parasitics -placement
+
+  for {set round 0} {$round < 6} {incr round} {
+    set added 0
+    dict for {pin entry} [macro_offsets] {
+      lassign $entry port offset
+      set excess [expr {$offset - $sram_clock_lead}]
+      if {$excess <= $sram_clock_tolerance} continue
+      lappend trims [insert_buffer -buffer_cell [delay_cell $excess] -load_pins [get_pins $pin] \
+        -buffer_name macro_clock_trim -net_name macro_clock_trim]
+      incr added
+    }
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
-for {set round 0} {$round < 6} {incr round} {
-  set added 0
-  dict for {pin entry} [macro_offsets] {
-    lassign $entry port offset
-    set excess [expr {$offset - $sram_clock_lead}]
-    if {$excess <= $sram_clock_tolerance} continue
-    lappend trims [insert_buffer -buffer_cell [delay_cell $excess] -load_pins [get_pins $pin] \
-      -buffer_name macro_clock_trim -net_name macro_clock_trim]
-    incr added
-  }
-  if {!$added} break
-  detailed_placement
-  estimate_parasitics -placement
-}
+set ::clock_tree_built 1
+set trims {}
+set_macro_offsets
 
 # SCAN INPUTS
 # Hold from scan_in into the first flop of each chain is timed in shift mode
@@ -226,6 +233,19 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# The repairs and the legalizer move register arrivals too. Where the design's
+# settings ask for it, the SRAM clock offsets are set again afterwards, and hold
+# is repaired around the new cells, so that the lead holds wherever the
+# placement lands.
+if {$macro_offsets_after_repair} {
+  set trims {}
+  set_macro_offsets
+  foreach trim $trims { [$block findInst [get_full_name $trim]] setDoNotTouch 1 }
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
 check_placement
 connect_supplies
 

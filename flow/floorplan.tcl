@@ -144,7 +144,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 # Report queue, south-east, pins facing across its channel
 set ram_low [lindex $ram_low 0]
 set ram_high [lindex $ram_high 0]
-set ram_x [snap_x [expr {$core_x1 - [width_of $ram_low]}]]
+set ram_x [snap_x [expr {$core_x1 - [width_of $ram_low] - $report_east_channel}]]
 if {$ram_x + [width_of $ram_low] > $core_x1} { set ram_x [expr {$ram_x - $site_width}] }
 set ram_low_y [expr {$core_y0 + $strip}]
 set ram_high_y [snap_row [expr {$ram_low_y + [height_of $ram_low] + $report_channel}]]

@@ -25,6 +25,7 @@ set tile_gap 60.0                 ;# routes pass north and south between the win
 set edge_strip 20.0              ;# rows between the core edge and the edge macros
 set table_channel 400.0          ;# table pins to window-buffer pins
 set report_channel 100.0         ;# u_ram_low pins to u_ram_high pins
+set report_east_channel 0.0     ;# um between the report RAMs and the core's east edge
 set macro_halo 10.0              ;# keep-out on the sides that face the core
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -44,6 +45,7 @@ set top_signal_layer Metal5
 set scan_chains 8
 set chain_balance 0.10           ;# longest over shortest, less one
 set lockup_cell sg13g2_dllrq_1
+set scan_gate_penalty 0.0       ;# um added to a link into another clock gate's flops
 set scan_swaps {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
@@ -74,6 +76,9 @@ set update_spare_flops 2
 # PLACEMENT
 set place_density 0.60
 set setup_margin 0.0
+
+# CLOCK TREE
+set macro_offsets_after_repair 0 ;# set the SRAM clock offsets again after the repairs
 
 # STEPPING
 # A stepping's own settings file follows these and overrides them.

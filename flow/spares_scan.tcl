@@ -356,18 +356,26 @@ proc by_x {first second} {
   expr {[lindex [location $first] 0] < [lindex [location $second] 0] ? -1 : 1}
 }
 
-# Nearest-neighbour order from a start point.
+# Nearest-neighbour order from a start point. A link into the flops of
+# another clock net costs scan_gate_penalty more, so that a chain stays within
+# one gate's subtree where it can. Such a hop loses common clock path, which
+# costs shift hold at the fast corner.
 proc route_order {flops start} {
+  global scan_gate_penalty
   set points {}
-  foreach flop $flops { lappend points [list $flop {*}[location $flop]] }
+  foreach flop $flops { lappend points [list $flop {*}[location $flop] [[[$flop findITerm CLK] getNet] getName]] }
   set order {}
   set here $start
+  set here_clock ""
   while {[llength $points]} {
     set best 0
     set best_distance 1e12
     set index 0
     foreach point $points {
       set distance [distance $here [lrange $point 1 2]]
+      if {$scan_gate_penalty > 0 && $here_clock ne "" && [lindex $point 3] ne $here_clock} {
+        set distance [expr {$distance + $scan_gate_penalty}]
+      }
       if {$distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -377,6 +385,7 @@ proc route_order {flops start} {
     set point [lindex $points $best]
     lappend order [lindex $point 0]
     set here [lrange $point 1 2]
+    set here_clock [lindex $point 3]
     set points [lreplace $points $best $best]
   }
   return $order
@@ -447,6 +456,7 @@ set report [open $flow_dir/scan_chains.txt w]
 puts $report "chain\tlength\tclk\thost_clk\tfirst\tlast"
 set core_index 0
 set host_index 0
+set clock_hops 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set host_count [lindex $host_counts $chain]
   set core_count [expr {[lindex $lengths $chain] - $host_count}]
@@ -477,7 +487,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[first_stage [lindex $order end]]} { error "chain $chain ends on a synchronizer" }
 
   set net $input_net
+  set previous_clock ""
   foreach inst $order {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_clock ne "" && $clock ne $previous_clock} { incr clock_hops }
+    set previous_clock $clock
     if {[llength $core_part] && $inst eq [lindex $host_part 0]} {
       set previous [lindex $core_part end]
       set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
@@ -515,6 +529,7 @@ if {$longest > (1.0 + $chain_balance) * $shortest} {
   error "chains of $shortest to $longest flops are not balanced"
 }
 puts "scan: $scan_chains chains of $shortest to $longest flops, [llength $host_flops] on host_clk"
+puts "scan: $clock_hops links between flops on different clock nets"
 
 # LEGALIZATION
 connect_supplies
