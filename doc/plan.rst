@@ -745,6 +745,172 @@ the tree is built with the same skew bound as the other designs, and the
 grade's hold figures, func and shift at the fast corner, come from its own
 sign-off.
 
+Low-power stepping
+------------------
+
+The low-power stepping (design ``srr_lp``) is the compact stepping with its
+power recovered. It keeps the compact's top ``srr``, ports, pins, clocks,
+modes, 11 macros, the respin's function, every cycle budget (solve loop of at
+most 20 edges, 84 cycles an echo) and the area bounds (48,000 synthesized
+cells, a die of at most 2.95 mm2 at 52% and 1.6:1). The power figure is the
+sign-off command's: the final netlist with its parasitics at the typical
+corner, on the bench's ``workload`` run at 7.30 ns, with a goal of 34.0 mW or
+less. The changes sit behind the define ``SRR_LOW_POWER`` on top of the
+compact's, and the constraints know the design as revision ``lp``: period
+7.30 ns, no 5.30 ns update reserve, and the clock gate lead below.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The compact stepping's sign-off power on the workload is 43.9 mW. We read its
+sign-off reports with ``flow/power_banks.py``, which takes the power of each
+cell and the activity of each flop's clock and output pins from the run and
+groups the flops into banks by register name (``flow/power_banks.tsv``). The
+three engines' banks are summed. Clock edges seen and output changes are
+shares of the edges of the flop's own clock (``host_clk`` for the report
+queue's read half).
+
+=============  ======  ==========  =====
+Group          Cells   Power (mW)  Share
+=============  ======  ==========  =====
+Flip-flops     6,129   22.95       52%
+Clock tree     1,300   8.47        19%
+Clock gates    16      0.04        0%
+SRAMs          11      6.22        14%
+Other logic    47,822  6.27        14%
+Total                  43.95
+=============  ======  ==========  =====
+
+==========================  =====  =======  ========  =====  =========================  ========
+Bank                        Flops  Clock    Output    Power  Means                      Expected
+                                   edges    changes   (mW)                              (mW)
+                                   seen
+==========================  =====  =======  ========  =====  =========================  ========
+Report queue ``done``       256    100%     0.01%     1.50   bank gate: write, commit   0.18
+                                                             step or flush
+Report queue capture        64     100%     0.65%     0.24   bank gate: read_pending    0.04
+Report queue skid           64     100%     0%        0.28   bank gate: capture_valid,  0.04
+                                                             mux stays for rpt_ready
+Report queue port data      64     100%     0.65%     0.24   left: load waits on        0.24
+                                                             ``rpt_ready``
+Engine intake               63     100%     12.4%     0.39   bank gate: buffer write    0.14
+Engine clip register        30     100%     0.003%    0.17   load condition: level      0.02
+                                                             differs
+Engine table write data     96     100%     1.0%      0.57   load condition: table      0.07
+                                                             write or early reset
+Engine table addresses      48     100%     9.3%      0.27   load condition: any        0.12
+                                                             table access
+Engine table read words     96     100%     11.6%     0.59   load condition: word       0.27
+                                                             sampled
+Engine buffer read words    48     100%     9.2%      0.31   load condition: word       0.15
+                                                             sampled
+Engine tag register         135    100%     2.2%      0.70   bank gate: tag shift       0.13
+Engine fit start            75     100%     0.5%      0.35   bank gate: iteration       0.05
+                                                             start
+Engine fold                 192    100%     0.6%      1.00   bank gate: captured word   0.24
+Engine product halves       684    38%      9.7%      2.12   one gate a register,       2.05
+                                                             its term flag
+Engine products             444    38%      9.3%      1.44   as above                   1.32
+Engine sums                 531    38%      7.4%      1.59   as above                   1.50
+Solver stages 1 to 12       1,634  44%      6 to 19%  6.49   one gate a stage           3.36
+Solver update register      88     44%      3.5%      0.24   gate on stage 12 valid     0.10
+Input pin data              64     100%     10.1%     0.40   left: echo link            0.40
+Input FIFO entries          804    1.3%     0.3%      0.51   left: gated by entry       0.51
+Input window tags           44     100%     0.3%      0.22   bank gate: alloc           0.03
+Input table data            16     100%     1.0%      0.10   bank gate: table word      0.01
+Input clip level            10     100%     0.003%    0.06   left: reset value read     0.06
+Spare flops                 178    100%     0%        1.07   left: ungated by rule      1.07
+Other registers             401    100%     3.9%      2.13   left: control and          2.13
+                                                             synchronizers
+Total                       6,129                     22.95                             14.2
+==========================  =====  =======  ========  =====  =========================  ========
+
+Model
+~~~~~
+
+A least-squares fit of the compact's banks on ``clk`` gives each flop
+0.57 uW at rest, 4.90 uW for clocking at every edge and 7.8 uW for an output
+that changes at every edge. A free-running flop whose output seldom changes
+therefore costs about 5.5 uW, and one behind a gate that opens at a share c of
+the edges costs 0.57 + 4.90 c. The expected column takes each bank's load rate
+from the same run (a fit iteration is 16 terms, the solver takes a request
+about one cycle in 15, a window is allocated about one cycle in 84) and keeps
+its output changes. It leaves out that a held register no longer passes new
+values to its logic, so the solver stages' own output changes and the logic
+behind them fall too, which the estimate does not count.
+
+The tree below the gates switches only when its gate opens. The mean clock
+share of the flops falls from 55% to about 25%. If half to 70% of the tree's
+power is in the branches nearest the flops, the tree falls from 8.5 mW to
+between 5.2 and 6.2 mW. Each gate (``sg13g2_slgcp_1``) costs about as much as
+two free-running flops, so about 66 gates cost 0.5 to 1 mW. SRAMs (6.2 mW)
+and other logic (6.3 mW) are counted as they are.
+
+The expected total is 14.2 + 5.2 to 6.2 + 0.5 to 1 + 6.2 + 6.3, or 32.4 to
+34.0 mW, against the goal of 34.0 mW. The logic behind the held solver stages
+is the margin that the estimate does not count.
+
+Means
+~~~~~
+
+* Load conditions, where a register is loaded every cycle from a source that
+  changes seldom: the engines' table data pins (at a table write or the early
+  reset), table address pins (at any table access), read words (in the cycle
+  after their read), clip register (when the level differs from it) and
+  intake words (at a buffer write), and the input unit's window tags (at the
+  alloc) and table data (at a table word).
+* Bank gates. Each load condition drives an instantiated clock gate
+  (``srr_clock_gate``, the kit's scan-enabled latch gate) with its test enable
+  on ``scan_en``, so that shift clocks every flop. Synthesis gives no gate to
+  a register that it keeps by name, and every register is kept by name for the
+  equivalence and the mutants, so the gates are written in the RTL at these
+  named enables rather than inferred. A gate is worth about two free-running
+  flops, so a bank gets its own gate from 8 bits up and then saves at least
+  three quarters of its clock power. Smaller banks keep their multiplexers.
+* One gate per solver stage: stage 1 loads at the grant, stage k at
+  ``stage_valid[k-1]`` and the update register at ``stage_valid[12]``. Each
+  engine's datapath gate becomes one gate for each of its three registers, on
+  ``term_captured``, ``term_partial`` and ``term_product``.
+* The report queue's ``done`` bits load at a report write, a commit step or a
+  core flush, all on ``clk``; no host-side event enters the enable. The
+  capture loads in the cycle after a read, and the skid's gate opens at every
+  valid capture while its ``rpt_ready`` decision stays in the data path.
+* SRAM enables are already set only on a real access (the window buffers'
+  reads at a load or term step, the tables at a term or a write, the report
+  RAMs at a write or a host read), so no macro pin changes.
+
+A bank's enable is the condition that its next value is new at that same edge,
+and every enable comes from registers early in the cycle, so no load moves by
+an edge. Two loads stay as they are for that reason: the report link's port
+data, whose load depends on ``rpt_ready`` late in the host cycle, and the echo
+pin registers, which load from the pins in less than half a period. The clip
+level keeps its multiplexer because its reset value is read until the first
+clip-level packet, and behind a gate that is shut in reset a simulator that
+sees no reset edge at time zero never sets it.
+
+Each new load condition is a named net with an assertion that ties it to its
+event (``stage_loads``, ``update_load`` and the ``*_event`` assertions), so
+that a load forced every cycle fires it although no port shows it.
+``make forced-loads`` forces each of the 28 conditions in turn and passes only
+when its assertion fires.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate sits upstream of its flops by the tree below it, about 0.3 to 0.6 ns at
+the slow corner by the bank's size. Before the tree, the constraints give each
+gate's clock pin 0.4 ns of early arrival as ideal latency, as the SRAM pins
+get their lead, so that synthesis and placement time every enable against the
+clock that the tree will build. The tree is built through the gates. The
+placer puts each gate at the centre of its bank, since the gate drives every
+clock pin of the bank before the tree. Spare flops, the synchronizers and the
+SRAM clock pins are on no gate's branch. The SRAM clock lead of 0.6 ns is set
+after the tree and set again after the repairs, so that it does not hang on
+where the legalizer leaves the tree. The stitcher prefers a link within one
+gate's flops (a hop to another gate's flops costs 50 um more), because such a
+hop loses common clock path at the fast corner, and shift hold is read from
+the stepping's own runs.
+
 Sign-off and RTL freeze
 -----------------------
 
