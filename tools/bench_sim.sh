@@ -25,7 +25,7 @@ top=$(python3 -c "import json; print(json.load(open('$design'))['bench']['top'])
 failed=0
 count=0
 while read -r plusargs; do
-  name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
+  name=$(echo "$plusargs" | tr -d '+' | tr ' =/' ',__')
   count=$((count + 1))
   poppy sim -f "$out/files.f" --top "$top" --seed 1 $plusargs +period_ns=$period > "$out/$name.log" 2>&1
   status=$?
