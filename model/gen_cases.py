@@ -315,6 +315,28 @@ def case_clamp():
     return build
 
 
+def case_twin():
+    build = Builder(303)
+    build.load_tables(SIGMA)
+
+    # Two separate pulses whose heights differ by one count, so that only an
+    # exact running maximum starts the fit on the later pulse. Each window goes
+    # out three times, so that every engine fits one.
+    for first, second in ((400, 401), (600, 601), (200, 201)):
+        early, _ = model.gaussian_echo(8.0, first, SIGMA)
+        late, _ = model.gaussian_echo(22.0, second, SIGMA)
+        samples = [a + b for a, b in zip(early, late)]
+        for _ in range(3):
+            build.window(samples, no_flags())
+
+    # the same pulses in the other order
+    early, _ = model.gaussian_echo(8.0, 601, SIGMA)
+    late, _ = model.gaussian_echo(22.0, 600, SIGMA)
+    for _ in range(3):
+        build.window([a + b for a, b in zip(early, late)], no_flags())
+    return build
+
+
 CASES = {
     "basic": case_basic,
     "noclip": case_noclip,
@@ -325,17 +347,30 @@ CASES = {
     "clamp": case_clamp,
 }
 
+# Further streams under their own folder, each run by the bench's vectors test
+# with +cases=tests/cases/FOLDER, which reads the stream named basic there.
+FOLDERS = {
+    "twin": {"basic": case_twin},
+}
+
 
 # GENERATION
 def generate():
     files = {}
-    for name, make in CASES.items():
+    sets = [("", CASES)] + [(folder + "/", cases) for folder, cases in FOLDERS.items()]
+    for prefix, cases in sets:
+        generate_set(files, prefix, cases)
+    return files
+
+
+def generate_set(files, prefix, cases):
+    for name, make in cases.items():
         build = make()
 
         # The link model parses the beats on its own and must agree with the builder
         reports = model.run_stream(build.beats)
         if reports != build.reports:
-            raise SystemExit(f"{name}: link model disagrees with the direct fit")
+            raise SystemExit(f"{prefix}{name}: link model disagrees with the direct fit")
 
         respin = model.Receiver("respin")
         respin_reports = [report for report in map(respin.push, build.beats) if report is not None]
@@ -343,11 +378,11 @@ def generate():
         changed = sum((base ^ new) & ~(1 << 63) != 0
                       for base, new in zip(reports, respin_reports))
 
-        files[f"{name}.stream.hex"] = model.format_hex(build.beats)
-        files[f"{name}.reports.hex"] = model.format_hex(reports)
-        files[f"{RESPIN_DIRECTORY}/{name}.reports.hex"] = model.format_hex(respin_reports)
+        files[f"{prefix}{name}.stream.hex"] = model.format_hex(build.beats)
+        files[f"{prefix}{name}.reports.hex"] = model.format_hex(reports)
+        files[f"{prefix}{RESPIN_DIRECTORY}/{name}.reports.hex"] = model.format_hex(respin_reports)
         flags = [model.decode_report(report) for report in reports]
-        print(f"{name}: {len(build.beats)} beats, {len(reports)} windows, "
+        print(f"{prefix}{name}: {len(build.beats)} beats, {len(reports)} windows, "
               f"clipped {sum(f['clipped'] for f in flags)}, "
               f"degenerate {sum(f['degenerate'] for f in flags)}, "
               f"time saturated {sum(f['saturated'] for f in flags)}; respin: "
@@ -368,7 +403,10 @@ def check(files, directory):
             if handle.read() != text:
                 print(f"DIFFERS {path}")
                 failures += 1
-    for folder in ("", RESPIN_DIRECTORY):
+    folders = ["", RESPIN_DIRECTORY]
+    for folder in FOLDERS:
+        folders += [folder, f"{folder}/{RESPIN_DIRECTORY}"]
+    for folder in folders:
         path = os.path.join(directory, folder)
         for name in sorted(os.listdir(path)) if os.path.isdir(path) else []:
             name = f"{folder}/{name}" if folder else name
@@ -391,6 +429,8 @@ def main():
         return check(files, arguments.directory)
 
     os.makedirs(os.path.join(arguments.directory, RESPIN_DIRECTORY), exist_ok=True)
+    for folder in FOLDERS:
+        os.makedirs(os.path.join(arguments.directory, folder, RESPIN_DIRECTORY), exist_ok=True)
     for name, text in files.items():
         with open(os.path.join(arguments.directory, name), "w") as handle:
             handle.write(text)
