@@ -239,7 +239,7 @@ detailed_placement
 # is repaired around the new cells, so that the lead holds wherever the
 # placement lands.
 if {$macro_offsets_after_repair} {
-  set trims {}
+  foreach trim $trims { [$block findInst [get_full_name $trim]] setDoNotTouch 0 }
   set_macro_offsets
   foreach trim $trims { [$block findInst [get_full_name $trim]] setDoNotTouch 1 }
   estimate_parasitics -placement
