@@ -169,28 +169,32 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off of the four designs: the base to GDS, the respin from
-# the base's routed database, the compact stepping and the speed grade to GDS,
-# every check of the sign-off command on each, then the project's own checks
-# on each, the equivalence of each respin change, the placement checks and
-# equivalence of the compact and the grade, the layer comparison, the digests
-# of the released designs' netlists and DEFs, and the strict antenna deck. Every step runs even when one before it failed. It runs before
-# a landing that changes a layout and at each release, outside CI.
+# The whole sign-off of the five designs: the base to GDS, the respin from
+# the base's routed database, the compact stepping, the speed grade and the
+# low-power stepping to GDS, every check of the sign-off command on each, then
+# the project's own checks on each, the equivalence of each respin change, the
+# placement checks and equivalence of the three steppings, the layer
+# comparison, the digests of the released designs' netlists and DEFs, and the
+# strict antenna deck. Every step runs even when one before it failed. It runs
+# before a landing that changes a layout and at each release, outside CI.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
-signoff: layout respin compact fast
+signoff: layout respin compact fast lp
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
 	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
 	signoff run signoff/srr_compact.toml --out build/signoff/srr_compact || status=1; \
 	signoff run signoff/srr_fast.toml --out build/signoff/srr_fast || status=1; \
+	signoff run signoff/srr_lp.toml --out build/signoff/srr_lp || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(LP_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory compact-ci || status=1; \
 	$(MAKE) --no-print-directory fast-ci || status=1; \
+	$(MAKE) --no-print-directory lp-ci || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
 	$(MAKE) --no-print-directory released-builds-check || status=1; \
 	$(MAKE) --no-print-directory -j4 antenna-strict || status=1; \
@@ -203,10 +207,11 @@ bench-sim:
 	$(BENCH_SIM) build/bench_sim_respin designs/srr_respin.json
 	$(BENCH_SIM) build/bench_sim_compact designs/srr_compact.json
 	$(BENCH_SIM) build/bench_sim_fast designs/srr_fast.json
+	$(BENCH_SIM) build/bench_sim_lp designs/srr_lp.json
 
 # The sign-off command's RTL checks on each design whose RTL differs, two at a
 # time under make -j2.
-SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast
+SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp
 .PHONY: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
 
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
@@ -228,20 +233,21 @@ early: $(BUILD)/6_place.odb
 # CI
 # .ci/run calls the same steps one by one, with make -j2, so that a failure does
 # not hide the steps after it. The flow, its equivalence and the early sign-off
-# run on each design with a layout of its own: the base, the compact stepping
-# and the speed grade.
-.PHONY: ci-steps ci-flow ci-equiv ci-early compact-flow compact-equiv compact-early fast-flow fast-equiv fast-early
+# run on each design with a layout of its own: the base, the compact stepping,
+# the speed grade and the low-power stepping.
+.PHONY: ci-steps ci-flow ci-equiv ci-early compact-flow compact-equiv compact-early fast-flow fast-equiv fast-early \
+  lp-flow lp-equiv lp-early
 
-CI_STEPS := model-check bench-sim solver-bench signoff-ci ci-flow ci-equiv released-equiv ci-early
+CI_STEPS := model-check bench-sim solver-bench forced-loads signoff-ci ci-flow ci-equiv released-equiv ci-early
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-flow: flow-ci compact-flow fast-flow
-ci-equiv: equiv compact-equiv fast-equiv
-ci-early: early compact-early fast-early
+ci-flow: flow-ci compact-flow fast-flow lp-flow
+ci-equiv: equiv compact-equiv fast-equiv lp-equiv
+ci-early: early compact-early fast-early lp-early
 
 compact-flow:
 	+$(COMPACT_MAKE) flow-ci
@@ -256,6 +262,13 @@ fast-equiv:
 	+EQUIV_DEFINES="$(FAST_DEFINES)" $(FAST_MAKE) EQUIV=$(FAST)/equiv equiv
 fast-early:
 	+$(FAST_MAKE) early EARLY_CONFIG=signoff/srr_fast.toml EARLY_OUT=build/signoff/early_fast
+
+lp-flow:
+	+$(LP_MAKE) flow-ci
+lp-equiv:
+	+EQUIV_DEFINES="$(LP_DEFINES)" $(LP_MAKE) EQUIV=$(LP)/equiv equiv
+lp-early:
+	+$(LP_MAKE) early EARLY_CONFIG=signoff/srr_lp.toml EARLY_OUT=build/signoff/early_lp
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
