@@ -8,7 +8,13 @@ respin's clamp and flag, and the corrected size, had the same review (rows
 R3), and so did the compact stepping's plan, once before it was written into
 the specification (CR-1 to CR-3) and once after (CR-4 to CR-7). The speed
 grade's timing plan had one review before sign-off (SG-1 to SG-4 against the
-plan's starting set, SG-5 to SG-8 against the specification's section). Each
+plan's starting set, SG-5 to SG-8 against the specification's section). The
+low-power stepping's power plan carries four faults found before it was
+written into the specification (LP-1 to LP-4), and had one review of the
+specification's section by a reviewer with only the requirements and the plan
+(LP-5 to LP-11). That review was held after the stepping's first RTL and
+layout had been written, not before, so its fixes went into the plan's wording
+and were checked against the RTL as it stood. Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -226,4 +232,70 @@ whether that cover exists and passes at the commit named in the README.
      - minor
      - The interface notes give 6.67 ns for the speed grade, and the four-state bench takes the period from the design file.
      - ``make bench-sim`` on the grade's design file at 6.67 ns.
+     - passes
+   * - LP-1
+     - A stage-1 gate enabled by ``stage_valid[1]`` opens one edge after the grant, when the grant has cleared, so stage 1 loads zero sums. A registered copy of a late enable moves other loads the same way (tags after the header pop, report data after ``rpt_ready``), and a bank on the solve loop makes it 17 + w edges.
+     - serious
+     - A bank's enable is the condition that its next value is new at that same edge: stage 1 on the grant, stage k on ``stage_valid[k-1]``. Every enable is formed from registers in the same cycle; the report link's port data, whose load waits on ``rpt_ready``, keeps its multiplexer.
+     - The locked bench bit-exact with the stepping's defines, ``solve_loop_bound`` with ``longest_wait`` hit in the solver testbench on the stepping's defines, and the report link's order checks in the bench.
+     - passes
+   * - LP-2
+     - Recounted from the plan's own table, the flops fall to about 12.5 mW, the tree saves 2 to 4 mW and the gates cost about 1 mW, so the stepping lands at 31 to 33 mW, over a proposed goal of 32.0 mW.
+     - serious
+     - The goal is 34.0 mW or less, and the plan gives the range with its model.
+     - The sign-off power figure of the stepping, with the table by bank before and after in its run record.
+     - passes
+   * - LP-3
+     - Written as loading only at a commit or a read, ``done[0]`` misses the report write, so the commit pointer never moves and ``echo_ready`` stays low after 256 headers. Without the flush an out-of-order bit survives a host reset, and a host read in a ``clk`` gate's enable is an unsynchronized crossing.
+     - serious
+     - The ``done`` bits load at a report write, a commit step or a core flush, all on ``clk``.
+     - The bench's ``workload`` and host-reset runs, the flush testbench, sign-off's crossing check with no new crossing, and ``done_load_event``.
+     - passes
+   * - LP-4
+     - The compact loads ``clip_register`` every cycle. A mutant that forces the new load every cycle is the compact itself, so no port shows it, and the redraw also reaches the four released designs.
+     - serious
+     - Each new load condition is a named net with an assertion that ties it to its event. The sign-off command simulates its mutants without assertions, so the assertions answer forced loads in the project's own runs, and each survivor of the redraw is answered by a better test or listed with its reason.
+     - ``make forced-loads``: each of 28 forced loads fires its assertion. Mutant runs of all five designs, with the survivors listed in the testbench notes.
+     - passes
+   * - LP-5
+     - If ``stage_valid``, the term flags or the update register's valid bit sat behind the gates they enable, they could never return to 0, a flush could not clear them, and the sums would add the last term again at every edge.
+     - serious
+     - Every valid bit, term flag and count stays on the free ``clk`` with its reset and flush clear. Only data registers sit behind the gates. The plan now says so.
+     - The flush testbench (a host reset at every ``clk`` cycle of three fits) and the bench's host-reset runs on the stepping.
+     - passes
+   * - LP-6
+     - The plan did not say how gated banks are reset. A ``done`` bit set before a core reset would survive it if its gate stayed shut, and a gate shut in reset hides a reset value from a simulator that sees no reset edge at time zero.
+     - serious
+     - Every gated register whose reset value is read has an asynchronous clear, and the ``done`` gate opens with ``core_flush``, which the core reset sets. The clip level, whose reset value is read before any load, stays ungated.
+     - The bench's reset runs in the two-state simulator from random start values and in the four-state simulator.
+     - passes
+   * - LP-7
+     - Read as an assumed latency, a lead "set after the tree" would let sign-off credit 0.6 ns that the built tree does not give.
+     - minor
+     - No fault in the design: the lead is built from branch buffers and delay cells, measured on the built tree after the tree and again after the repairs, and sign-off times the propagated clocks with no latency on any pin. The plan now says so.
+     - The clock tree stage's lead check on every SRAM pin, ``make lp-ram-shift`` with the report RAMs moved 10 um, and sign-off's timing of the SRAM pins.
+     - passes
+   * - LP-8
+     - The plan named 28 forced-load cases but 30 gate enables, so two enables had no case.
+     - minor
+     - The plan lists all 66 gates with their enables and covers. The two without a case (``tag_shift`` and ``start_iteration``) were already enables in the compact, and a forced load of either changes the reports.
+     - ``make forced-loads`` and the bench.
+     - passes
+   * - LP-9
+     - The estimate mixed window rates of 63 and 84 cycles, and took a gate as two free-running flops against 2.7 uW measured.
+     - minor
+     - The estimate takes the workload's measured rate (a window every 63 cycles, a request every 16) and the measured gate cost.
+     - The plan's model and the run record's measured table.
+     - passes
+   * - LP-10
+     - The top of the estimated range equalled the goal, and the tree figure rested on an unmeasured branch share.
+     - minor
+     - The branch share was read from the compact's report (56% of the tree's power in the buffers that drive flops), which gives 32.5 to 33.2 mW, and the plan names the next banks if the goal were missed.
+     - The stepping's sign-off power figure.
+     - passes
+   * - LP-11
+     - One early arrival of 0.4 ns for every gate makes a large bank's enable 0.2 ns optimistic before the tree.
+     - minor
+     - Accepted. The flow and sign-off time every gating check on the built tree at the slow corner.
+     - Sign-off's gating checks at the slow corner in func.
      - passes

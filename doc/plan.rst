@@ -786,33 +786,33 @@ Bank                        Flops  Clock    Output    Power  Means              
                                    edges    changes   (mW)                              (mW)
                                    seen
 ==========================  =====  =======  ========  =====  =========================  ========
-Report queue ``done``       256    100%     0.01%     1.50   bank gate: write, commit   0.18
+Report queue ``done``       256    100%     0.01%     1.50   bank gate: write, commit   0.19
                                                              step or flush
 Report queue capture        64     100%     0.65%     0.24   bank gate: read_pending    0.04
 Report queue skid           64     100%     0%        0.28   bank gate: capture_valid,  0.04
                                                              mux stays for rpt_ready
 Report queue port data      64     100%     0.65%     0.24   left: load waits on        0.24
                                                              ``rpt_ready``
-Engine intake               63     100%     12.4%     0.39   bank gate: buffer write    0.14
+Engine intake               63     100%     12.4%     0.39   bank gate: buffer write    0.15
 Engine clip register        30     100%     0.003%    0.17   load condition: level      0.02
                                                              differs
 Engine table write data     96     100%     1.0%      0.57   load condition: table      0.07
                                                              write or early reset
-Engine table addresses      48     100%     9.3%      0.27   load condition: any        0.12
+Engine table addresses      48     100%     9.3%      0.27   load condition: any        0.14
                                                              table access
-Engine table read words     96     100%     11.6%     0.59   load condition: word       0.27
+Engine table read words     96     100%     11.6%     0.59   load condition: word       0.30
                                                              sampled
-Engine buffer read words    48     100%     9.2%      0.31   load condition: word       0.15
+Engine buffer read words    48     100%     9.2%      0.31   load condition: word       0.18
                                                              sampled
 Engine tag register         135    100%     2.2%      0.70   bank gate: tag shift       0.13
 Engine fit start            75     100%     0.5%      0.35   bank gate: iteration       0.05
                                                              start
-Engine fold                 192    100%     0.6%      1.00   bank gate: captured word   0.24
+Engine fold                 192    100%     0.6%      1.00   bank gate: captured word   0.28
 Engine product halves       684    38%      9.7%      2.12   one gate a register,       2.05
                                                              its term flag
-Engine products             444    38%      9.3%      1.44   as above                   1.32
-Engine sums                 531    38%      7.4%      1.59   as above                   1.50
-Solver stages 1 to 12       1,634  44%      6 to 19%  6.49   one gate a stage           3.36
+Engine products             444    38%      9.3%      1.44   as above                   1.31
+Engine sums                 531    38%      7.4%      1.59   as above                   1.49
+Solver stages 1 to 12       1,634  44%      6 to 19%  6.49   one gate a stage           3.34
 Solver update register      88     44%      3.5%      0.24   gate on stage 12 valid     0.10
 Input pin data              64     100%     10.1%     0.40   left: echo link            0.40
 Input FIFO entries          804    1.3%     0.3%      0.51   left: gated by entry       0.51
@@ -822,7 +822,7 @@ Input clip level            10     100%     0.003%    0.06   left: reset value r
 Spare flops                 178    100%     0%        1.07   left: ungated by rule      1.07
 Other registers             401    100%     3.9%      2.13   left: control and          2.13
                                                              synchronizers
-Total                       6,129                     22.95                             14.2
+Total                       6,129                     22.95                             14.3
 ==========================  =====  =======  ========  =====  =========================  ========
 
 Model
@@ -832,23 +832,30 @@ A least-squares fit of the compact's banks on ``clk`` gives each flop
 0.57 uW at rest, 4.90 uW for clocking at every edge and 7.8 uW for an output
 that changes at every edge. A free-running flop whose output seldom changes
 therefore costs about 5.5 uW, and one behind a gate that opens at a share c of
-the edges costs 0.57 + 4.90 c. The expected column takes each bank's load rate
-from the same run (a fit iteration is 16 terms, the solver takes a request
-about one cycle in 15, a window is allocated about one cycle in 84) and keeps
-its output changes. It leaves out that a held register no longer passes new
+the edges costs 0.57 + 4.90 c. The workload in that run takes a window about
+every 63 cycles, so each engine fits one window in 189 cycles (32 words, four
+iterations of 16 terms) and the solver takes a request every 16 cycles. The
+expected column takes each bank's load rate from these figures and keeps its
+output changes. It leaves out that a held register no longer passes new
 values to its logic, so the solver stages' own output changes and the logic
 behind them fall too, which the estimate does not count.
 
 The tree below the gates switches only when its gate opens. The mean clock
-share of the flops falls from 55% to about 25%. If half to 70% of the tree's
-power is in the branches nearest the flops, the tree falls from 8.5 mW to
-between 5.2 and 6.2 mW. Each gate (``sg13g2_slgcp_1``) costs about as much as
-two free-running flops, so about 66 gates cost 0.5 to 1 mW. SRAMs (6.2 mW)
-and other logic (6.3 mW) are counted as they are.
+share of the flops falls from 55% to about 25%. In the compact's tree, the
+buffers that drive flops take 56% of the tree's power (4.6 of 8.1 mW), so with
+those scaled by the flops' clock share the tree falls from 8.5 to about
+5.9 mW, and to 5.2 mW if the levels above them within each gate's branch fall
+as well. The compact's 16 gates take 2.7 uW each in its report, so 66 gates
+take about 0.2 mW, and their clock pins load the ungated tree about as much as
+66 flops, another 0.3 mW. SRAMs (6.2 mW) and other logic (6.3 mW) are counted
+as they are.
 
-The expected total is 14.2 + 5.2 to 6.2 + 0.5 to 1 + 6.2 + 6.3, or 32.4 to
-34.0 mW, against the goal of 34.0 mW. The logic behind the held solver stages
-is the margin that the estimate does not count.
+The expected total is 14.3 + 5.2 to 5.9 + 0.5 + 6.2 + 6.3, or 32.5 to
+33.2 mW, against the goal of 34.0 mW, a margin of 0.8 to 1.5 mW. The logic
+behind the held solver stages is a further margin that the estimate does not
+count. If the goal were missed, the report link's port data (0.24 mW) and the
+echo pin registers (0.40 mW) are the next banks, with the enable formed from
+registered state a cycle earlier.
 
 Means
 ~~~~~
@@ -864,9 +871,10 @@ Means
   on ``scan_en``, so that shift clocks every flop. Synthesis gives no gate to
   a register that it keeps by name, and every register is kept by name for the
   equivalence and the mutants, so the gates are written in the RTL at these
-  named enables rather than inferred. A gate is worth about two free-running
-  flops, so a bank gets its own gate from 8 bits up and then saves at least
-  three quarters of its clock power. Smaller banks keep their multiplexers.
+  named enables rather than inferred. A gate with its clock pin costs about
+  one free-running flop, so a bank of 8 bits that loads at a quarter of the
+  edges saves about 60% of its clock power. Banks start at 8 bits, to keep the
+  number of gates and branches small; smaller banks keep their multiplexers.
 * One gate per solver stage: stage 1 loads at the grant, stage k at
   ``stage_valid[k-1]`` and the update register at ``stage_valid[12]``. Each
   engine's datapath gate becomes one gate for each of its three registers, on
@@ -881,7 +889,14 @@ Means
 
 A bank's enable is the condition that its next value is new at that same edge,
 and every enable comes from registers early in the cycle, so no load moves by
-an edge. Two loads stay as they are for that reason: the report link's port
+an edge. Every valid bit, term flag and count stays on the free ``clk`` with its
+reset and flush clear: ``stage_valid``, ``response_valid``, ``report_write``,
+the read pipeline flags, ``request_valid``, the phase and the pointers. Only
+data registers sit behind the gates, and each of them is read only while the
+valid bit that travels beside it is set. Every gated register whose reset value
+is read has an asynchronous clear, which acts without a clock. The ``done``
+bits are also cleared through their gate, whose enable holds ``core_flush``,
+which the core reset sets. Two loads stay as they are for that reason: the report link's port
 data, whose load depends on ``rpt_ready`` late in the host cycle, and the echo
 pin registers, which load from the pins in less than half a period. The clip
 level keeps its multiplexer because its reset value is read until the first
@@ -892,7 +907,34 @@ Each new load condition is a named net with an assertion that ties it to its
 event (``stage_loads``, ``update_load`` and the ``*_event`` assertions), so
 that a load forced every cycle fires it although no port shows it.
 ``make forced-loads`` forces each of the 28 conditions in turn and passes only
-when its assertion fires.
+when its assertion fires. The stepping has 66 gates in all: 12 in each engine, 13 in the solver, three
+in the report queue, and in the input unit the window tags, the table data and
+the 12 FIFO entries that the compact already gated.
+
+========================  ==========================  ====================================
+Gate                      Enable                      Cover
+========================  ==========================  ====================================
+Solver stage k,           ``stage_load[k]``, the      ``stage_loads``, ``update_load``,
+1 to 13                   grant or ``stage_valid``    13 forced-load cases
+Engine halves, products,  ``half_load``,              three ``*_load_event`` assertions
+sums                      ``product_load``,           and cases
+                          ``sum_load``
+Engine read words         ``table_capture``,          two ``*_capture_event`` assertions
+                          ``buffer_capture``          and cases
+Engine table pins         ``table_data_load``,        two ``*_load_event`` assertions
+                          ``table_address_load``      and cases
+Engine intake, clip       ``intake_load``,            three ``*_load_event`` assertions
+register, fold            ``clip_register_load``,     and cases
+                          ``fold_load``
+Engine tag register, fit  ``tag_shift``,              enables of the compact, so a forced
+start                     ``start_iteration``         load changes the reports
+Input window tags, table  ``tag_load``,               two ``*_load_event`` assertions
+data                      ``table_data_load``         and cases
+Report queue ``done``,    ``done_load``,              three ``*_load_event`` assertions
+capture, skid             ``capture_load``,           and cases
+                          ``skid_load``
+Input FIFO entries        ``entry_load[i]``           as in the compact stepping
+========================  ==========================  ====================================
 
 Clock tree and timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -901,12 +943,19 @@ A gate sits upstream of its flops by the tree below it, about 0.3 to 0.6 ns at
 the slow corner by the bank's size. Before the tree, the constraints give each
 gate's clock pin 0.4 ns of early arrival as ideal latency, as the SRAM pins
 get their lead, so that synthesis and placement time every enable against the
-clock that the tree will build. The tree is built through the gates. The
+clock that the tree will build. One value serves every gate, so a large bank's
+enable is timed 0.2 ns optimistic until the tree exists. The flow and sign-off
+then time every gating check on the built tree at the slow corner. The tree is built through the gates. The
 placer puts each gate at the centre of its bank, since the gate drives every
 clock pin of the bank before the tree. Spare flops, the synchronizers and the
-SRAM clock pins are on no gate's branch. The SRAM clock lead of 0.6 ns is set
-after the tree and set again after the repairs, so that it does not hang on
-where the legalizer leaves the tree. The stitcher prefers a link within one
+SRAM clock pins are on no gate's branch. The SRAM clock lead of 0.6 ns is built
+into the tree: each SRAM clock pin has a branch of its own from a buffer at
+the clock port, a delay cell at the register root makes room where a branch
+is slow, and a delay cell in front of a pin trims a lead that is too long. The
+flow measures each lead against the mean arrival at the registers on the
+macro's pins, after the tree and again after the repairs, so that it does not
+hang on where the legalizer leaves the tree, and sign-off times the built tree
+with no latency set on any pin. The stitcher prefers a link within one
 gate's flops (a hop to another gate's flops costs 50 um more), because such a
 hop loses common clock path at the fast corner, and shift hold is read from
 the stepping's own runs.
