@@ -276,9 +276,10 @@ def check_pins(layout, boxes, roles, checks):
 
 
 # ECHO LINK REGISTERS
-# In the speed grade the echo link leaves 1.70 ns inside the block, which holds
+# The echo link leaves 1.70 ns inside the block in the speed grade, which holds
 # while each pin register and the ready flop stand within this distance of
-# their pin. The check runs where the settings hold the registers in a region.
+# their pin, and the low-power stepping is held to the same distance. The
+# check runs where the settings hold the registers in a region.
 ECHO_REACH = 150.0
 
 

@@ -18,6 +18,12 @@ set report_east_channel 40.0
 # not hang on where the legalizer leaves the tree.
 set macro_offsets_after_repair 1
 
+# ECHO LINK
+# The pin registers, pin_valid and the echo_ready flop are held beside the
+# 200 um span of the west pins, as in the speed grade. Unheld, the placer put
+# the ready flop 306 um and pin_valid 296 um from their pins.
+set echo_register_region {80.0 220.0}
+
 # SPARES
 # The clamp and the flag are in the RTL, so the update stage gets no cluster.
 set update_spare_gates {}

@@ -1,26 +1,30 @@
 # RELEASED REVISIONS
 # The RTL of each release is synthesized with each of its designs' defines and
 # proved against the current RTL with the same defines: the base and the respin
-# of release 1.0 and the compact stepping of release 1.1. A source file that a
+# of release 1.0, the compact stepping of release 1.1 and the speed grade of
+# release 1.2. A source file that a
 # released design shares with a later one may change only where the later
 # design's own define selects the change.
 .PHONY: released-equiv
 
 RELEASE_1.0 := c753fb14cb9d3645e77a8f2521410fd407ffa7aa
 RELEASE_1.1 := 9e5e68860ecc3ab3dfba356a13373c29e1c68e2f
+RELEASE_1.2 := 80759a04b51f528d657c1eac257863539139caa9
 RELEASED := build/released
-RELEASED_DESIGNS := base respin compact
+RELEASED_DESIGNS := base respin compact fast
 RELEASED_FROM_base := 1.0
 RELEASED_FROM_respin := 1.0
 RELEASED_FROM_compact := 1.1
+RELEASED_FROM_fast := 1.2
 RELEASED_DEFINES_base :=
 RELEASED_DEFINES_respin := SRR_TIME_CLAMP SRR_UPDATE_FLAG
 RELEASED_DEFINES_compact := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
+RELEASED_DEFINES_fast := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_FAST
 
 released-equiv: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/passed)
 
 .SECONDARY: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/synth/srr.v) \
-  $(foreach release,1.0 1.1,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
+  $(foreach release,1.0 1.1 1.2,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
 
 $(RELEASED)/%/rtl.sum: FORCE
 	@mkdir -p $(@D)
@@ -50,18 +54,18 @@ $(RELEASED)/%/passed: $(RELEASED)/%/synth/srr.v $(RTL) $(EQUIV_FILES)
 	@touch $@
 
 # RELEASED BUILDS
-# The synthesis netlists and routed DEFs of the designs of releases 1.0 and
-# 1.1, as those releases built them. An equivalence proof pairs registers
+# The synthesis netlists and routed DEFs of the designs of releases 1.0 to 1.2,
+# as those releases built them. An equivalence proof pairs registers
 # freely, so it would pass an extra copy of a register; the digests do not.
 .PHONY: released-builds released-builds-check
 
 RELEASED_BUILDS := runs/released_builds.sha256
-RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact,$(folder)/synth/srr.v $(folder)/final/srr.def)
+RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact build/fast,$(folder)/synth/srr.v $(folder)/final/srr.def)
 
 released-builds:
-	{ echo "# Written by make released-builds from the builds of release 1.1, commit 9e5e688."; \
+	{ echo "# Written by make released-builds: the synthesis netlists and routed DEFs of the released designs."; \
 	  sha256sum $(RELEASED_FILES); } > $(RELEASED_BUILDS)
 
 released-builds-check:
 	grep -v '^#' $(RELEASED_BUILDS) | sha256sum --strict -c -
-	@echo "the base, the respin and the compact rebuild exactly as released"
+	@echo "the base, the respin, the compact and the grade rebuild exactly as released"
