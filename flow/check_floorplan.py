@@ -203,13 +203,15 @@ def check_macros(layout, sizes, settings, checks):
                 checks.expect(boxes[value][0] > previous, "engine %d is not east of engine %d" % (engine, engine - 1))
             previous = boxes[value][0]
 
-    # South-east: the report RAMs against the east edge, facing each other
+    # South-east: the report RAMs at the east edge, less any east channel,
+    # facing each other
     low, high = roles["u_ram_low"].get(None), roles["u_ram_high"].get(None)
     if checks.expect(low and high, "report queue RAMs missing"):
+        east = x1 - (number(settings, "report_east_channel") if "report_east_channel" in settings else 0.0)
         checks.expect(macros[low][4] == "FS" and macros[high][4] == "N", "report RAMs are not MX below R0")
         checks.expect(abs(boxes[low][1] - y0 - strip) <= 3.0, "u_ram_low is not at the south edge strip")
-        checks.expect(abs(boxes[low][2] - x1) <= 1.0 and abs(boxes[high][2] - x1) <= 1.0,
-                      "report RAMs are not against the east edge")
+        checks.expect(abs(boxes[low][2] - east) <= 1.0 and abs(boxes[high][2] - east) <= 1.0,
+                      "report RAMs end %.1f and %.1f um from the core's east edge" % (x1 - boxes[low][2], x1 - boxes[high][2]))
         channel = boxes[high][1] - boxes[low][3]
         checks.expect(abs(channel - number(settings, "report_channel")) <= 4.0, "report channel is %.1f um" % channel)
 
