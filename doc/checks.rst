@@ -179,3 +179,38 @@ checks and measurements serve the grade and release 1.2:
   the speed grade's timing plan. It stops on a missing header or a line that
   does not parse. Like ``make fast-stages`` and ``flow/eco_room.py --stepping
   fast``, it is a measurement and judges nothing.
+
+Low-power stepping
+------------------
+
+``make own-checks`` runs on the low-power stepping with its own DEF, netlist
+and scan chains (``LP_CHECKS`` in ``flow/lp.mk``), with the same bounds. These
+checks and measurements serve the stepping and release 1.3:
+
+* ``make forced-loads`` forces each of the stepping's 28 new load conditions to
+  load every cycle, in a copy of the RTL, and runs the bench's ``config`` test
+  on it in the four-state simulator. A case passes only when the run fails and
+  its log holds the message of the assertion that ties that condition to its
+  event; a run that passes, fails with other messages only, or cannot start
+  fails the case. It failed on a row whose line is not in the RTL and on a row
+  whose forced line is the original one.
+* ``flow/power_banks.py`` gathers, from a sign-off power run, the power by
+  group (flip-flops, clock tree, clock gates, SRAMs, other logic) and by
+  register bank, with each bank's flops, share of clock edges seen and output
+  changes, and the gates that its flops sit behind. It stops on a missing file,
+  a line that does not parse, a flop without activity, a bank pattern that
+  matches nothing or a flop in two banks, and failed on a power report cut
+  short. It is a measurement and judges nothing.
+* ``flow/check_floorplan.py`` reads the stepping's 40 um channel east of the
+  report RAMs and holds its echo link registers within 150 um of their pins,
+  as in the speed grade. It failed on the stepping's DEF read with the
+  compact's settings.
+* ``make lp-ram-shift`` lays the stepping out through the clock tree with the
+  report RAMs 10 um further west, and passes only if every SRAM clock pin keeps
+  its lead.
+* The global route stage prints whether any gcell edge stays over the router's
+  capacity at its end, from the router's own congestion report, which the
+  router writes only when one does.
+* ``make released-equiv`` also proves the RTL of release 1.2, synthesized with
+  the speed grade's defines, equal to the current RTL, and
+  ``make released-builds-check`` holds the grade's netlist and DEF as well.

@@ -57,18 +57,11 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
 # GLOBAL ROUTE
-# The router writes its congestion report only when edges stay over capacity
-# after its last round, so the report of an earlier run goes first.
+# The router writes its congestion report only when edges stay over capacity,
+# after its last round and after each incremental update, so the report of an
+# earlier run goes first.
 file delete -force $report_dir/congestion.rpt
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
-if {[file exists $report_dir/congestion.rpt]} {
-  set stream [open $report_dir/congestion.rpt]
-  set crowded [regexp -all {violation type} [read $stream]]
-  close $stream
-  puts "global route: $crowded gcell edges over capacity after the last round"
-} else {
-  puts "global route: no gcell edge over capacity after the last round"
-}
 
 # TIMING REPAIR
 # Routed clock nets move hold by some tenths of a nanosecond at the fast
@@ -96,5 +89,14 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+if {[file exists $report_dir/congestion.rpt]} {
+  set stream [open $report_dir/congestion.rpt]
+  set crowded [regexp -all {violation type} [read $stream]]
+  close $stream
+  puts "global route: $crowded gcell edges over capacity at the end"
+} else {
+  puts "global route: no gcell edge over capacity at the end"
+}
 
 write_stage 8_global_route
