@@ -145,8 +145,8 @@ def spare_reach(name, box, places, reach=150.0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--stepping", choices=["base", "compact", "fast"], default="base",
-                        help="the compact stepping and the speed grade have no update-stage cluster "
+    parser.add_argument("--stepping", choices=["base", "compact", "fast", "lp"], default="base",
+                        help="the steppings and the speed grade have no update-stage cluster "
                              "and no flag flop spare")
     arguments = parser.parse_args()
     try:
