@@ -41,6 +41,20 @@ srr_fast,setup_slack_ns,0.355608
 srr_fast,synth_cells,45389
 srr_fast,timed_endpoints,27741
 srr_fast,wire_length_um,2.67569e+06
+srr_lp,bench_cycles_per_echo,58
+srr_lp,cell_area_um2,864331
+srr_lp,core_area_um2,2.68913e+06
+srr_lp,die_area_um2,2.76276e+06
+srr_lp,excepted_endpoints,88
+srr_lp,exceptions,14
+srr_lp,hold_slack_ns,0.057839
+srr_lp,max_delays_ns,7.3
+srr_lp,period_ns,7.3
+srr_lp,power_mw,29.4128
+srr_lp,setup_slack_ns,0.781688
+srr_lp,synth_cells,44365
+srr_lp,timed_endpoints,27697
+srr_lp,wire_length_um,2.8518e+06
 srr_respin,bench_cycles_per_echo,60
 srr_respin,cell_area_um2,1.1123e+06
 srr_respin,core_area_um2,3.11816e+06
