@@ -3,7 +3,7 @@
 # its own, as the compact stepping does, with the compact's defines and
 # SRR_LOW_POWER. Its constraints take the period and the clock gate lead from
 # their revision.
-.PHONY: lp lp-ci lp-stages lp-ram-shift
+.PHONY: lp lp-ci lp-stages lp-ram-shift lp-gates
 
 LP := build/lp
 LP_DEFINES := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_LOW_POWER
@@ -45,3 +45,12 @@ lp-ram-shift:
 	+FLOW_STEPPING=lp_ram_shift SRR_REVISION=lp SYNTH_DEFINES="$(LP_DEFINES)" \
 	  $(MAKE) --no-print-directory BUILD=$(LP_SHIFT) $(LP_SHIFT)/7_clock_tree.odb
 	@grep -h "^macro clock" $(LP_SHIFT)/clock_tree.log
+
+# CLOCK GATES
+# Each gate's enable slack at the slow corner and its clock lead on the final
+# layout.
+lp-gates: $(LP)/final/srr.odb flow/report_gates.tcl
+	@mkdir -p $(LP)/reports
+	FLOW_DIR=$(LP) FLOW_STEPPING=lp SRR_REVISION=lp $(LAYOUT) flow/report_gates.tcl > $(LP)/report_gates.log 2>&1 \
+	  || { tail -20 $(LP)/report_gates.log; exit 1; }
+	@tail -1 $(LP)/report_gates.log

@@ -1,7 +1,7 @@
 # The low-power stepping's power with the clock running and no echoes: the
-# workload run from 60 to 150 ns, after both resets and before the first
-# beat. This configuration serves that one figure, run with --only power, and
-# bounds nothing beyond the stepping's own limits.
+# last 2.5 us of the workload run, after its last report has been taken. This
+# configuration serves that one figure, run with --only power, and bounds
+# nothing beyond the stepping's own limits.
 name = "srr_lp_idle"
 include = "signoff/srr_lp.limits.toml"
 design = "designs/srr_lp.json"
@@ -78,8 +78,8 @@ reason = "the last chain ends on a host_clk flop, and the tester reads scan_out 
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = 60
-to_ns = 150
+from_ns = 89000
+to_ns = 91500
 
 # KIT VIEWS
 # The layout is built with the kit's own technology and cell LEF, whose
