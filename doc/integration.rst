@@ -513,3 +513,71 @@ worst setup on the routed layout is +0.356 ns and its worst hold +0.085 ns
 (shift, fast corner). The views' flat timing with the one nominal extraction
 gives +0.260 ns and +0.033 ns, so the top should leave at least that hold
 margin at the block's scan ports.
+
+Low-power stepping
+------------------
+
+The low-power stepping is a hard macro of its own, 2094.24 x 1319.22 um, with
+the same 156 ports, modes, scan ports and supplies as the compact stepping and
+the respin's reports at 7.30 ns. It clocks its registers through 66 clock
+gates (``sg13g2_slgcp_1``), each opened only when its bank loads. Every gate's
+test enable is ``scan_en``, so in shift mode every flop is clocked and the
+eight chains shift as in the other designs. The top needs nothing of its own
+for the gates: the tree inside the block runs through them, and the clock
+insertion below is that of the registers behind them. Spare flops,
+synchronizers and SRAM clock pins hang on ungated branches.
+
+=====================================  ======  =====  =========  =======================
+Pins                                   Dir     Edge   Layer      Position
+=====================================  ======  =====  =========  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3     y = 642.18 to 758.94
+``echo_data[63:0]``
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3     y = 177.66 to 258.30
+``rpt_valid``, ``rpt_ready``,
+``rpt_data[63:0]``
+``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2     x = 1031.52 to 1331.04
+``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       inout   --     TopMetal2    straps over the core
+=====================================  ======  =====  =========  =======================
+
+Power on the bench's ``workload`` run at the typical corner, from the final
+netlist with its parasitics (``runs/lp.rst``):
+
+==========================================  =========
+Condition                                   Power
+==========================================  =========
+Workload, a window about every 63 cycles     29.4 mW
+Clocks running, no echoes (the workload      11.9 mW
+run's idle end)
+Compact stepping on the same workload        43.9 mW
+==========================================  =========
+
+With no echoes, the free-running registers (spares, control, synchronizers
+and the echo pin registers) and the tree above the gates take most of the
+power. The bench keeps ``echo_data`` changing while ``echo_valid`` is low, and
+the pin registers and FIFO entries spend about 2.9 mW of the 11.9 mW on it; a
+detector that holds its data lines between windows saves that.
+
+Its views come from ``make handoff`` (``HANDOFF_FINAL_lp`` is
+``build/lp/final``, with ``SRR_REVISION=lp``). Every read-back passed: the GDS
+and LEF at the stepping's outline with 428 cells and 156 pins, Liberty at each
+corner with every port group within 0.010 ns of the block, the netlist and its
+power netlist (160,494 cells, every cell on ``VDD`` and ``VSS``), the SPEF and
+both modes' SDC. Each corner's views were written in a session of their own.
+The flat timing of the views in sta, worst setup / hold slack in ns:
+
+========  =================  =================
+Corner    func               shift
+========  =================  =================
+slow      +0.610 / +0.179    +18.658 / +0.179
+typ       +1.472 / +0.129    +19.019 / +0.091
+fast      +1.766 / +0.070    +19.227 / +0.021
+========  =================  =================
+
+The mean clock insertion is 1.606 ns on ``clk`` and 1.712 ns on ``host_clk``
+at the slow corner, and 0.699 and 0.746 ns at the fast corner. Sign-off's
+worst setup on the routed layout is +0.782 ns and its worst hold +0.058 ns
+(shift, fast corner, into the ``core_up`` synchronizer). The views' flat
+timing with the one nominal extraction gives +0.021 ns in shift, so the top
+should leave hold margin at the block's scan ports.

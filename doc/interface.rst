@@ -58,12 +58,15 @@ were transferred. Configuration packets and reserved headers produce no report.
 Revisions
 ---------
 
-The base, the respin, the compact stepping and the speed grade have the same
-ports, links and cycle timing. The speed grade runs ``clk`` at 6.67 ns instead
-of 7.30 ns, with the same 4.75 ns echo link budget outside the block. The
-compact stepping and the speed grade report exactly what the respin reports
-(``doc/plan.rst``, sections Compact stepping and Speed grade). The base and the respin differ
-only in the content of a report (``doc/plan.rst``, section Respin):
+The base, the respin, the compact stepping, the speed grade and the low-power
+stepping have the same ports, links and cycle timing. The speed grade runs
+``clk`` at 6.67 ns instead of 7.30 ns, with the same 4.75 ns echo link budget
+outside the block. The compact stepping, the speed grade and the low-power
+stepping report exactly what the respin reports (``doc/plan.rst``, sections
+Compact stepping, Speed grade and Low-power stepping). The low-power stepping
+clocks its registers only when they load, which no port shows. The base and
+the respin differ only in the content of a report (``doc/plan.rst``, section
+Respin):
 
 =========  ======================================  ==================================
 Revision   ``rpt_data[63]``                        Time update in each iteration
