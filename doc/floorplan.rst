@@ -254,3 +254,49 @@ placed by the timing-driven placer beside the multiplexers that they drive.
 
 .. image:: layout_fast.png
    :width: 640
+
+Low-power stepping
+------------------
+
+The low-power stepping keeps the compact stepping's macros, placement rules,
+pins, grid and spares, with no update-stage cluster. Its outline, the channel
+east of the report RAMs and the region of its echo link registers are its own
+(``flow/lp.tcl``).
+
+The outline was derived from the stepping's first routed layout, on the
+compact's die, whose cells with spares, gates, tree and repair took
+861,468 um2 (52.2% there):
+
+- Cells and macros take 861,468 + 533,858 = 1,395,326 um2, so a core at 52%
+  needs 2,683,319 um2.
+- At 1.6:1 that is a height of 1295.0 um, rounded up to 343 rows (1296.54 um),
+  and a width of 2074.08 um on the site grid.
+- With the core 10.08 um and 11.34 um inside the die, the die is
+  2094.24 x 1319.22 um (2,762,763 um2, against the goal of 2,950,000 um2).
+
+The signed-off layout's cells take 864,331 um2, 52.0% of the core with the
+macros.
+
+In the speed grade, global routing left 19 gcell edges one track over the
+router's capacity in the 10 um between the report RAM stack and the die's
+east edge. The RAMs' pins face their own channel, and the write side (report
+data, slot and enable) comes from the solver north of the stack, so routes
+that take the short way round the stack's east end crowd that gap, where no
+row and only the router's reserve-cut tracks are left. The stepping moves the
+stack 40 um west of the core's east edge, which turns the gap into a channel
+of rows and tracks for about 90 nets on Metal2 and Metal4, and the column is
+no longer crowded. The floorplan check holds the stack at that offset.
+
+The echo link registers are held in the speed grade's region, 80 x 220 um
+along the west pins; left free, the placer put ``echo_ready`` 306 um and
+``pin_valid`` 296 um from their pins. The farthest of the 66 registers is
+132.8 um from its pin in the placed layout. With the region, the global route
+of the signed-off layout ends with three gcell edges one track over capacity
+in the channel between the second and third window buffers, where the three
+request buses cross the band of window buffers to solver stage 1
+(``runs/lp.rst``).
+
+Each clock gate is placed by the placer at the centre of the flops that it
+drives, since before the tree it drives their clock pins directly. The gates'
+clock pins arrive 0.31 to 0.78 ns ahead of the mean register at the slow
+corner on the final layout (``make lp-gates``).

@@ -983,3 +983,8 @@ from it unchanged. ``make released-equiv`` synthesizes the RTL of release 1.0
 with the base's and the respin's defines and proves each equal to the current
 RTL with the same defines.
 
+The speed grade adds ``SRR_FAST`` and the low-power stepping ``SRR_LOW_POWER``
+in the same way. ``make released-equiv`` also proves the speed grade of
+release 1.2, and ``make released-builds-check`` holds the netlists and routed
+DEFs of all four released designs to their digests.
+
