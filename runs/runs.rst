@@ -208,3 +208,33 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 871,001 cells + 533,858 macros, 52.24%
      - ``fast.rst``
+   * - Low-power stepping 1, compact's die
+     - 767b6e5
+     - sign-off
+     - passed (figure not kept)
+     - 0
+     - passed (sign-off)
+     - 19 tracks on 19 edges east of the report RAMs
+     - 0 (DRC and router)
+     - 861,468 cells + 533,858 macros, 52.2% (compact's die)
+     - ``lp.rst``
+   * - Low-power stepping 2, own outline, east channel
+     - 2cbd897
+     - sign-off
+     - +0.863 (sign-off)
+     - 0
+     - +0.079 (sign-off, fast, shift)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 867,515 cells + 533,858 macros, 52.1%
+     - ``lp.rst``
+   * - Low-power stepping 3, echo region
+     - f8dd37c
+     - sign-off
+     - +0.782 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast, shift)
+     - 3 tracks on 3 edges, all with free tracks
+     - 0 (DRC and router)
+     - 864,331 cells + 533,858 macros, 51.99%
+     - ``lp.rst``
