@@ -212,5 +212,8 @@ checks and measurements serve the stepping and release 1.3:
   capacity at its end, from the router's own congestion report, which the
   router writes only when one does.
 * ``make released-equiv`` also proves the RTL of release 1.2, synthesized with
-  the speed grade's defines, equal to the current RTL, and
-  ``make released-builds-check`` holds the grade's netlist and DEF as well.
+  the speed grade's defines, equal to the current RTL. It did not pass (no
+  proof, exit 2) when the current side was given the compact's defines.
+  ``make released-builds-check`` holds the grade's netlist and DEF as well;
+  the two new digests equal those of a build of release 1.2 in a work tree of
+  its own.
