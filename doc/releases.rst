@@ -47,3 +47,17 @@ sign-off runs that judged them and what stayed open.
      - as 1.1, and in the speed grade: hold +0.085 ns (shift), 19 gcell edges
        one track over the router's adjusted capacity east of the report RAMs,
        mutants 13 and 108 (and 109 of the base and respin) not proved
+   * - 1.3
+     - see the row's note below the table
+     - base, respin, compact and grade as in 1.2, rebuilt to the same netlists
+       and DEFs; low-power stepping ``srr_lp`` (``designs/srr_lp.json``),
+       layout of commit ``f8dd37c``, rebuilt to the same netlist and DEF
+     - ``make signoff`` on a clean checkout of ``3dba8ac``: ``SIGNOFF PASS``
+       on all five with record 16 of 16; ``--release`` ``SIGNOFF PASS`` on
+       the base, the respin, the compact and the grade, and ``SIGNOFF FAIL``
+       on the low-power stepping for its mutants alone (``runs/signoff.rst``,
+       ``runs/lp.rst``)
+     - as 1.2, and in the low-power stepping: the bench's own runs catch 25 of
+       its 30 mutants (26 with the twin-peak testbench), three gcell edges one
+       track over the router's adjusted capacity in a window-buffer channel,
+       hold +0.058 ns (shift)

@@ -304,11 +304,90 @@ steps in 721 s (12 minutes, against the specification's aim of about 20). The
 step times are in the README. ``make handoff`` then wrote and read back the
 views of the four designs in the release clone (957 s, every read-back passed for each; the speed grade's views gave the same flat timing as those of the work tree).
 
+Release 1.3
+-----------
+
+For release 1.3 ``make signoff`` ran on a clean clone of commit 3dba8ac with
+an empty build folder and passed in 6,343 s (106 minutes, beside the CI run
+below). It built the five designs to GDS and signed off each:
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 31 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_lp.toml``       SIGNOFF PASS, 29 passed, record 16 of 16
+============================  ==================================================
+
+The lock check had nothing to compare in a clone outside the project's own
+folder and was not applicable there; it passed in the work tree. The own
+checks passed on all five (0 of 5 failed each), as did the respin's change
+equivalence, the placement checks and equivalence of the three steppings, the
+layer comparison, ``make released-builds-check`` (the netlists and DEFs of the
+base, the respin, the compact and the grade equal to their releases') and the
+strict antenna deck on the five GDS (no marker). The low-power stepping's
+netlist and DEF equal those of the work tree in which it was recorded, and its
+figures repeat the record (power 29.413 mW, setup +0.782 ns, hold
++0.058 ns).
+
+.. code-block:: text
+
+   SIGNOFF PASS srr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srr_respin: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS srr_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srr_fast: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS srr_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   the base, the respin, the compact and the grade rebuild exactly as released
+
+``signoff run --release`` then ran on the five configurations in the same
+clone, one at a time:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 29 passed             721 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 31 passed             1161 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 29 passed             601 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 29 passed             595 s
+``signoff/srr_lp.toml``       SIGNOFF FAIL, 28 passed, mutants    626 s
+                              failed
+============================  ==================================  ======
+
+At a release the low-power stepping's mutants count the bench's own runs
+alone, which catch 25 of its 30 (the bar is 26):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 246 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL srr_lp (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its twin-peak testbench catches the 26th, mutant 30, in the recorded run, but
+extra testbenches do not count at a release (``tb/README.rst``, section
+Mutants of release 1.3). Every other check of the stepping passes at the
+release bars.
+
+The kit's extra DRC rules ran once on the low-power stepping's GDS, from a
+copy of its configuration with ``extra_rules = true`` and a patience of 20,
+with ``--only drc``, on the work tree's GDS, whose DEF equals the clean
+clone's. It passed: 862 KLayout rules, no marker, in 1,552 s.
+
+``bash .ci/run`` ran on a clean clone of commit 3dba8ac with an empty
+``HOME``, beside the clean-checkout sign-off, and passed all nine steps in
+940 s (16 minutes, against the specification's aim of about 20). The step
+times are in the README. ``make handoff`` then wrote and read back the views
+of the five designs in the release clone (1,183 s, every read-back passed for
+each; the low-power stepping's views gave the same flat timing as those of the
+work tree).
+
 Not run or not judged
 ---------------------
 
 * The kit's extra DRC decks are left out of the sign-off runs
-  (``extra_rules = false``). They were run once on both GDS apart (above).
+  (``extra_rules = false``). They were run once on each GDS apart (above).
 * Density rules, and the inside of the SRAM macros (the kit's black boxes).
 * The IR drop is fed over all of the block's TopMetal2 straps as supply pins,
   so the chip's own feed points can add to it.
