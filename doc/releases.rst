@@ -48,7 +48,7 @@ sign-off runs that judged them and what stayed open.
        one track over the router's adjusted capacity east of the report RAMs,
        mutants 13 and 108 (and 109 of the base and respin) not proved
    * - 1.3
-     - see the row's note below the table
+     - ``c307b766da0b718a9ecd6fed8336fc6664f7fd23`` (layouts and sign-off runs of ``3dba8ac``, documents only after it)
      - base, respin, compact and grade as in 1.2, rebuilt to the same netlists
        and DEFs; low-power stepping ``srr_lp`` (``designs/srr_lp.json``),
        layout of commit ``f8dd37c``, rebuilt to the same netlist and DEF
