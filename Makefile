@@ -10,7 +10,7 @@ export FLOW_DIR := $(BUILD)
 export FLOW_SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan scan-swap power global-place spares-scan place report check-floorplan flow-ci equiv clean-flow FORCE
-.PHONY: model model-check bench bench-sim signoff signoff-ci early ci mutant-proofs
+.PHONY: prefix-check-bad model model-check bench bench-sim signoff signoff-ci early ci mutant-proofs
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -160,7 +160,18 @@ model-check:
 	python3 model/check_precision.py
 	python3 model/check_precision.py --revision respin
 	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --check-prefix
+	$(MAKE) --no-print-directory prefix-check-bad
 	python3 model/grant_rule.py
+
+# The prefix check must fail on a copy of the cases with one changed byte in the
+# locked part of a joined stream.
+prefix-check-bad:
+	rm -rf build/prefix_bad && mkdir -p build/prefix_bad && cp -r tests/cases build/prefix_bad/cases
+	python3 -c "import sys; p = sys.argv[1]; l = open(p).read().split('\n'); l[4] = l[4][:-1] + ('1' if l[4][-1] == '0' else '0'); open(p, 'w').write('\n'.join(l))" build/prefix_bad/cases/basic_twin/basic.stream.hex
+	if python3 model/gen_cases.py --check-prefix --directory build/prefix_bad/cases; then \
+	  echo "prefix check passed a changed byte"; exit 1; \
+	else echo "prefix check failed on the changed byte, as it must"; fi
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties its folder first.

@@ -50,7 +50,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=vectors",
+      "+test=vectors +cases=tests/cases/basic_twin",
       "+test=random +seed=1",
       "+test=config",
       "+test=fill",

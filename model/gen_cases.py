@@ -347,11 +347,27 @@ CASES = {
     "clamp": case_clamp,
 }
 
+def case_basic_twin():
+    """The basic stream unchanged, then a clip packet back to its reset value and
+    the twin-peak stream (with its own table load), so that one vectors run checks
+    both. The basic part and its reports must stay byte-equal to the basic case's
+    files, which check_prefix compares."""
+    basic = case_basic()
+    twin = case_twin()
+    build = Builder(0)
+    build.beats = basic.beats + model.clip_packet(model.CLIP_RESET) + twin.beats
+    build.reports = basic.reports + twin.reports
+    return build
+
+
 # Further streams under their own folder, each run by the bench's vectors test
 # with +cases=tests/cases/FOLDER, which reads the stream named basic there.
 FOLDERS = {
-    "twin": {"basic": case_twin},
+    "basic_twin": {"basic": case_basic_twin},
 }
+
+# Folder streams that begin with a whole case of the main folder: (folder, case)
+PREFIXES = [("basic_twin", "basic")]
 
 
 # GENERATION
@@ -417,13 +433,61 @@ def check(files, directory):
     return 1 if failures else 0
 
 
+def read_lines(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines(keepends=True)
+    if not lines or int(lines[0], 16) != len(lines) - 1:
+        raise SystemExit(f"{path}: entry count does not match its lines")
+    return lines
+
+
+def check_prefix(directory):
+    """Each folder stream named in PREFIXES begins with the entries of its case in the
+    main folder, byte for byte, and so do its expected reports of both revisions. The
+    files on disk are compared, not a fresh generation."""
+    failures = 0
+    compared = 0
+    for folder, name in PREFIXES:
+        for kind in (f"{name}.stream.hex", f"{name}.reports.hex",
+                     f"{RESPIN_DIRECTORY}/{name}.reports.hex"):
+            locked = os.path.join(directory, kind)
+            joined = os.path.join(directory, folder, kind)
+            missing = [path for path in (locked, joined) if not os.path.exists(path)]
+            for path in missing:
+                print(f"MISSING {path}")
+                failures += 1
+            if missing:
+                continue
+            head = read_lines(locked)[1:]
+            whole = read_lines(joined)[1:]
+            compared += 1
+            if len(whole) <= len(head):
+                print(f"SHORT {joined}: {len(whole)} entries, no more than {locked}'s {len(head)}")
+                failures += 1
+            elif "".join(whole[:len(head)]).encode() != "".join(head).encode():
+                first = next(i for i, (a, b) in enumerate(zip(head, whole)) if a != b)
+                print(f"DIFFERS {joined}: entry {first + 1} is not {locked}'s")
+                failures += 1
+            else:
+                print(f"same {len(head)} entries: {locked} at the head of {joined} "
+                      f"({len(whole) - len(head)} more)")
+    if compared == 0:
+        failures += 1
+    print(f"{'FAIL' if failures else 'PASS'}: {compared} prefixes, {failures} failures")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
                         help="compare the files on disk with a fresh generation")
+    parser.add_argument("--check-prefix", action="store_true",
+                        help="compare the locked cases with the head of the folder streams that extend them")
     parser.add_argument("--directory", default=CASE_DIRECTORY)
     arguments = parser.parse_args()
 
+    if arguments.check_prefix:
+        return check_prefix(arguments.directory)
     files = generate()
     if arguments.check:
         return check(files, arguments.directory)

@@ -101,13 +101,3 @@ extra_rules = false
 top = "flush_tb"
 files = ["tb/flush_tb.sv"]
 plusargs = ["+test=fit", "+test=fit +host_ns=13.1", "+test=fit +host_ns=4.1"]
-
-# TWIN PEAKS
-# Windows with two pulses one count apart in height, each sent to every
-# engine, so that only an exact running maximum starts the fit on the higher
-# pulse (tests/cases/twin, from model/gen_cases.py). The bench's own cases have
-# no such window.
-[[extra_bench]]
-top = "srr_tb"
-files = ["tb/srr_tb.sv"]
-plusargs = ["+test=vectors +cases=tests/cases/twin"]
