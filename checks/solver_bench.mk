@@ -1,11 +1,12 @@
 # SOLVER BENCH
 # The solver's unit testbench runs on the compact stepping's defines, on the
 # speed grade's, whose stage 1 and shared multipliers read copies of their
-# select registers, and on the low-power stepping's, whose pipeline registers
-# each have a clock gate. The bad
+# select registers, on the low-power stepping's, whose pipeline registers
+# each have a clock gate, and on the merged-memory derivative's, where reports
+# must never come on consecutive cycles. The bad
 # run takes a copy of the RTL without the parity hold and passes only when the
 # bench fails it with wrong results. The respin run checks the base's grant.
-.PHONY: solver-bench solver-bench-bad solver-bench-respin solver-bench-fast solver-bench-lp
+.PHONY: solver-bench solver-bench-bad solver-bench-respin solver-bench-fast solver-bench-lp solver-bench-merged
 
 SOLVER_BENCH_DEFINES := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
 SOLVER_BENCH_RTL := rtl/srr_pkg.sv rtl/srr_clock_gate.sv rtl/srr_solver.sv
@@ -19,7 +20,7 @@ define solver_bench_run
 	@grep -h "^three\|^waits\|^stepping" $(1)/solver_tb.log
 endef
 
-solver-bench: solver-bench-fast solver-bench-lp
+solver-bench: solver-bench-fast solver-bench-lp solver-bench-merged
 	$(call solver_bench_run,build/solver_bench,$(SOLVER_BENCH_DEFINES),$(SOLVER_BENCH_RTL))
 
 solver-bench-fast:
@@ -27,6 +28,9 @@ solver-bench-fast:
 
 solver-bench-lp:
 	$(call solver_bench_run,build/solver_bench_lp,$(SOLVER_BENCH_DEFINES) SRR_LOW_POWER,$(SOLVER_BENCH_RTL))
+
+solver-bench-merged:
+	$(call solver_bench_run,build/solver_bench_merged,$(SOLVER_BENCH_DEFINES) SRR_LOW_POWER SRR_MERGED_MEMORIES,$(SOLVER_BENCH_RTL))
 
 solver-bench-respin:
 	$(call solver_bench_run,build/solver_bench_respin,SRR_TIME_CLAMP SRR_UPDATE_FLAG,$(SOLVER_BENCH_RTL))

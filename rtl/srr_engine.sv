@@ -378,15 +378,27 @@ module srr_engine (
   // The pin registers have no asynchronous clear. They are cleared by the early
   // reset one cycle before the core reset, so a reset edge never falls inside a
   // macro's hold window and the tables keep their contents.
+`ifdef SRR_MERGED_MEMORIES
+  // One word holds both tables, the value in bits 15:0 and the slope in bits
+  // 31:16. A table write drives its word on both halves, and the bit mask
+  // enables only the half that the packet names.
+  logic        table_enable;
+  logic        table_write_pin;
+  logic        table_half;       // 0 value, 1 slope
+  logic [7:0]  model_table_address;
+  logic [15:0] table_write_data;
+  logic [31:0] model_table_data;
+`else
   logic        value_enable;
   logic        value_write;
   logic [7:0]  value_address;
   logic [15:0] value_write_data;
-  logic [15:0] value_read_data;
   logic        slope_enable;
   logic        slope_write;
   logic [7:0]  slope_address;
   logic [15:0] slope_write_data;
+`endif
+  logic [15:0] value_read_data;
   logic [15:0] slope_read_data;
   logic [7:0]  model_address;
 
@@ -423,6 +435,37 @@ module srr_engine (
     .gated_clk   (table_address_clk)
   );
 
+`ifdef SRR_MERGED_MEMORIES
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      table_enable <= 1'b0;
+      table_write_pin <= 1'b0;
+    end else begin
+      table_enable <= table_write || term_next;
+      table_write_pin <= table_write;
+    end
+  end
+
+  always_ff @(posedge table_data_clk) begin
+    if (!table_rst_n) begin
+      table_half <= 1'b0;
+      table_write_data <= 16'd0;
+    end else begin
+      table_half <= table_select;
+      table_write_data <= table_data;
+    end
+  end
+
+  always_ff @(posedge table_address_clk) begin
+    if (!table_rst_n) begin
+      model_table_address <= 8'd0;
+    end else if (table_write) begin
+      model_table_address <= table_address;
+    end else begin
+      model_table_address <= model_address;
+    end
+  end
+`else
   always_ff @(posedge clk) begin
     if (!table_rst_n) begin
       value_enable <= 1'b0;
@@ -459,6 +502,7 @@ module srr_engine (
       slope_address <= model_address;
     end
   end
+`endif
 `else
   always_ff @(posedge clk) begin
     if (!table_rst_n) begin
@@ -488,6 +532,20 @@ module srr_engine (
   end
 `endif
 
+`ifdef SRR_MERGED_MEMORIES
+  srr_sram_1p_256x32 u_model_table (
+    .clk        (clk),
+    .enable     (table_enable),
+    .write      (table_write_pin),
+    .address    (model_table_address),
+    .mask       (table_half ? 32'hffff_0000 : 32'h0000_ffff),
+    .write_data ({table_write_data, table_write_data}),
+    .read_data  (model_table_data)
+  );
+
+  assign value_read_data = model_table_data[15:0];
+  assign slope_read_data = model_table_data[31:16];
+`else
   srr_sram_1p_256x16 u_value_table (
     .clk        (clk),
     .enable     (value_enable),
@@ -505,6 +563,7 @@ module srr_engine (
     .write_data (slope_write_data),
     .read_data  (slope_read_data)
   );
+`endif
 
   // READ CAPTURE
   // Macro outputs settle late in the cycle, so they go straight into flops.
@@ -1108,6 +1167,15 @@ module srr_engine (
     clip_register_load |-> clip_register != clip_level)
     else $error("clip register loaded without a new level");
 
+`ifdef SRR_MERGED_MEMORIES
+  table_data_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_data_load && table_rst_n |=> table_write_pin)
+    else $error("table data pins loaded without a table write");
+
+  table_address_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    table_address_load && table_rst_n |=> table_enable)
+    else $error("table address pins loaded without a table access");
+`else
   table_data_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_data_load && table_rst_n |=> value_write || slope_write)
     else $error("table data pins loaded without a table write");
@@ -1115,6 +1183,7 @@ module srr_engine (
   table_address_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_address_load && table_rst_n |=> value_enable || slope_enable)
     else $error("table address pins loaded without a table access");
+`endif
 
   table_capture_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_capture && !flush |=> term_captured)

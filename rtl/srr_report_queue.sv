@@ -62,9 +62,19 @@ module srr_report_queue (
   logic [8:0]   read_ptr_next;
   logic [8:0]   read_gray;
   logic         read_enable;
+`ifdef SRR_MERGED_MEMORIES
+  logic         read_low;         // low word read of the next slot
+  logic         low_pending;      // low word read at the last edge, high word read now
+  logic         high_pending;     // high word read at the last edge
+  logic         capture_hold;
+  logic [31:0]  read_data_word;
+  logic [31:0]  low_word;
+  logic [2:0]   held;
+`else
   logic         read_pending;
   logic [31:0]  read_data_low;
   logic [31:0]  read_data_high;
+`endif
   logic         capture_valid;
   logic [63:0]  capture_data;
   logic         skid_valid;
@@ -74,6 +84,26 @@ module srr_report_queue (
 
   // REPORT RAMS
 
+`ifdef SRR_MERGED_MEMORIES
+  // Slot s holds report bits 31:0 at word 2s and bits 63:32 at word 2s + 1.
+  logic        hold_valid;
+  logic [7:0]  hold_slot;
+  logic [31:0] hold_data;
+  logic        ram_write;
+  logic [8:0]  ram_write_address;
+  logic [31:0] ram_write_data;
+
+  srr_sram_2p_512x32 u_ram (
+    .write_clk     (clk),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data),
+    .read_clk      (host_clk),
+    .read_enable   (read_enable),
+    .read_address  ({read_ptr[7:0], low_pending}),
+    .read_data     (read_data_word)
+  );
+`else
   srr_sram_2p_256x32 u_ram_low (
     .write_clk     (clk),
     .write_enable  (write_enable),
@@ -95,6 +125,7 @@ module srr_report_queue (
     .read_address  (read_ptr[7:0]),
     .read_data     (read_data_high)
   );
+`endif
 
   // CROSSINGS
 
@@ -153,7 +184,11 @@ module srr_report_queue (
     commit_step = (commit_ptr != alloc_ptr) && done[commit_ptr[7:0]];
     commit_ptr_next = commit_ptr + 9'd1;
     done_set = '0;
+`ifdef SRR_MERGED_MEMORIES
+    done_set[hold_slot] = hold_valid;
+`else
     done_set[write_slot] = write_enable;
+`endif
     done_clear = '0;
     done_clear[commit_ptr[7:0]] = commit_step;
   end
@@ -176,7 +211,11 @@ module srr_report_queue (
   logic done_load;
   logic done_clk;
 
+`ifdef SRR_MERGED_MEMORIES
+  assign done_load = hold_valid || commit_step || core_flush;
+`else
   assign done_load = write_enable || commit_step || core_flush;
+`endif
 
   srr_clock_gate u_done_gate (
     .clk         (clk),
@@ -214,6 +253,43 @@ module srr_report_queue (
       done <= (done | done_set) & ~done_clear;
     end
   end
+
+`ifdef SRR_MERGED_MEMORIES
+  // HIGH WORD HOLD
+  // A report writes its low word at its own edge and its high word from the
+  // holding register at the next one. Reports never come on consecutive
+  // cycles, so the port is free for the second write.
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = write_enable;
+
+  srr_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_comb begin
+    ram_write = write_enable || hold_valid;
+    ram_write_address = hold_valid ? {hold_slot, 1'b1} : {write_slot, 1'b0};
+    ram_write_data = hold_valid ? hold_data : write_data[31:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= write_enable && !core_flush;
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold_slot <= write_slot;
+    hold_data <= write_data[63:32];
+  end
+`endif
 `else
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,8 +321,18 @@ module srr_report_queue (
     // The host half waits for the core as well, because under a core reset
     // alone its own flag would let it read one slot that was never committed.
     host_run = host_active && core_up_host;
+`ifdef SRR_MERGED_MEMORIES
+    // The capture keeps its report while the skid and the port are full, so
+    // three places take two reports held or in flight and the slot being read.
+    held = 3'(rpt_valid) + 3'(skid_valid) + 3'(capture_valid) + 3'(high_pending);
+    stored_two = held > 3'd2;
+    read_low = host_run && !low_pending && (read_ptr != commit_host) && !stored_two;
+    read_enable = read_low || low_pending;
+    capture_hold = capture_valid && skid_valid && rpt_valid && !rpt_ready;
+`else
     stored_two = (rpt_valid && skid_valid) || (rpt_valid && capture_valid) || (skid_valid && capture_valid);
     read_enable = host_run && !read_pending && (read_ptr != commit_host) && !stored_two;
+`endif
     read_ptr_next = read_ptr + 9'd1;
     output_free = !rpt_valid || rpt_ready;
   end
@@ -261,7 +347,28 @@ module srr_report_queue (
   logic skid_load;
   logic skid_clk;
 
+`ifdef SRR_MERGED_MEMORIES
+  // The low word loads in the cycle after its read and the capture, which
+  // takes the high word beside it, in the cycle after the high word's read.
+  logic low_load;
+  logic low_clk;
+
+  assign low_load = low_pending;
+  assign capture_load = high_pending;
+
+  srr_clock_gate u_low_gate (
+    .clk         (host_clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= read_data_word;
+  end
+`else
   assign capture_load = read_pending;
+`endif
   assign skid_load = capture_valid;
 
   srr_clock_gate u_capture_gate (
@@ -282,7 +389,11 @@ module srr_report_queue (
     if (!host_rst_n) begin
       capture_data <= '0;
     end else begin
+`ifdef SRR_MERGED_MEMORIES
+      capture_data <= {read_data_word, low_word};
+`else
       capture_data <= {read_data_high, read_data_low};
+`endif
     end
   end
 `else
@@ -304,6 +415,44 @@ module srr_report_queue (
     end
   end
 
+`ifdef SRR_MERGED_MEMORIES
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      commit_host <= 9'd0;
+      read_ptr <= 9'd0;
+      read_gray <= 9'd0;
+      low_pending <= 1'b0;
+      high_pending <= 1'b0;
+      capture_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rpt_valid <= 1'b0;
+    end else if (!host_run) begin
+      commit_host <= 9'd0;
+      read_ptr <= 9'd0;
+      read_gray <= 9'd0;
+      low_pending <= 1'b0;
+      high_pending <= 1'b0;
+      capture_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      rpt_valid <= 1'b0;
+    end else begin
+      commit_host <= gray_to_bin(commit_gray_host);
+      low_pending <= read_low;
+      high_pending <= low_pending;
+      capture_valid <= high_pending || capture_hold;
+      if (low_pending) begin
+        read_ptr <= read_ptr_next;
+        read_gray <= bin_to_gray(read_ptr_next);
+      end
+      if (output_free) begin
+        rpt_valid <= skid_valid || capture_valid;
+        skid_valid <= skid_valid && capture_valid;
+      end else if (capture_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+`else
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       commit_host <= 9'd0;
@@ -337,6 +486,7 @@ module srr_report_queue (
       end
     end
   end
+`endif
 
 `ifdef SRR_LOW_POWER
   always_ff @(posedge host_clk or negedge host_rst_n) begin
@@ -355,7 +505,11 @@ module srr_report_queue (
     if (!host_rst_n) begin
       skid_data <= '0;
     end else if (host_run) begin
+`ifdef SRR_MERGED_MEMORIES
+      if (capture_valid && !capture_hold && (skid_valid || !output_free)) begin
+`else
       if (capture_valid && (skid_valid || !output_free)) begin
+`endif
         skid_data <= capture_data;
       end
     end
@@ -392,9 +546,23 @@ module srr_report_queue (
 
 `ifdef SRR_LOW_POWER
   // LOAD CONDITIONS
+`ifdef SRR_MERGED_MEMORIES
+  done_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    done_load |-> hold_valid || core_flush || (commit_ptr != alloc_ptr && done[commit_ptr[7:0]]))
+    else $error("done bits clocked without a write, commit or flush");
+
+  hold_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    hold_load && !core_flush |=> hold_valid)
+    else $error("holding register loaded without a report");
+
+  low_load_event : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1)
+    low_load |=> high_pending || !$past(host_run))
+    else $error("low word loaded without a read");
+`else
   done_load_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     done_load |-> write_enable || core_flush || (commit_ptr != alloc_ptr && done[commit_ptr[7:0]]))
     else $error("done bits clocked without a write, commit or flush");
+`endif
 
   capture_load_event : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1)
     capture_load |=> capture_valid || !$past(host_run))
@@ -404,5 +572,19 @@ module srr_report_queue (
     skid_load |-> capture_valid)
     else $error("skid clocked without a capture");
 
+`endif
+`ifdef SRR_MERGED_MEMORIES
+  // TWO-WORD SLOTS
+  report_write_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_enable |=> !write_enable)
+    else $error("reports written on consecutive cycles");
+
+  hold_empty_at_report : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    write_enable |-> !hold_valid)
+    else $error("report arrived with the holding register full");
+
+  capture_free_at_high_word : assert property (@(posedge host_clk) disable iff (host_rst_n !== 1'b1 || !host_run)
+    high_pending |-> !capture_hold)
+    else $error("high word read with the capture register full");
 `endif
 endmodule

@@ -1139,6 +1139,13 @@ module srr_solver
     (request_valid & engine_busy) == '0)
     else $error("request from an engine that is still waiting");
 
+`ifdef SRR_MERGED_MEMORIES
+  // The report queue writes a report's high word in the cycle after it.
+  report_write_spacing : assert property (@(posedge clk) disable iff (in_reset)
+    report_write |=> !report_write)
+    else $error("reports written on consecutive cycles");
+`endif
+
 `ifdef SRR_LOW_POWER
   // A pipeline register loads exactly in the cycle before its valid bit rises.
   stage_loads : assert property (@(posedge clk) disable iff (in_reset)
