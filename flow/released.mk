@@ -1,30 +1,34 @@
 # RELEASED REVISIONS
 # The RTL of each release is synthesized with each of its designs' defines and
 # proved against the current RTL with the same defines: the base and the respin
-# of release 1.0, the compact stepping of release 1.1 and the speed grade of
-# release 1.2. A source file that a
+# of release 1.0, the compact stepping of release 1.1, the speed grade of
+# release 1.2 and the low-power stepping of release 1.3. A source file that a
 # released design shares with a later one may change only where the later
-# design's own define selects the change.
+# design's own define selects the change. Source files that came after a
+# release are left out of its synthesis.
 .PHONY: released-equiv
 
 RELEASE_1.0 := c753fb14cb9d3645e77a8f2521410fd407ffa7aa
 RELEASE_1.1 := 9e5e68860ecc3ab3dfba356a13373c29e1c68e2f
 RELEASE_1.2 := 80759a04b51f528d657c1eac257863539139caa9
+RELEASE_1.3 := c307b766da0b718a9ecd6fed8336fc6664f7fd23
 RELEASED := build/released
-RELEASED_DESIGNS := base respin compact fast
+RELEASED_DESIGNS := base respin compact fast lp
 RELEASED_FROM_base := 1.0
 RELEASED_FROM_respin := 1.0
 RELEASED_FROM_compact := 1.1
 RELEASED_FROM_fast := 1.2
+RELEASED_FROM_lp := 1.3
 RELEASED_DEFINES_base :=
 RELEASED_DEFINES_respin := SRR_TIME_CLAMP SRR_UPDATE_FLAG
 RELEASED_DEFINES_compact := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
 RELEASED_DEFINES_fast := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_FAST
+RELEASED_DEFINES_lp := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_LOW_POWER
 
 released-equiv: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/passed)
 
 .SECONDARY: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/synth/srr.v) \
-  $(foreach release,1.0 1.1 1.2,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
+  $(foreach release,1.0 1.1 1.2 1.3,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
 
 $(RELEASED)/%/rtl.sum: FORCE
 	@mkdir -p $(@D)
@@ -40,7 +44,8 @@ define released_design
 $(RELEASED)/$(1)/synth/srr.v: $(RELEASED)/$(RELEASED_FROM_$(1))/rtl/srr.sv tools/synth.tcl tools/tools.mk constraints/func.sdc
 	@mkdir -p $$(@D)
 	SRR_REVISION=$(filter-out base,$(1)) SYNTH_DEFINES="$(RELEASED_DEFINES_$(1))" $$(SYNTHESIZE) $$(@D) constraints/func.sdc \
-	  $$(patsubst rtl/%,$(RELEASED)/$(RELEASED_FROM_$(1))/rtl/%,$$(RTL)) > $(RELEASED)/$(1)/synth.log 2>&1 \
+	  $$$$(for file in $$(patsubst rtl/%,$(RELEASED)/$(RELEASED_FROM_$(1))/rtl/%,$$(RTL)); do test -f $$$$file && echo $$$$file; done) \
+	  > $(RELEASED)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(RELEASED)/$(1)/synth.log; exit 1; }
 endef
 $(foreach design,$(RELEASED_DESIGNS),$(eval $(call released_design,$(design))))
@@ -54,13 +59,13 @@ $(RELEASED)/%/passed: $(RELEASED)/%/synth/srr.v $(RTL) $(EQUIV_FILES)
 	@touch $@
 
 # RELEASED BUILDS
-# The synthesis netlists and routed DEFs of the designs of releases 1.0 to 1.2,
+# The synthesis netlists and routed DEFs of the designs of releases 1.0 to 1.3,
 # as those releases built them. An equivalence proof pairs registers
 # freely, so it would pass an extra copy of a register; the digests do not.
 .PHONY: released-builds released-builds-check
 
 RELEASED_BUILDS := runs/released_builds.sha256
-RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact build/fast,$(folder)/synth/srr.v $(folder)/final/srr.def)
+RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact build/fast build/lp,$(folder)/synth/srr.v $(folder)/final/srr.def)
 
 released-builds:
 	{ echo "# Written by make released-builds: the synthesis netlists and routed DEFs of the released designs."; \
@@ -68,4 +73,4 @@ released-builds:
 
 released-builds-check:
 	grep -v '^#' $(RELEASED_BUILDS) | sha256sum --strict -c -
-	@echo "the base, the respin, the compact and the grade rebuild exactly as released"
+	@echo "the base, the respin, the compact, the grade and the low-power stepping rebuild exactly as released"
