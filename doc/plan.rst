@@ -960,6 +960,120 @@ gate's flops (a hop to another gate's flops costs 50 um more), because such a
 hop loses common clock path at the fast corner, and shift hold is read from
 the stepping's own runs.
 
+Merged-memory derivative
+------------------------
+
+The merged-memory derivative (design ``srr_merged``) is the low-power stepping
+with seven SRAM macros instead of eleven, for a smaller block. It keeps the
+top ``srr``, ports, pins, prefixes, clocks (``clk`` 7.30 ns, ``host_clk``
+10 ns, 40 ns in shift), modes, the respin's function bit for bit, every cycle
+budget (solve loop of at most 20 edges, 84 cycles an echo, one report every two
+``host_clk`` cycles on the report link), the stepping's 66 clock gates with
+two more in the report queue, the spares rule and the power bound of 34.0 mW.
+The die goal is 2.70 mm2 or less. The changes sit behind the define
+``SRR_MERGED_MEMORIES`` on top of the stepping's, and the constraints know the
+design as revision ``merged``, timed as ``lp``.
+
+==============================  ================================  ================  ===========================================
+Instance                        Macro                             Size (um)         Use
+==============================  ================================  ================  ===========================================
+``u_engine[i].u_model_table``   RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78   bits 15:0 value, 31:16 slope, address
+                                                                                    ``{tap, phase}``
+``u_engine[i].u_window_buffer`` RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 x 136.97   unchanged
+``u_report_queue.u_ram``        RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77   slot s at words 2s (bits 31:0) and 2s + 1
+                                                                                    (bits 63:32), A writes at ``clk``, B reads
+                                                                                    at ``host_clk``
+==============================  ================================  ================  ===========================================
+
+Macro area falls from 533,858 to 471,700 um2. With the stepping's routed
+cells, the outline rule (52%, 1.6:1) gives a die of about 2052 x 1293 um
+(2.65 mm2). The wrappers ``srr_sram_1p_256x32`` (with the bit mask as a port)
+and ``srr_sram_2p_512x32`` join the others.
+
+Model table
+~~~~~~~~~~~
+
+Value and slope are always read at the same address in the same cycle, so one
+32-bit read returns both. The engine's pin registers are one set: enable,
+write, address, a 16-bit write word and the half select. A table write drives
+its word on both halves of the data pins, and the bit mask enables only the
+half that the packet names (``0000ffff`` for the value table, ``ffff0000`` for
+the slope table), so the other half keeps its contents and a packet of N beats
+still takes 4N + 1 cycles. The macro's clock-to-output is 5.13 ns at the slow
+corner, and the read word goes straight into the capture flops as before.
+
+Report queue
+~~~~~~~~~~~~
+
+The write port is on ``clk`` and the read port on ``host_clk``, so a slot takes
+two writes and two reads.
+
+* Write. In the compact structure the solver never grants in the cycle after a
+  grant and its pipeline has a fixed length, so ``report_write`` is never high
+  on two consecutive cycles. The queue writes the low word at the report's own
+  edge, keeps the high word and slot in one holding register, and writes them
+  at the next edge. The slot's ``done`` bit is set at the high word's write, so
+  the commit pointer never passes a half-written slot. ``report_write_spacing``
+  (in the solver and the queue) and ``hold_empty_at_report`` state the rule.
+* Read. The host half reads the low word at its read pointer, and the high
+  word at the next edge. The low word waits in ``low_word`` until the capture
+  register takes both. The read pointer moves at the high word's read.
+* Issue. The port register, the skid and the capture register hold up to
+  three reports. The capture register keeps its report while the skid and the
+  port register are full and ``rpt_ready`` is low. The next slot's low-word
+  read is issued while at most two reports are held or in flight (port
+  register, skid, capture, and a high word read at the last edge), so the new
+  report always finds a place. With ``rpt_ready`` held high the low-word reads
+  follow every two cycles, and the link moves one report every two ``host_clk``
+  cycles. ``capture_free_at_high_word`` states that a high word never meets a
+  full capture register.
+* A host reset empties the assembly and the host side restarts at the
+  committed slot, as in the stepping.
+
+The queue has five clock gates. Each load condition is a named net tied to its
+event by an assertion.
+
+===================  ===========================================  ==========================
+Gate                 Enable                                       Assertion
+===================  ===========================================  ==========================
+``u_done_gate``      high word written, commit step or flush      ``done_load_event``
+``u_hold_gate``      ``report_write``                             ``hold_load_event``
+``u_low_gate``       low word read at the last edge               ``low_load_event``
+``u_capture_gate``   high word read at the last edge              ``capture_load_event``
+``u_skid_gate``      ``capture_valid``                            ``skid_load_event``
+===================  ===========================================  ==========================
+
+The port B clock-to-output is 6.56 ns at the slow corner, inside the 10 ns host
+period with the capture flops beside the pins. Its clock pin takes the lead of
+the stepping's report RAMs.
+
+Floorplan
+~~~~~~~~~
+
+Each engine is one column: the table on the north edge (R0, pins down) and the
+window buffer below it (MX, pins up), with the engine channel between their
+pins. The tile pitch comes from the gaps between the window buffers, at least
+117 um wide, since every route between the engines and the solver passes
+through them, and each gap keeps a spare cluster. The report RAM stands
+against the east edge 20 um above the south edge (MX, pins up) with the report
+link pins beside it, and the echo registers keep their region beside the west
+pins. The outline is derived at 52% from the derivative's first routed layout
+in the floorplan notes.
+
+Checks
+~~~~~~
+
+* The locked bench bit-exact with the derivative's defines in both simulators,
+  with its report-link rate and host-reset runs.
+* The report queue's unit testbench and the table mask testbench, each seen to
+  fail on a broken copy.
+* The solver testbench on the derivative's defines, where
+  ``report_write_spacing`` holds with three engines colliding.
+* The stepping's forced-load cases rerun on the derivative, with cases for
+  the queue's new conditions.
+* The placed netlist proved against the RTL, and the sign-off command's checks
+  with the derivative's limits.
+
 Sign-off and RTL freeze
 -----------------------
 
@@ -983,8 +1097,9 @@ from it unchanged. ``make released-equiv`` synthesizes the RTL of release 1.0
 with the base's and the respin's defines and proves each equal to the current
 RTL with the same defines.
 
-The speed grade adds ``SRR_FAST`` and the low-power stepping ``SRR_LOW_POWER``
-in the same way. ``make released-equiv`` also proves the speed grade of
-release 1.2, and ``make released-builds-check`` holds the netlists and routed
-DEFs of all four released designs to their digests.
+The speed grade adds ``SRR_FAST``, the low-power stepping ``SRR_LOW_POWER``
+and the merged-memory derivative ``SRR_MERGED_MEMORIES`` in the same way.
+``make released-equiv`` also proves the speed grade of release 1.2 and the
+low-power stepping of release 1.3, and ``make released-builds-check`` holds the
+netlists and routed DEFs of all five released designs to their digests.
 
