@@ -293,4 +293,5 @@ include flow/handoff.mk
 include flow/released.mk
 include flow/area.mk
 include checks/solver_bench.mk
+include checks/unit_benches.mk
 include checks/forced_loads.mk

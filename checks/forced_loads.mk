@@ -74,3 +74,12 @@ $(FORCED_LOADS)/%/result: FORCE
 # A forced load fails its assertion in most cycles, so the log is compressed
 # once it has been read.
 	@gzip -f $(@D)/sim/srr_tb.log 2>/dev/null || true
+
+# The same cases on the merged-memory derivative, whose report queue has the
+# hold and low-word conditions and restated done and capture conditions.
+.PHONY: forced-loads-merged
+
+forced-loads-merged:
+	+$(MAKE) --no-print-directory forced-loads FORCED_LOADS_TSV=tests/cases/forced_loads_merged.tsv \
+	  FORCED_LOADS_DESIGN=designs/srr_merged.json FORCED_LOADS_DEFINES="$(MERGED_DEFINES)" \
+	  FORCED_LOADS=build/forced_loads_merged
