@@ -24,7 +24,7 @@ rm -f "$log"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
-               RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+               $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$design"); do
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
   python3 - "$design" "$rtl" <<'EOF'
