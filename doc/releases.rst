@@ -61,3 +61,12 @@ sign-off runs that judged them and what stayed open.
        its 30 mutants (26 with the twin-peak testbench), three gcell edges one
        track over the router's adjusted capacity in a window-buffer channel,
        hold +0.058 ns (shift)
+   * - 1.3.1
+     - ``6c9e2f594c8c719443012f62eb50d727e4205feb`` (release runs of this commit)
+     - the five designs of 1.3, the same netlists, DEFs and GDS; the low-power
+       stepping's ``vectors`` run reads the locked ``basic`` stream followed by
+       the twin-peak windows (``tests/cases/basic_twin``)
+     - ``--release`` ``SIGNOFF PASS`` on all five (``runs/signoff.rst``,
+       section Release 1.3.1); the low-power stepping's own runs catch 26 of
+       30 and 17 of 20 mutants
+     - as 1.3 without the low-power stepping's mutant item

@@ -383,6 +383,40 @@ of the five designs in the release clone (1,183 s, every read-back passed for
 each; the low-power stepping's views gave the same flat timing as those of the
 work tree).
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes only the low-power stepping's ``vectors`` run, which now
+reads ``tests/cases/basic_twin`` (the locked ``basic`` stream followed by the
+twin-peak windows, ``tb/README.rst``). No netlist, DEF or GDS changed. We ran
+``signoff run --release`` on the five configurations in a work tree of commit
+6c9e2f5 beside the project's folder, one at a time, on the builds whose
+netlists and DEFs equal ``runs/released_builds.sha256``:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed             677 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed             1091 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed             590 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed             583 s
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed             879 s
+============================  ==================================  ======
+
+The lock check ran and passed in each. The stepping's mutants at the release
+bars, by the bench's own runs:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 642 s
+           all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+           control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF PASS srr_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its coverage is 99.00% of lines and 97.52% of branches, and every other figure
+repeats release 1.3's (power 29.413 mW, setup +0.782 ns, hold +0.058 ns). The
+other four gave the mutant and coverage figures of release 1.3.
+
 Not run or not judged
 ---------------------
 
