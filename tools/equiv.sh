@@ -14,6 +14,13 @@ libraries=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
 )
+# The merged-memory derivative's model tables and report RAM.
+if [[ " ${EQUIV_DEFINES:-} " == *" SRR_MERGED_MEMORIES "* ]]; then
+  libraries+=(
+    "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+    "$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
+  )
+fi
 
 # FOLDERS
 # eqcheck refuses a path through a link and inputs in its own folder, so it

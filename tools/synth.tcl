@@ -1,10 +1,15 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}]
 set macros {
   RM_IHPSG13_1P_256x16_c2_bm_bist
   RM_IHPSG13_2P_256x16_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+# The merged-memory derivative's model tables and report RAM.
+if {"SRR_MERGED_MEMORIES" in $defines} {
+  lappend macros RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
 # LIBRARIES
@@ -33,7 +38,7 @@ set_design_rules -same_polarity
 
 # DESIGN
 # A revision of the design is chosen by its defines.
-foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+foreach define $defines {
   read_rtl -define $define
 }
 read_rtl -top srr {*}$rtl_files
