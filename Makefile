@@ -180,32 +180,36 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off of the five designs: the base to GDS, the respin from
-# the base's routed database, the compact stepping, the speed grade and the
-# low-power stepping to GDS, every check of the sign-off command on each, then
-# the project's own checks on each, the equivalence of each respin change, the
-# placement checks and equivalence of the three steppings, the layer
+# The whole sign-off of the six designs: the base to GDS, the respin from
+# the base's routed database, the compact stepping, the speed grade, the
+# low-power stepping and the merged-memory derivative to GDS, every check of
+# the sign-off command on each, then the project's own checks on each, the
+# equivalence of each respin change, the placement checks and equivalence of
+# the four designs after the base, the layer
 # comparison, the digests of the released designs' netlists and DEFs, and the
 # strict antenna deck. Every step runs even when one before it failed. It runs
 # before a landing that changes a layout and at each release, outside CI.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
-signoff: layout respin compact fast lp
+signoff: layout respin compact fast lp merged
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
 	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
 	signoff run signoff/srr_compact.toml --out build/signoff/srr_compact || status=1; \
 	signoff run signoff/srr_fast.toml --out build/signoff/srr_fast || status=1; \
 	signoff run signoff/srr_lp.toml --out build/signoff/srr_lp || status=1; \
+	signoff run signoff/srr_merged.toml --out build/signoff/srr_merged || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(LP_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(MERGED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory compact-ci || status=1; \
 	$(MAKE) --no-print-directory fast-ci || status=1; \
 	$(MAKE) --no-print-directory lp-ci || status=1; \
+	$(MAKE) --no-print-directory merged-ci || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
 	$(MAKE) --no-print-directory released-builds-check || status=1; \
 	$(MAKE) --no-print-directory -j4 antenna-strict || status=1; \
@@ -219,10 +223,11 @@ bench-sim:
 	$(BENCH_SIM) build/bench_sim_compact designs/srr_compact.json
 	$(BENCH_SIM) build/bench_sim_fast designs/srr_fast.json
 	$(BENCH_SIM) build/bench_sim_lp designs/srr_lp.json
+	$(BENCH_SIM) build/bench_sim_merged designs/srr_merged.json
 
 # The sign-off command's RTL checks on each design whose RTL differs, two at a
 # time under make -j2.
-SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp
+SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp srr_merged
 .PHONY: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
 
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
@@ -245,20 +250,22 @@ early: $(BUILD)/6_place.odb
 # .ci/run calls the same steps one by one, with make -j2, so that a failure does
 # not hide the steps after it. The flow, its equivalence and the early sign-off
 # run on each design with a layout of its own: the base, the compact stepping,
-# the speed grade and the low-power stepping.
+# the speed grade, the low-power stepping and the merged-memory derivative.
 .PHONY: ci-steps ci-flow ci-equiv ci-early compact-flow compact-equiv compact-early fast-flow fast-equiv fast-early \
-  lp-flow lp-equiv lp-early
+  lp-flow lp-equiv lp-early merged-flow merged-equiv merged-early unit-benches-ci
 
-CI_STEPS := model-check bench-sim solver-bench forced-loads signoff-ci ci-flow ci-equiv released-equiv ci-early
+CI_STEPS := model-check bench-sim solver-bench unit-benches-ci forced-loads signoff-ci ci-flow ci-equiv released-equiv \
+  ci-early
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-flow: flow-ci compact-flow fast-flow lp-flow
-ci-equiv: equiv compact-equiv fast-equiv lp-equiv
-ci-early: early compact-early fast-early lp-early
+ci-flow: flow-ci compact-flow fast-flow lp-flow merged-flow
+ci-equiv: equiv compact-equiv fast-equiv lp-equiv merged-equiv
+ci-early: early compact-early fast-early lp-early merged-early
+unit-benches-ci: unit-benches forced-loads-merged
 
 compact-flow:
 	+$(COMPACT_MAKE) flow-ci
@@ -281,12 +288,20 @@ lp-equiv:
 lp-early:
 	+$(LP_MAKE) early EARLY_CONFIG=signoff/srr_lp.toml EARLY_OUT=build/signoff/early_lp
 
+merged-flow:
+	+$(MERGED_MAKE) flow-ci
+merged-equiv:
+	+EQUIV_DEFINES="$(MERGED_DEFINES)" $(MERGED_MAKE) EQUIV=$(MERGED)/equiv equiv
+merged-early:
+	+$(MERGED_MAKE) early EARLY_CONFIG=signoff/srr_merged.toml EARLY_OUT=build/signoff/early_merged
+
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
 include flow/respin.mk
 include flow/compact.mk
 include flow/fast.mk
 include flow/lp.mk
+include flow/merged.mk
 
 include checks/checks.mk
 include flow/handoff.mk

@@ -11,6 +11,8 @@ set macro_masters {
   RM_IHPSG13_1P_256x16_c2_bm_bist
   RM_IHPSG13_2P_256x16_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 set clocks {clk host_clk}
 set corners {slow fast}

@@ -3,7 +3,8 @@ import re
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MACRO_MASTERS = ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist",
-                 "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+                 "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                 "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 LEFS = [os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
        [os.path.join(KIT, "sg13g2_sram", "lef", master + ".lef") for master in MACRO_MASTERS]
 

@@ -153,11 +153,17 @@ def check_outline(layout, sizes, settings, checks):
 
 
 def macro_role(name):
-    for role in ("u_value_table", "u_slope_table", "u_window_buffer", "u_ram_low", "u_ram_high"):
+    for role in ("u_value_table", "u_slope_table", "u_model_table", "u_window_buffer", "u_ram_low", "u_ram_high"):
         if role in name:
             engine = re.search(r"u_engine\\?[\[_](\d+)", name)
             return role, int(engine.group(1)) if engine else None
+    if "u_report_queue.u_ram." in name:
+        return "u_ram", None
     return None, None
+
+
+def merged(settings):
+    return settings.get("merged_memories") == "1"
 
 
 def check_macros(layout, sizes, settings, checks):
@@ -184,36 +190,40 @@ def check_macros(layout, sizes, settings, checks):
     # North band: tables at the top edge in R0, buffers below them in MX, engines west to east
     engines = sorted(roles["u_window_buffer"])
     checks.expect(len(engines) >= 3, "floorplan: %d engines" % len(engines))
-    previous = None
-    for engine in engines:
-        for role, wanted in (("u_value_table", "N"), ("u_slope_table", "N"), ("u_window_buffer", "FS")):
-            name = roles[role].get(engine)
-            if not checks.expect(name is not None, "engine %d has no %s" % (engine, role)):
-                continue
-            checks.expect(macros[name][4] == wanted, "%s is %s, not %s" % (name, macros[name][4], ORIENTATIONS[wanted]))
-        value, buffer = roles["u_value_table"].get(engine), roles["u_window_buffer"].get(engine)
-        if value and buffer:
-            gap = y1 - boxes[value][3]
-            checks.expect(abs(gap - strip) <= 3.0, "%s is %.1f um below the north edge" % (value, gap))
-            channel = boxes[value][1] - boxes[buffer][3]
-            checks.expect(abs(channel - number(settings, "table_channel")) <= 4.0,
-                          "engine %d channel is %.1f um" % (engine, channel))
-            checks.expect(boxes[buffer][1] > (y0 + y1) / 2 - 100, "%s is not in the north band" % buffer)
-            if previous is not None:
-                checks.expect(boxes[value][0] > previous, "engine %d is not east of engine %d" % (engine, engine - 1))
-            previous = boxes[value][0]
+    if merged(settings):
+        check_columns(macros, boxes, roles, engines, settings, checks, (x0, y0, x1, y1))
+        check_report_ram(macros, boxes, roles, settings, checks, (x0, y0, x1, y1))
+    else:
+        previous = None
+        for engine in engines:
+            for role, wanted in (("u_value_table", "N"), ("u_slope_table", "N"), ("u_window_buffer", "FS")):
+                name = roles[role].get(engine)
+                if not checks.expect(name is not None, "engine %d has no %s" % (engine, role)):
+                    continue
+                checks.expect(macros[name][4] == wanted, "%s is %s, not %s" % (name, macros[name][4], ORIENTATIONS[wanted]))
+            value, buffer = roles["u_value_table"].get(engine), roles["u_window_buffer"].get(engine)
+            if value and buffer:
+                gap = y1 - boxes[value][3]
+                checks.expect(abs(gap - strip) <= 3.0, "%s is %.1f um below the north edge" % (value, gap))
+                channel = boxes[value][1] - boxes[buffer][3]
+                checks.expect(abs(channel - number(settings, "table_channel")) <= 4.0,
+                              "engine %d channel is %.1f um" % (engine, channel))
+                checks.expect(boxes[buffer][1] > (y0 + y1) / 2 - 100, "%s is not in the north band" % buffer)
+                if previous is not None:
+                    checks.expect(boxes[value][0] > previous, "engine %d is not east of engine %d" % (engine, engine - 1))
+                previous = boxes[value][0]
 
-    # South-east: the report RAMs at the east edge, less any east channel,
-    # facing each other
-    low, high = roles["u_ram_low"].get(None), roles["u_ram_high"].get(None)
-    if checks.expect(low and high, "report queue RAMs missing"):
-        east = x1 - (number(settings, "report_east_channel") if "report_east_channel" in settings else 0.0)
-        checks.expect(macros[low][4] == "FS" and macros[high][4] == "N", "report RAMs are not MX below R0")
-        checks.expect(abs(boxes[low][1] - y0 - strip) <= 3.0, "u_ram_low is not at the south edge strip")
-        checks.expect(abs(boxes[low][2] - east) <= 1.0 and abs(boxes[high][2] - east) <= 1.0,
-                      "report RAMs end %.1f and %.1f um from the core's east edge" % (x1 - boxes[low][2], x1 - boxes[high][2]))
-        channel = boxes[high][1] - boxes[low][3]
-        checks.expect(abs(channel - number(settings, "report_channel")) <= 4.0, "report channel is %.1f um" % channel)
+        # South-east: the report RAMs at the east edge, less any east channel,
+        # facing each other
+        low, high = roles["u_ram_low"].get(None), roles["u_ram_high"].get(None)
+        if checks.expect(low and high, "report queue RAMs missing"):
+            east = x1 - (number(settings, "report_east_channel") if "report_east_channel" in settings else 0.0)
+            checks.expect(macros[low][4] == "FS" and macros[high][4] == "N", "report RAMs are not MX below R0")
+            checks.expect(abs(boxes[low][1] - y0 - strip) <= 3.0, "u_ram_low is not at the south edge strip")
+            checks.expect(abs(boxes[low][2] - east) <= 1.0 and abs(boxes[high][2] - east) <= 1.0,
+                          "report RAMs end %.1f and %.1f um from the core's east edge" % (x1 - boxes[low][2], x1 - boxes[high][2]))
+            channel = boxes[high][1] - boxes[low][3]
+            checks.expect(abs(channel - number(settings, "report_channel")) <= 4.0, "report channel is %.1f um" % channel)
 
     # Keep-outs: no cell inside a halo, and a blockage on each side that faces the logic
     cells = [box_of(layout, sizes, name) for name, value in layout.components.items()
@@ -222,9 +232,9 @@ def check_macros(layout, sizes, settings, checks):
         role, engine = macro_role(name)
         sides = {"west": (box[0] - halo, box[1], box[0], box[3]), "east": (box[2], box[1], box[2] + halo, box[3]),
                  "south": (box[0], box[1] - halo, box[2], box[1]), "north": (box[0], box[3], box[2], box[3] + halo)}
-        if role in ("u_value_table", "u_slope_table"):
+        if role in ("u_value_table", "u_slope_table", "u_model_table"):
             del sides["north"]
-        if role == "u_ram_low":
+        if role in ("u_ram_low", "u_ram"):
             del sides["south"]
         for side, area in sides.items():
             area = (max(area[0], x0), max(area[1], y0), min(area[2], x1), min(area[3], y1))
@@ -242,8 +252,57 @@ def check_macros(layout, sizes, settings, checks):
     return boxes, roles
 
 
+# MERGED MEMORIES
+# One column an engine: the model table at the top edge in R0 and centred over
+# its window buffer in MX, with the buffers the planned gaps apart and never
+# closer than 117 um.
+SMALLEST_BUFFER_GAP = 117.0
+
+
+def check_columns(macros, boxes, roles, engines, settings, checks, core):
+    x0, y0, x1, y1 = core
+    strip = number(settings, "edge_strip")
+    gaps = [float(value) for value in settings["window_buffer_gaps"].split()]
+    checks.expect(len(gaps) == len(engines) - 1, "%d window buffer gaps for %d engines" % (len(gaps), len(engines)))
+    for engine in engines:
+        table, buffer = roles["u_model_table"].get(engine), roles["u_window_buffer"].get(engine)
+        if not checks.expect(table is not None and buffer is not None, "engine %d lacks its model table" % engine):
+            continue
+        checks.expect(macros[table][4] == "N", "%s is %s, not R0" % (table, macros[table][4]))
+        checks.expect(macros[buffer][4] == "FS", "%s is %s, not MX" % (buffer, macros[buffer][4]))
+        gap = y1 - boxes[table][3]
+        checks.expect(abs(gap - strip) <= 3.0, "%s is %.1f um below the north edge" % (table, gap))
+        channel = boxes[table][1] - boxes[buffer][3]
+        checks.expect(abs(channel - number(settings, "table_channel")) <= 4.0,
+                      "engine %d channel is %.1f um" % (engine, channel))
+        offset = (boxes[table][0] + boxes[table][2]) / 2 - (boxes[buffer][0] + boxes[buffer][2]) / 2
+        checks.expect(abs(offset) <= 1.0, "%s stands %.1f um off the centre of its buffer" % (table, offset))
+        checks.expect(boxes[buffer][1] > (y0 + y1) / 2 - 100, "%s is not in the north band" % buffer)
+    buffers = [roles["u_window_buffer"][engine] for engine in engines]
+    for index, (west, east) in enumerate(zip(buffers, buffers[1:])):
+        gap = boxes[east][0] - boxes[west][2]
+        checks.expect(gap >= SMALLEST_BUFFER_GAP - 0.005, "window buffers %d and %d are %.2f um apart" % (index, index + 1, gap))
+        if index < len(gaps):
+            checks.expect(abs(gap - gaps[index]) <= 1.0, "window buffer gap %d is %.1f um, planned %.1f" % (index, gap, gaps[index]))
+    print("columns: window buffer gaps %s um" % ", ".join(
+        "%.2f" % (boxes[east][0] - boxes[west][2]) for west, east in zip(buffers, buffers[1:])))
+
+
+# The report RAM in MX at the south edge strip, its east channel from the
+# core's east edge.
+def check_report_ram(macros, boxes, roles, settings, checks, core):
+    x0, y0, x1, y1 = core
+    ram = roles["u_ram"].get(None)
+    if not checks.expect(ram is not None, "report RAM missing"):
+        return
+    east = x1 - (number(settings, "report_east_channel") if "report_east_channel" in settings else 0.0)
+    checks.expect(macros[ram][4] == "FS", "report RAM is %s, not MX" % macros[ram][4])
+    checks.expect(abs(boxes[ram][1] - y0 - number(settings, "edge_strip")) <= 3.0, "report RAM is not at the south edge strip")
+    checks.expect(abs(boxes[ram][2] - east) <= 1.0, "report RAM ends %.1f um from the core's east edge" % (x1 - boxes[ram][2]))
+
+
 # PINS
-def check_pins(layout, boxes, roles, checks):
+def check_pins(layout, boxes, roles, settings, checks):
     die_x0, die_y0, die_x1, die_y1 = layout.die
     sides = {}
     for name, (layer, place, use) in layout.pins.items():
@@ -259,6 +318,13 @@ def check_pins(layout, boxes, roles, checks):
         sides[name] = (side, x, y)
     low = boxes.get(roles["u_ram_low"].get(None))
     high = boxes.get(roles["u_ram_high"].get(None))
+    if merged(settings):
+        # One report RAM: the link leaves beside its pin edge, within the
+        # report channel's height above it.
+        low = boxes.get(roles["u_ram"].get(None))
+        if low:
+            top = low[3] + number(settings, "report_channel")
+            high = (low[0], top, low[2], top)
     for name, (side, x, y) in sides.items():
         base = re.sub(r"\[\d+\]$", "", name)
         if base in ("echo_valid", "echo_data", "echo_ready"):
@@ -391,7 +457,7 @@ def main():
     check_settings(settings, checks)
     check_outline(layout, sizes, settings, checks)
     boxes, roles = check_macros(layout, sizes, settings, checks)
-    check_pins(layout, boxes, roles, checks)
+    check_pins(layout, boxes, roles, settings, checks)
     check_echo_registers(layout, settings, checks)
     check_chains(layout, settings, checks)
 

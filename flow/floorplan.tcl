@@ -8,23 +8,36 @@ read_constraints
 set block [ord::get_db_block]
 
 # MACROS BY ROLE
-set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+# The merged-memory derivative keeps each engine's value and slope in one model
+# table and both words of a report in one RAM, which takes the place of the
+# lower report RAM. Tables lists every macro on the north edge.
+set merged [expr {[info exists merged_memories] && $merged_memories}]
 set buffer_master RM_IHPSG13_2P_256x16_c2_bm_bist
-set report_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set value_tables [find_macros $table_master {u_engine.*u_value_table}]
-set slope_tables [find_macros $table_master {u_engine.*u_slope_table}]
 set window_buffers [find_macros $buffer_master {u_engine.*u_window_buffer}]
-set ram_low [find_macros $report_master {u_ram_low}]
-set ram_high [find_macros $report_master {u_ram_high}]
-
 set engines [llength $window_buffers]
-if {$engines == 0 || [llength $value_tables] != $engines || [llength $slope_tables] != $engines
-    || [llength $ram_low] != 1 || [llength $ram_high] != 1} {
-  error "macros by role: $engines window buffers, [llength $value_tables] value tables,\
-    [llength $slope_tables] slope tables, [llength $ram_low] + [llength $ram_high] report RAMs"
+if {$merged} {
+  set tables [find_macros RM_IHPSG13_1P_256x32_c2_bm_bist {u_engine.*u_model_table}]
+  set ram_low [find_macros RM_IHPSG13_2P_512x32_c2_bm_bist {u_report_queue\.u_ram\.}]
+  set ram_high {}
+  if {$engines == 0 || [llength $tables] != $engines || [llength $ram_low] != 1} {
+    error "macros by role: $engines window buffers, [llength $tables] model tables, [llength $ram_low] report RAMs"
+  }
+} else {
+  set table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+  set report_master RM_IHPSG13_2P_256x32_c2_bm_bist
+  set value_tables [find_macros $table_master {u_engine.*u_value_table}]
+  set slope_tables [find_macros $table_master {u_engine.*u_slope_table}]
+  set ram_low [find_macros $report_master {u_ram_low}]
+  set ram_high [find_macros $report_master {u_ram_high}]
+  if {$engines == 0 || [llength $value_tables] != $engines || [llength $slope_tables] != $engines
+      || [llength $ram_low] != 1 || [llength $ram_high] != 1} {
+    error "macros by role: $engines window buffers, [llength $value_tables] value tables,\
+      [llength $slope_tables] slope tables, [llength $ram_low] + [llength $ram_high] report RAMs"
+  }
+  set tables [concat $value_tables $slope_tables]
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [lsearch [concat $value_tables $slope_tables $window_buffers $ram_low $ram_high] $inst] < 0} {
+  if {[[$inst getMaster] isBlock] && [lsearch [concat $tables $window_buffers $ram_low $ram_high] $inst] < 0} {
     error "macro [$inst getName] has no place in the floorplan"
   }
 }
@@ -115,30 +128,59 @@ proc place_at {inst x y orientation} {
 proc height_of {inst} { microns [[$inst getMaster] getHeight] }
 proc width_of {inst} { microns [[$inst getMaster] getWidth] }
 
-# Engine tiles, centred in the north band
-# The two tables of a tile stand table_gap apart, rounded up to the site grid.
-# Their wells and buried n-layers reach the macro edges, and the kit asks for
-# 3.2 um of p-well between buried n-layers of different nets (NBL.c). The
-# 0.32 um that the site grid alone left failed NBL.c, NBL.d and NW.b1.
-set table_gap 3.2
-set band_width [expr {$engines * $tile_width + ($engines - 1) * $tile_gap}]
-set band_x0 [expr {$core_x0 + ($core_width - $band_width) / 2.0}]
 set table_top [expr {$core_y1 - $strip}]
-for {set engine 0} {$engine < $engines} {incr engine} {
-  set value [lindex $value_tables $engine]
-  set slope [lindex $slope_tables $engine]
-  set buffer [lindex $window_buffers $engine]
-  foreach inst [list $value $slope $buffer] {
-    if {[engine_index $inst] != $engine} { error "[$inst getName] is not in engine $engine" }
-  }
-  set tile_x0 [snap_x [expr {$band_x0 + $engine * ($tile_width + $tile_gap)}]]
-  set table_y [expr {$table_top - [height_of $value]}]
-  place_at $value $tile_x0 $table_y R0
-  place_at $slope [snap_x [expr {$tile_x0 + [width_of $value] + $table_gap}] ceil] $table_y R0
+if {!$merged} {
+  # Engine tiles, centred in the north band
+  # The two tables of a tile stand table_gap apart, rounded up to the site grid.
+  # Their wells and buried n-layers reach the macro edges, and the kit asks for
+  # 3.2 um of p-well between buried n-layers of different nets (NBL.c). The
+  # 0.32 um that the site grid alone left failed NBL.c, NBL.d and NW.b1.
+  set table_gap 3.2
+  set band_width [expr {$engines * $tile_width + ($engines - 1) * $tile_gap}]
+  set band_x0 [expr {$core_x0 + ($core_width - $band_width) / 2.0}]
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set value [lindex $value_tables $engine]
+    set slope [lindex $slope_tables $engine]
+    set buffer [lindex $window_buffers $engine]
+    foreach inst [list $value $slope $buffer] {
+      if {[engine_index $inst] != $engine} { error "[$inst getName] is not in engine $engine" }
+    }
+    set tile_x0 [snap_x [expr {$band_x0 + $engine * ($tile_width + $tile_gap)}]]
+    set table_y [expr {$table_top - [height_of $value]}]
+    place_at $value $tile_x0 $table_y R0
+    place_at $slope [snap_x [expr {$tile_x0 + [width_of $value] + $table_gap}] ceil] $table_y R0
 
-  set buffer_top [expr {$table_y - $table_channel}]
-  set buffer_x [snap_x [expr {$tile_x0 + ($tile_width - [width_of $buffer]) / 2.0}]]
-  place_at $buffer $buffer_x [snap_row [expr {$buffer_top - [height_of $buffer]}]] MX
+    set buffer_top [expr {$table_y - $table_channel}]
+    set buffer_x [snap_x [expr {$tile_x0 + ($tile_width - [width_of $buffer]) / 2.0}]]
+    place_at $buffer $buffer_x [snap_row [expr {$buffer_top - [height_of $buffer]}]] MX
+  }
+} else {
+  # Engine columns, centred in the north band
+  # Each model table stands over its window buffer, centred on it. The gaps
+  # between the window buffers, west to east, carry every route between the
+  # engines and the solver, so they set the pitch.
+  if {[llength $window_buffer_gaps] != $engines - 1} {
+    error "[llength $window_buffer_gaps] window buffer gaps given for $engines engines"
+  }
+  # A gap is rounded up to the site grid, so it is never narrower than asked.
+  set buffer_width [width_of [lindex $window_buffers 0]]
+  set band_width [expr {$engines * $buffer_width + [tcl::mathop::+ 0.0 {*}$window_buffer_gaps]}]
+  set buffer_x [snap_x [expr {$core_x0 + ($core_width - $band_width) / 2.0}]]
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set table [lindex $tables $engine]
+    set buffer [lindex $window_buffers $engine]
+    foreach inst [list $table $buffer] {
+      if {[engine_index $inst] != $engine} { error "[$inst getName] is not in engine $engine" }
+    }
+    if {$engine > 0} {
+      set buffer_x [snap_x [expr {$buffer_x + $buffer_width + [lindex $window_buffer_gaps $engine-1]}] ceil]
+    }
+    set table_y [expr {$table_top - [height_of $table]}]
+    place_at $table [snap_x [expr {$buffer_x + ([width_of $buffer] - [width_of $table]) / 2.0}]] $table_y R0
+
+    set buffer_top [expr {$table_y - $table_channel}]
+    place_at $buffer $buffer_x [snap_row [expr {$buffer_top - [height_of $buffer]}]] MX
+  }
 }
 
 # Report queue, south-east, pins facing across its channel
@@ -147,14 +189,16 @@ set ram_high [lindex $ram_high 0]
 set ram_x [snap_x [expr {$core_x1 - [width_of $ram_low] - $report_east_channel}]]
 if {$ram_x + [width_of $ram_low] > $core_x1} { set ram_x [expr {$ram_x - $site_width}] }
 set ram_low_y [expr {$core_y0 + $strip}]
-set ram_high_y [snap_row [expr {$ram_low_y + [height_of $ram_low] + $report_channel}]]
 place_at $ram_low $ram_x $ram_low_y MX
-place_at $ram_high $ram_x $ram_high_y R0
+if {!$merged} {
+  set ram_high_y [snap_row [expr {$ram_low_y + [height_of $ram_low] + $report_channel}]]
+  place_at $ram_high $ram_x $ram_high_y R0
+}
 
 # HALOS AND KEEP-OUTS
 # A halo on every side that faces the logic. The side toward the core edge has
 # none, because the edge strip carries spare rows right up to the macro.
-foreach inst [concat $value_tables $slope_tables $ram_low] {
+foreach inst [concat $tables $ram_low] {
   set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo $macro_halo 0]
 }
 foreach inst [concat $window_buffers $ram_high] {
@@ -172,13 +216,13 @@ proc keep_out {x0 y0 x1 y1} {
   }
 }
 
-foreach inst [concat $value_tables $slope_tables $window_buffers $ram_low $ram_high] {
+foreach inst [concat $tables $window_buffers $ram_low $ram_high] {
   set box [$inst getBBox]
   set x0 [microns [$box xMin]]
   set y0 [microns [$box yMin]]
   set x1 [microns [$box xMax]]
   set y1 [microns [$box yMax]]
-  set edge_side [expr {[lsearch [concat $value_tables $slope_tables] $inst] >= 0 ? "north"
+  set edge_side [expr {[lsearch $tables $inst] >= 0 ? "north"
                        : ($inst eq $ram_low ? "south" : "none")}]
   keep_out [expr {$x0 - $macro_halo}] $y0 $x0 $y1
   keep_out $x1 $y0 [expr {$x1 + $macro_halo}] $y1
@@ -213,7 +257,7 @@ for {set i 1} {$i < [llength $by_x]} {incr i} {
 }
 
 # Edge strips stay free of logic until the spares are placed there.
-foreach inst [concat $value_tables $slope_tables] {
+foreach inst $tables {
   set box [$inst getBBox]
   keep_out [microns [$box xMin]] [microns [$box yMax]] [microns [$box xMax]] $core_y1
 }
@@ -232,8 +276,14 @@ set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
 set echo_region [format "left:%.2f-%.2f" [expr {$core_middle - $echo_pin_span / 2.0}] [expr {$core_middle + $echo_pin_span / 2.0}]]
 set_io_pin_constraint -pin_names [port_names {echo_valid echo_data[*] echo_ready}] -region $echo_region
 
+# With one report RAM the link leaves beside its pin edge, in the span that
+# the channel between the two halves gives otherwise.
 set low_top [expr {[microns [[$ram_low getBBox] yMax]] + $macro_halo}]
-set high_bottom [expr {[microns [[$ram_high getBBox] yMin]] - $macro_halo}]
+if {$merged} {
+  set high_bottom [expr {$low_top - 2 * $macro_halo + $report_channel}]
+} else {
+  set high_bottom [expr {[microns [[$ram_high getBBox] yMin]] - $macro_halo}]
+}
 set report_region [format "right:%.2f-%.2f" $low_top $high_bottom]
 set_io_pin_constraint -pin_names [port_names {host_clk host_rst_n rpt_valid rpt_data[*] rpt_ready}] -region $report_region
 

@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from its final folder into
 # build/handoff/REVISION and read back by the tools that will use them. The
-# respin, the compact stepping, the speed grade and the low-power stepping join
-# the list once their final databases exist. The final folders are not
+# respin, the compact stepping, the speed grade, the low-power stepping and the
+# merged-memory derivative join the list once their final databases exist. The final folders are not
 # prerequisites, so that a hand-off never starts the layout flow, and the views
 # follow them through a sum of their database and GDS.
 .PHONY: handoff handoff-bad-arc
@@ -13,13 +13,15 @@ HANDOFF_FINAL_respin := build/respin/final
 HANDOFF_FINAL_compact := build/compact/final
 HANDOFF_FINAL_fast := build/fast/final
 HANDOFF_FINAL_lp := build/lp/final
+HANDOFF_FINAL_merged := build/merged/final
 # The constraints take each design's period and update-stage rule from its
 # revision.
 HANDOFF_ENV_respin := SRR_REVISION=respin
 HANDOFF_ENV_compact := SRR_REVISION=compact
 HANDOFF_ENV_fast := SRR_REVISION=fast
 HANDOFF_ENV_lp := SRR_REVISION=lp
-REVISIONS ?= base $(foreach revision,respin compact fast lp,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
+HANDOFF_ENV_merged := SRR_REVISION=merged
+REVISIONS ?= base $(foreach revision,respin compact fast lp merged,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMON := flow/handoff/common.tcl flow/settings.tcl

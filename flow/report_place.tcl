@@ -97,8 +97,13 @@ puts $report $paths
 
 # SRAM PATHS
 # The write side ends at a table's and a queue half's address and data pins,
-# and the read side starts at their data outputs.
-foreach macro {u_engine[0].u_unit.u_value_table.u_sram u_report_queue.u_ram_low.u_sram} {
+# and the read side starts at their data outputs. The merged-memory derivative
+# has a model table and one report RAM.
+set report_macros {u_engine[0].u_unit.u_value_table.u_sram u_report_queue.u_ram_low.u_sram}
+if {[info exists merged_memories] && $merged_memories} {
+  set report_macros {u_engine[0].u_unit.u_model_table.u_sram u_report_queue.u_ram.u_sram}
+}
+foreach macro $report_macros {
   set cell [get_cells $macro]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set write_pins {}

@@ -122,10 +122,13 @@ proc farthest {points sites} {
 }
 
 # Sites on a grid, moved off the macros to their edges, and along the strips,
-# then more where a point of the core is still out of reach. Legalization
+# then more where a point of the core is still out of reach. Points are
+# sampled every 20 um unless the settings give a finer step. Legalization
 # moves cells a little, so the plan keeps a margin under the reach.
+if {![info exists spare_sample_step]} { set spare_sample_step 20.0 }
+
 proc plan_sites {pitch} {
-  global core_x0 core_y0 core_x1 core_y1 strips macro_boxes spare_reach spare_margin
+  global core_x0 core_y0 core_x1 core_y1 strips macro_boxes spare_reach spare_margin gap_sites spare_sample_step
   set sites {}
   for {set x [expr {$core_x0 + $pitch / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch}]} {
     for {set y [expr {$core_y0 + $pitch / 2.0}]} {$y < $core_y1} {set y [expr {$y + $pitch}]} {
@@ -140,15 +143,42 @@ proc plan_sites {pitch} {
       lappend sites [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $count}] [expr {($y0 + $y1) / 2.0}]]
     }
   }
-  set points [samples 20.0]
+  lappend sites {*}$gap_sites
+  set points [samples $spare_sample_step]
   while 1 {
     lassign [farthest $points $sites] worst worst_distance
     if {$worst_distance <= $spare_reach - $spare_margin} break
     set site [free_site $worst]
     if {![llength $site]} { error "no free site near $worst for a spare cluster" }
+    # A site planned twice can't bring the point nearer, and the plan would
+    # not end.
+    if {$site in $sites} { error "no free site brings $worst within [expr {$spare_reach - $spare_margin}] um" }
     lappend sites $site
   }
   return $sites
+}
+
+# WINDOW BUFFER GAPS
+# A stepping that sets buffer_gap_spares gives each gap between the window
+# buffers a cluster of its own, halfway up the buffers. Without one, a point
+# halfway up a 117 um gap of the merged-memory derivative lay 153 um from the
+# nearest spare flop, above and below the buffers.
+set gap_sites {}
+if {[info exists buffer_gap_spares] && $buffer_gap_spares} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *u_window_buffer* [$inst getName]]} {
+      lappend buffers [list [microns [[$inst getBBox] xMin]] $inst]
+    }
+  }
+  set buffers [lsort -real -index 0 $buffers]
+  for {set i 1} {$i < [llength $buffers]} {incr i} {
+    set left [[lindex $buffers [expr {$i - 1}] 1] getBBox]
+    set right [[lindex $buffers $i 1] getBBox]
+    lappend gap_sites [list [expr {([microns [$left xMax]] + [microns [$right xMin]]) / 2.0}] \
+      [expr {([microns [$left yMin]] + [microns [$left yMax]]) / 2.0}]]
+  }
+  puts "spares: [llength $gap_sites] clusters in the gaps between the window buffers"
 }
 
 # SPARE CELLS
@@ -547,7 +577,7 @@ foreach inst [$block getInsts] {
     dict lappend by_role $role [location $inst]
   }
 }
-set points [samples 20.0]
+set points [samples $spare_sample_step]
 foreach role $spare_roles {
   lassign [farthest $points [dict get $by_role $role]] worst worst_distance
   if {$worst_distance > $spare_reach} {
