@@ -300,3 +300,41 @@ Each clock gate is placed by the placer at the centre of the flops that it
 drives, since before the tree it drives their clock pins directly. The gates'
 clock pins arrive 0.31 to 0.78 ns ahead of the mean register at the slow
 corner on the final layout (``make lp-gates``).
+
+Merged-memory derivative
+------------------------
+
+The derivative has seven macros (``flow/merged.tcl``). Each engine is one
+column: its 256x32 model table stands on the north edge (R0, pins down) and
+its window buffer below it (MX, pins up), with the engine channel between
+their pins. The table (416.64 um) and the buffer (419.95 um) are almost the
+same width, so the pitch comes from the gaps between the window buffers,
+where every route between the engines and the solver crosses the band of
+buffers. Those gaps are 117 um or more, the width that the low-power stepping
+had, rounded up to the site grid (117.17 um in the layout), and each gap holds
+a spare cluster halfway up the buffers, so that the 150 um reach holds beside
+them. The gaps were to widen from the core's spare width if global route
+asked; it did not, since the signed-off layout ends global route with no gcell
+edge over capacity. The floorplan check fails a gap under 117 um.
+
+The 512x32 report RAM stands 40 um west of the core's east edge and 20 um
+above its south edge (MX, pins up), so that the channel east of it keeps the
+width that cleared the east column in the low-power stepping. The report link
+pins are on the east edge beside it. The echo link registers keep their region
+along the west pins, and after global placement each echo pin moves level with
+its register inside the west pin span, so that the farthest register stands
+83.9 um from its pin.
+
+The outline was derived from the derivative's first routed layout, on the
+planned die of 2052.48 x 1292.76 um:
+
+- Cells and macros take 852,354 + 471,677 = 1,324,031 um2, so a core at 52%
+  needs 2,546,213 um2.
+- At 1.6:1 that is a height of 1261.5 um, rounded up to 334 rows
+  (1262.52 um), and a width of 2019.84 um on the site grid.
+- With the core 10.08 um and 11.34 um inside the die, the die is
+  2040.00 x 1285.20 um (2,621,808 um2, against the goal of 2,700,000 um2).
+
+The signed-off layout has 51.92% utilization. The spare margin is 25 um
+instead of 15, because a cluster's cells start 20 um west of its site, and the
+spare plan is checked on 5 um samples (``runs/merged.rst``).

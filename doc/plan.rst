@@ -974,16 +974,16 @@ The die goal is 2.70 mm2 or less. The changes sit behind the define
 ``SRR_MERGED_MEMORIES`` on top of the stepping's, and the constraints know the
 design as revision ``merged``, timed as ``lp``.
 
-==============================  ================================  ================  ===========================================
-Instance                        Macro                             Size (um)         Use
-==============================  ================================  ================  ===========================================
-``u_engine[i].u_model_table``   RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78   bits 15:0 value, 31:16 slope, address
-                                                                                    ``{tap, phase}``
-``u_engine[i].u_window_buffer`` RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 x 136.97   unchanged
-``u_report_queue.u_ram``        RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77   slot s at words 2s (bits 31:0) and 2s + 1
-                                                                                    (bits 63:32), A writes at ``clk``, B reads
-                                                                                    at ``host_clk``
-==============================  ================================  ================  ===========================================
+====================================  ================================  ================  ===========================================
+Instance                              Macro                             Size (um)         Use
+====================================  ================================  ================  ===========================================
+``u_engine[i].u_model_table``         RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78   bits 15:0 value, 31:16 slope, address
+                                                                                          ``{tap, phase}``
+``u_engine[i].u_window_buffer``       RM_IHPSG13_2P_256x16_c2_bm_bist   419.95 x 136.97   unchanged
+``u_report_queue.u_ram``              RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77   slot s at words 2s (bits 31:0) and 2s + 1
+                                                                                          (bits 63:32), A writes at ``clk``, B reads
+                                                                                          at ``host_clk``
+====================================  ================================  ================  ===========================================
 
 Macro area falls from 533,858 to 471,700 um2. With the stepping's routed
 cells, the outline rule (52%, 1.6:1) gives a die of about 2052 x 1293 um

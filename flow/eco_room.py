@@ -145,7 +145,7 @@ def spare_reach(name, box, places, reach=150.0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--stepping", choices=["base", "compact", "fast", "lp"], default="base",
+    parser.add_argument("--stepping", choices=["base", "compact", "fast", "lp", "merged"], default="base",
                         help="the steppings and the speed grade have no update-stage cluster "
                              "and no flag flop spare")
     arguments = parser.parse_args()
@@ -162,7 +162,9 @@ def main():
         if arguments.stepping == "base":
             flop, count = area_of(places, [r"spare_update_flop\d+", r"spare_update_buf_4_\d+"], 30.0)
             report("flag flop and its driver", flop, count, usage)
-        neighbours = pin_neighbours(arguments.def_file, r"u_report_queue.u_ram_high.u_sram", "A_DIN[31]")
+        # The derivative writes report bit 63 from its holding register into the one report RAM.
+        ram = r"u_report_queue.u_ram.u_sram" if arguments.stepping == "merged" else r"u_report_queue.u_ram_high.u_sram"
+        neighbours = pin_neighbours(arguments.def_file, ram, "A_DIN[31]")
         pin_area, count = area_of(places, [re.escape(name) for name in neighbours], 30.0)
         report("queue pin of report bit 63", pin_area, count, usage)
         spare_reach("report write", pin_area, places)

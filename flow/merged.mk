@@ -45,3 +45,14 @@ merged-gates: $(MERGED)/final/srr.odb flow/report_gates.tcl
 	FLOW_DIR=$(MERGED) FLOW_STEPPING=merged SRR_REVISION=merged $(LAYOUT) flow/report_gates.tcl > $(MERGED)/report_gates.log 2>&1 \
 	  || { tail -20 $(MERGED)/report_gates.log; exit 1; }
 	@tail -1 $(MERGED)/report_gates.log
+
+# REPORT QUEUE PATHS
+# The worst path into each port of the report RAM and out of its read port,
+# at the slow corner on the final layout.
+.PHONY: merged-queue-paths
+
+merged-queue-paths: $(MERGED)/final/srr.odb flow/report_queue_paths.tcl
+	@mkdir -p $(MERGED)/reports
+	FLOW_DIR=$(MERGED) FLOW_STEPPING=merged SRR_REVISION=merged $(LAYOUT) flow/report_queue_paths.tcl \
+	  > $(MERGED)/report_queue_paths.log 2>&1 || { tail -20 $(MERGED)/report_queue_paths.log; exit 1; }
+	@cat $(MERGED)/reports/queue_paths.txt
