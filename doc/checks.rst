@@ -217,3 +217,49 @@ checks and measurements serve the stepping and release 1.3:
   ``make released-builds-check`` holds the grade's netlist and DEF as well;
   the two new digests equal those of a build of release 1.2 in a work tree of
   its own.
+
+Release 1.3.1
+-------------
+
+* ``make model-check`` also compares the head of each joined case stream
+  (``tests/cases/basic_twin``) and of its expected reports in both revisions
+  with the locked ``basic`` files, byte for byte (``model/gen_cases.py
+  --check-prefix``). ``make prefix-check-bad`` changes one byte of the locked
+  part in a copy and passes only when the comparison fails; it runs inside
+  ``make model-check``.
+
+Merged-memory derivative
+------------------------
+
+``make own-checks`` runs on the derivative with its own DEF, netlist and scan
+chains (``MERGED_CHECKS`` in ``flow/merged.mk``), with the same bounds. These
+checks and measurements serve the derivative and release 1.4:
+
+* ``make unit-benches`` runs the report queue's testbench (``tb/queue_tb.sv``,
+  with ``host_clk`` at 10.0, 4.1 and 13.1 ns) and the model table's testbench
+  (``tb/table_tb.sv``) on the derivative's defines. ``make queue-bench-bad``
+  sets a slot's ``done`` bit at its low word in a copy of the RTL, and ``make
+  table-bench-bad`` writes both halves of the table at every write; each
+  passes only when its bench fails on the reports or the table contents.
+  ``make queue-bench-lp`` and ``make table-bench-lp`` run the same benches on
+  the low-power stepping.
+* ``make forced-loads-merged`` runs the forced-load cases of
+  ``tests/cases/forced_loads_merged.tsv`` on the derivative: the stepping's
+  rows that apply, the restated ``done`` and capture conditions, and the new
+  hold and low-word conditions.
+* ``make solver-bench-merged`` runs the solver's testbench on the derivative's
+  defines, where ``report_write_spacing`` must hold with three engines
+  colliding.
+* ``flow/check_floorplan.py`` checks the engine columns, the window-buffer
+  gaps of at least 117 um, the report RAM's place and orientation and the
+  report pins beside it. It failed on a gap of 116.69 um, a turned model
+  table, a moved RAM and a misplaced pin.
+* The spare stage plans the reach on 5 um samples in the derivative and stops
+  with an error where a site repeats, instead of looping.
+* ``make merged-queue-paths`` reports the worst path into each port of the
+  report RAM and out of its read port on the final layout. It is a
+  measurement and judges nothing; it stops when a port has no timed path.
+* ``make released-equiv`` also proves the RTL of release 1.3, synthesized with
+  the low-power stepping's defines, equal to the current RTL, and ``make
+  released-builds-check`` holds the stepping's netlist and DEF. Source files
+  added after a release are left out of that release's synthesis.
