@@ -55,6 +55,20 @@ srr_lp,setup_slack_ns,0.781688
 srr_lp,synth_cells,44365
 srr_lp,timed_endpoints,27697
 srr_lp,wire_length_um,2.8518e+06
+srr_merged,bench_cycles_per_echo,58
+srr_merged,cell_area_um2,852285
+srr_merged,core_area_um2,2.55009e+06
+srr_merged,die_area_um2,2.62181e+06
+srr_merged,excepted_endpoints,88
+srr_merged,exceptions,14
+srr_merged,hold_slack_ns,0.077706
+srr_merged,max_delays_ns,7.3
+srr_merged,period_ns,7.3
+srr_merged,power_mw,28.3864
+srr_merged,setup_slack_ns,0.726054
+srr_merged,synth_cells,44406
+srr_merged,timed_endpoints,27689
+srr_merged,wire_length_um,2.68934e+06
 srr_respin,bench_cycles_per_echo,60
 srr_respin,cell_area_um2,1.1123e+06
 srr_respin,core_area_um2,3.11816e+06
