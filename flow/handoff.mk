@@ -20,7 +20,7 @@ HANDOFF_ENV_respin := SRR_REVISION=respin
 HANDOFF_ENV_compact := SRR_REVISION=compact
 HANDOFF_ENV_fast := SRR_REVISION=fast
 HANDOFF_ENV_lp := SRR_REVISION=lp
-HANDOFF_ENV_merged := SRR_REVISION=merged
+HANDOFF_ENV_merged := SRR_REVISION=merged FLOW_STEPPING=merged
 REVISIONS ?= base $(foreach revision,respin compact fast lp merged,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
