@@ -581,3 +581,86 @@ worst setup on the routed layout is +0.782 ns and its worst hold +0.058 ns
 (shift, fast corner, into the ``core_up`` synchronizer). The views' flat
 timing with the one nominal extraction gives +0.021 ns in shift, so the top
 should leave hold margin at the block's scan ports.
+
+Merged-memory derivative
+------------------------
+
+The merged-memory derivative is a hard macro of its own, 2040.00 x 1285.20 um,
+with the same 156 ports, modes, scan ports, supplies and clock gates as the
+low-power stepping and the respin's reports at 7.30 ns. It holds seven SRAM
+macros instead of eleven. The top sees no difference in function or timing
+at the ports: one report every two ``host_clk`` cycles with ``rpt_ready``
+high, and the same reset and flush behaviour.
+
+========================================  ================================  =====  ============================
+Instance                                  Macro                             Count  Orientation, place
+========================================  ================================  =====  ============================
+``u_engine[i].u_unit.u_model_table``      RM_IHPSG13_1P_256x32_c2_bm_bist   3      R0 on the north edge
+``u_engine[i].u_unit.u_window_buffer``    RM_IHPSG13_2P_256x16_c2_bm_bist   3      MX below each table
+``u_report_queue.u_ram``                  RM_IHPSG13_2P_512x32_c2_bm_bist   1      MX, south-east, 40 um from
+                                                                                   the core's east edge
+========================================  ================================  =====  ============================
+
+Every SRAM's BIST port is tied off inside the block: ``*_BIST_EN``,
+``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN`` and the BIST
+address, data and mask buses to 0, and ``A_DLY`` and ``B_DLY`` to 1. A memory
+test at the top therefore cannot reach the macros through the block's ports;
+the block offers scan only. The model table's ``A_BM`` comes from the
+engine's half-select register (``0000ffff`` or ``ffff0000``), the report RAM's
+``A_BM`` is tied to all ones and its ``B_BM``, ``B_DIN`` and ``B_WEN`` to 0,
+and the window buffers are tied as in the other designs. Each SRAM's
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are on the block's ``VDD`` and
+``VSS``.
+
+=====================================  ======  =====  =========  =======================
+Pins                                   Dir     Edge   Layer      Position
+=====================================  ======  =====  =========  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3     y = 542.64 to 691.74,
+``echo_data[63:0]``                                              level with their
+                                                                 registers
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3     y = 260.82 to 339.78
+``rpt_valid``, ``rpt_ready``,
+``rpt_data[63:0]``
+``clk``, ``rst_n``, ``scan_en``,       in/out  south  Metal2     x = 995.04 to 1293.60
+``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       inout   --     TopMetal2  straps over the core
+=====================================  ======  =====  =========  =======================
+
+Power on the bench's ``workload`` run at the typical corner, from the final
+netlist with its parasitics (``runs/merged.rst``):
+
+==========================================  =========
+Condition                                   Power
+==========================================  =========
+Workload, a window about every 63 cycles    28.4 mW
+Low-power stepping on the same workload     29.4 mW
+==========================================  =========
+
+The power with no echoes was not measured for the derivative.
+
+Its views come from ``make handoff`` (``HANDOFF_FINAL_merged`` is
+``build/merged/final``, with ``SRR_REVISION=merged`` and its stepping
+settings, which name its macros). Every read-back passed: the GDS and LEF at
+the derivative's outline with 443 cells and 156 pins, Liberty at each corner
+with every port group within 0.010 ns of the block, the netlist and its power
+netlist (156,448 cells, every cell on ``VDD`` and ``VSS``, every SRAM array
+supply on ``VDD``), the SPEF and both modes' SDC. Each corner's views were
+written in a session of their own. The flat timing of the views in sta, worst
+setup / hold slack in ns:
+
+========  =================  =================
+Corner    func               shift
+========  =================  =================
+slow      +0.485 / +0.021    +18.440 / +0.021
+typ       +1.489 / +0.033    +18.919 / +0.033
+fast      +1.764 / +0.022    +19.192 / +0.022
+========  =================  =================
+
+The mean clock insertion is 1.621 ns on ``clk`` and 1.728 ns on ``host_clk``
+at the slow corner, and 0.705 and 0.743 ns at the fast corner. The SRAM clock
+pins lead the registers by 0.44 to 0.59 ns in the views. Sign-off's worst
+setup on the routed layout is +0.726 ns and its worst hold +0.078 ns (both
+modes, fast corner, from the high-word holding register into the report
+RAM's write data). The views' flat timing with the one nominal extraction
+gives +0.021 ns, so the top should leave hold margin at the block's ports.
