@@ -238,3 +238,43 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 864,331 cells + 533,858 macros, 51.99%
      - ``lp.rst``
+   * - Merged-memory derivative 1, planned die
+     - work tree before a1c5358
+     - routed
+     - routed (flow)
+     - 0
+     - flow only
+     - none at the end of the stage
+     - 0 (router)
+     - planned die 2052.48 x 1292.76 um; echo registers up to 171 um from their pins
+     - ``merged.rst``
+   * - Merged-memory derivative 2, echo pins at their registers
+     - work tree before a1c5358
+     - routed
+     - +0.586 (flow)
+     - 0
+     - +0.096 (flow)
+     - none at the end of the stage
+     - 0 (router)
+     - 852,354 cells + 471,677 macros on the planned die; outline derived from it
+     - ``merged.rst``
+   * - Merged-memory derivative 3, own outline
+     - work tree before a1c5358
+     - sign-off
+     - +0.902 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast, shift)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 51.83%; own spare check failed (153 um in a buffer gap)
+     - ``merged.rst``
+   * - Merged-memory derivative 4, gap spare clusters
+     - a1c5358
+     - sign-off
+     - +0.726 (sign-off)
+     - 0
+     - +0.078 (sign-off, fast, both modes)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 852,285 cells + 471,677 macros, 51.92%
+     - ``merged.rst``
