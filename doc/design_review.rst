@@ -307,22 +307,22 @@ whether that cover exists and passes at the commit named in the README.
      - serious
      - The tile pitch comes from the buffer gaps, at least 117 um (a 537 um pitch), widened from the core's spare width where global route asks, and each gap keeps its spare cluster.
      - The derivative's global route report with no edge over capacity, the spare reach check, and the gap widths in the floorplan notes.
-     - open
+     - passes
    * - MD-2
      - The solver never grants in the cycle after a grant and its pipeline has a fixed length, so ``report_write`` is never high on two consecutive cycles. A second report holding register could never load, its assertion would be vacuous, and its mutants would survive every run.
      - serious
      - One 32-bit holding register for the high word, written at the edge after the low word. An assertion states that ``report_write`` is never high on consecutive cycles and that the holding register is empty when a report arrives.
      - The assertion in the bench runs and in the solver testbench with three engines colliding, the report queue's unit testbench, and the mutants of the queue's write path.
-     - open
+     - passes
    * - MD-3
      - The die at 52% by the project's outline rule is about 2.65 mm2, not 2.64. The table's bit mask needs a wrapper port. With two reads a slot, the low-power stepping's read rule gives transfer gaps of 2, 3, 2, 3 cycles and misses one report every two cycles.
      - minor
      - The plan gives 2.65 mm2 against the goal of 2.70, two new wrappers with the mask as a port, and a read rule that starts the next slot's low-word read while two reports are held or in flight.
      - The derivative's die in sign-off, the table mask testbench, and the report link's rate in the bench and the queue testbench.
-     - open
+     - passes
    * - MD-4
      - The read rule of MD-3 counts the port register, the skid or the capture, and the slot being read. The capture register of the low-power stepping holds a report for one cycle only, so with two reports held, a third read in flight and ``rpt_ready`` falling, the third report finds the port register and the skid full and is lost.
      - serious
      - The capture register keeps its report until the skid or the port register takes it, so the host side has three places for the two reports held and the one in flight. A read is issued only while at most two are held or in flight, and an assertion states that a high word never arrives at a full capture register.
      - The report queue's unit testbench with random ``rpt_ready`` and the link's rate with ``rpt_ready`` high, and the bench's report-link runs on the derivative.
-     - open
+     - passes

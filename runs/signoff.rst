@@ -417,6 +417,72 @@ Its coverage is 99.00% of lines and 97.52% of branches, and every other figure
 repeats release 1.3's (power 29.413 mW, setup +0.782 ns, hold +0.058 ns). The
 other four gave the mutant and coverage figures of release 1.3.
 
+Release 1.4
+-----------
+
+For release 1.4 ``make signoff`` ran on a clean clone of commit c6fe281 with
+an empty build folder and passed in 8,150 s (136 minutes, beside the release
+runs and a CI run). It built the six designs to GDS and signed off each:
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 31 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_lp.toml``       SIGNOFF PASS, 29 passed, record 16 of 16
+``signoff/srr_merged.toml``   SIGNOFF PASS, 29 passed, record 16 of 16
+============================  ==================================================
+
+The lock check had nothing to compare in a clone outside the project's own
+folder and was not applicable there; it passed in the release runs below. The
+own checks passed on all six (0 of 5 failed each), as did the respin's change
+equivalence, the placement checks and equivalence of the four later designs,
+the layer comparison, ``make released-builds-check`` (the netlists and DEFs of
+the five released designs equal to their releases') and the strict antenna
+deck on the six GDS (no marker). The derivative's netlist and DEF equal those
+of the work tree in which it was recorded, and its figures repeat the record
+(power 28.386 mW, setup +0.726 ns, hold +0.078 ns).
+
+.. code-block:: text
+
+   SIGNOFF PASS srr_merged: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   own checks: 0 of 5 failed
+   the base, the respin, the compact, the grade and the low-power stepping rebuild exactly as released
+   antenna markers: 0, 0 over the standing ratio of 220 or unread
+
+``signoff run --release`` ran on the six configurations in a work tree of
+commit c6fe281 beside the project's folder, one at a time, on builds whose
+netlists and DEFs equal the clean clone's:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed             729 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed             1148 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed             644 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed             663 s
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed             887 s
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed             756 s
+============================  ==================================  ======
+
+Each counts the bench's own runs alone; the mutant and coverage figures are in
+the README and ``tb/README.rst`` (section Mutants of release 1.4).
+
+The kit's extra DRC rules ran once on the derivative's GDS, from a copy of its
+configuration with ``extra_rules = true`` and a patience of 20, with ``--only
+drc``, on the work tree's GDS, whose DEF equals the clean clone's. It passed:
+862 KLayout rules, no marker, in 2,252 s. Density was not checked.
+
+``make handoff`` wrote and read back the views of the six designs in the
+clean clone (1,300 s, every read-back passed for each). ``bash .ci/run`` on a clean
+clone of commit 8cfb91b with an empty ``HOME`` passed all ten steps in 1,090 s
+(18 minutes, against the specification's aim of about 20), alone on the
+machine; a first run on commit 6890268 beside the release runs passed in
+1,333 s. The step times are in the README.
+
 Not run or not judged
 ---------------------
 
