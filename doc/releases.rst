@@ -70,3 +70,14 @@ sign-off runs that judged them and what stayed open.
        section Release 1.3.1); the low-power stepping's own runs catch 26 of
        30 and 17 of 20 mutants
      - as 1.3 without the low-power stepping's mutant item
+   * - 1.4
+     - ``0aa9d2f80d4d67ad0eb58648b149aa754423a350`` (layouts and sign-off runs of ``c6fe281``, documents only after it)
+     - the five designs of 1.3.1, rebuilt to the same netlists and DEFs;
+       merged-memory derivative ``srr_merged`` (``designs/srr_merged.json``),
+       layout of commit ``a1c5358``, rebuilt to the same netlist and DEF
+     - ``make signoff`` on a clean checkout of ``c6fe281``: ``SIGNOFF PASS``
+       on all six with record 16 of 16; ``--release`` ``SIGNOFF PASS`` on all
+       six (``runs/signoff.rst``, section Release 1.4, ``runs/merged.rst``)
+     - as 1.3.1, and in the derivative: spares at 3.35% against the floor of
+       3%, hold +0.078 ns (both modes), views' hold +0.021 ns, power with no
+       echoes not measured
