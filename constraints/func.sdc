@@ -1,10 +1,10 @@
 # CLOCK PERIOD
 # The core clock's period of each design, set here once. Every bound below that
 # follows the period takes it from clk_period. SRR_REVISION names the design
-# (respin, compact, fast, lp or merged); the base sets none or an empty one. A
+# (respin, compact, fast, lp, merged or tall); the base sets none or an empty one. A
 # name not in the table stops the constraints with an error.
 set srr_revision [expr {[info exists ::env(SRR_REVISION)] && $::env(SRR_REVISION) ne "" ? $::env(SRR_REVISION) : "base"}]
-set clk_periods {base 7.30 respin 7.30 compact 7.30 fast 6.67 lp 7.30 merged 7.30}
+set clk_periods {base 7.30 respin 7.30 compact 7.30 fast 6.67 lp 7.30 merged 7.30 tall 7.30}
 if {![dict exists $clk_periods $srr_revision]} {
   error "func.sdc: no clock period for design revision '$srr_revision'"
 }
@@ -50,13 +50,14 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
 }
 
 # CLOCK GATE LEAD
-# In the low-power stepping and the merged-memory derivative each bank's gate
+# In the low-power stepping and the merged-memory derivative (and its
+# tall-outline layout, revision tall) each bank's gate
 # drives a subtree of its own, so its clock pin sees the edge about 0.4 ns
 # before the bank's flops (0.3 to 0.6 ns at the slow corner, by the bank's
 # size). Ideal clocks get that lead as latency, so that synthesis and placement
 # time each enable against the clock that the tree will build.
 set gate_clock_lead 0.4
-if {$srr_revision in {lp merged} && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+if {$srr_revision in {lp merged tall} && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
   set_clock_latency -$gate_clock_lead [get_pins {*.u_gate/CLK}]
 }
 
@@ -126,9 +127,9 @@ set_false_path -hold -to $scan_outputs
 # The respin's time-update clamp goes between the solver's delta register and
 # its update register, so in the base that stage keeps 2.0 ns of the 7.30 ns
 # period free. The respin, the compact stepping and the speed grade have the
-# clamp and time the stage to the period, as do the low-power stepping and the
-# merged-memory derivative.
-if {$srr_revision ni {respin compact fast lp merged}} {
+# clamp and time the stage to the period, as do the low-power stepping, the
+# merged-memory derivative and the tall-outline derivative.
+if {$srr_revision ni {respin compact fast lp merged tall}} {
   set update_registers [get_cells {u_solver.report_time* u_solver.response_time* u_solver.response_flags*}]
   # A tighter bound, not a relaxation: it holds the 2.0 ns reserve for the clamp.
   set_max_delay 5.30 -from [get_cells {u_solver.stage12_delta*}] -to $update_registers
