@@ -3,6 +3,9 @@ include tools/tools.mk
 BUILD := build/flow
 RTL := rtl/srr_pkg.sv $(filter-out rtl/srr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SETTINGS := flow/settings.tcl flow/common.tcl $(if $(FLOW_STEPPING),flow/$(FLOW_STEPPING).tcl)
+# A design whose macros stand in another arrangement has a floorplan script of
+# its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +32,7 @@ endef
 
 $(BUILD)/synth.sum: $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(call content_sum,$(SYNTH_VERSION)$(if $(SYNTH_DEFINES),; echo "defines $(SYNTH_DEFINES)"))
-$(BUILD)/floorplan.sum: $(BUILD)/synth.sum flow/floorplan.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(BUILD)/floorplan.sum: $(BUILD)/synth.sum $(FLOORPLAN_SCRIPT) $(SETTINGS) constraints/func.sdc FORCE
 	$(call content_sum,$(LAYOUT_VERSION))
 $(BUILD)/scan_swap.sum: $(BUILD)/floorplan.sum flow/scan_swap.tcl $(SETTINGS) FORCE
 	$(content_sum)
@@ -69,7 +72,8 @@ define run_stage
 endef
 
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.sum | $(BUILD)/synth/srr.v
-	$(call run_stage,floorplan)
+	$(LAYOUT) $(FLOORPLAN_SCRIPT) > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/floorplan.log
 $(BUILD)/2_scan_swap.odb: $(BUILD)/scan_swap.sum | $(BUILD)/1_floorplan.odb
 	$(call run_stage,scan_swap)
 $(BUILD)/3_power.odb: $(BUILD)/power.sum | $(BUILD)/2_scan_swap.odb
@@ -180,36 +184,46 @@ SIGNOFF_CONFIG := signoff/srr.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# The whole sign-off of the six designs: the base to GDS, the respin from
+# The whole sign-off of the seven designs: the base to GDS, the respin from
 # the base's routed database, the compact stepping, the speed grade, the
-# low-power stepping and the merged-memory derivative to GDS, every check of
-# the sign-off command on each, then the project's own checks on each, the
-# equivalence of each respin change, the placement checks and equivalence of
-# the four designs after the base, the layer
-# comparison, the digests of the released designs' netlists and DEFs, and the
-# strict antenna deck. Every step runs even when one before it failed. It runs
+# low-power stepping, the merged-memory derivative and the tall-outline
+# derivative to GDS, every check of the sign-off command on each, then the
+# project's own checks on each, the equivalence of each respin change, the
+# placement checks and equivalence of the five designs after the base, the
+# tall-outline derivative's netlist digest against the merged-memory
+# derivative's, the layer comparison, the digests of the released designs'
+# netlists and DEFs, and the strict antenna deck. Every step runs even when one before it failed. It runs
 # before a landing that changes a layout and at each release, outside CI.
 RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def CHECK_NETLIST=build/respin/final/srr.v
 
-signoff: layout respin compact fast lp merged
+SIGNOFF_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp srr_merged srr_tall
+.PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
+
+# The sign-off runs read only their own folders, so four run side by side.
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
+
+$(addprefix signoff-run-,$(SIGNOFF_DESIGNS)): signoff-run-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --out build/signoff/$* > build/signoff/$*.log 2>&1 || { tail -30 build/signoff/$*.log; exit 1; }
+	@tail -1 build/signoff/$*.log
+
+signoff: layout respin compact fast lp merged tall
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/srr || status=1; \
-	signoff run signoff/srr_respin.toml --out build/signoff/srr_respin || status=1; \
-	signoff run signoff/srr_compact.toml --out build/signoff/srr_compact || status=1; \
-	signoff run signoff/srr_fast.toml --out build/signoff/srr_fast || status=1; \
-	signoff run signoff/srr_lp.toml --out build/signoff/srr_lp || status=1; \
-	signoff run signoff/srr_merged.toml --out build/signoff/srr_merged || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(FAST_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(LP_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(MERGED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(TALL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory respin-equiv || status=1; \
 	$(MAKE) --no-print-directory compact-ci || status=1; \
 	$(MAKE) --no-print-directory fast-ci || status=1; \
 	$(MAKE) --no-print-directory lp-ci || status=1; \
 	$(MAKE) --no-print-directory merged-ci || status=1; \
+	$(MAKE) --no-print-directory tall-ci || status=1; \
+	$(MAKE) --no-print-directory tall-synth-digest || status=1; \
 	$(MAKE) --no-print-directory layer-compare || status=1; \
 	$(MAKE) --no-print-directory released-builds-check || status=1; \
 	$(MAKE) --no-print-directory -j4 antenna-strict || status=1; \
@@ -227,7 +241,7 @@ bench-sim:
 
 # The sign-off command's RTL checks on each design whose RTL differs, two at a
 # time under make -j2.
-SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp srr_merged
+SIGNOFF_CI_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp srr_merged srr_tall
 .PHONY: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
 
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_CI_DESIGNS))
@@ -250,9 +264,10 @@ early: $(BUILD)/6_place.odb
 # .ci/run calls the same steps one by one, with make -j2, so that a failure does
 # not hide the steps after it. The flow, its equivalence and the early sign-off
 # run on each design with a layout of its own: the base, the compact stepping,
-# the speed grade, the low-power stepping and the merged-memory derivative.
+# the speed grade, the low-power stepping, the merged-memory derivative and the
+# tall-outline derivative.
 .PHONY: ci-steps ci-flow ci-equiv ci-early compact-flow compact-equiv compact-early fast-flow fast-equiv fast-early \
-  lp-flow lp-equiv lp-early merged-flow merged-equiv merged-early unit-benches-ci
+  lp-flow lp-equiv lp-early merged-flow merged-equiv merged-early tall-flow tall-equiv tall-early unit-benches-ci
 
 CI_STEPS := model-check bench-sim solver-bench unit-benches-ci forced-loads signoff-ci ci-flow ci-equiv released-equiv \
   ci-early
@@ -262,9 +277,9 @@ ci: $(CI_STEPS)
 ci-steps:
 	@echo $(CI_STEPS)
 
-ci-flow: flow-ci compact-flow fast-flow lp-flow merged-flow
-ci-equiv: equiv compact-equiv fast-equiv lp-equiv merged-equiv
-ci-early: early compact-early fast-early lp-early merged-early
+ci-flow: flow-ci compact-flow fast-flow lp-flow merged-flow tall-flow
+ci-equiv: equiv compact-equiv fast-equiv lp-equiv merged-equiv tall-equiv tall-synth-digest
+ci-early: early compact-early fast-early lp-early merged-early tall-early
 unit-benches-ci: unit-benches forced-loads-merged
 
 compact-flow:
@@ -295,6 +310,13 @@ merged-equiv:
 merged-early:
 	+$(MERGED_MAKE) early EARLY_CONFIG=signoff/srr_merged.toml EARLY_OUT=build/signoff/early_merged
 
+tall-flow:
+	+$(TALL_MAKE) flow-ci
+tall-equiv:
+	+EQUIV_DEFINES="$(TALL_DEFINES)" $(TALL_MAKE) EQUIV=$(TALL)/equiv equiv
+tall-early:
+	+$(TALL_MAKE) early EARLY_CONFIG=signoff/srr_tall.toml EARLY_OUT=build/signoff/early_tall
+
 # CLOCK TREE, ROUTING AND HAND-OFF
 include flow/back_end.mk
 include flow/respin.mk
@@ -302,6 +324,7 @@ include flow/compact.mk
 include flow/fast.mk
 include flow/lp.mk
 include flow/merged.mk
+include flow/tall.mk
 
 include checks/checks.mk
 include flow/handoff.mk

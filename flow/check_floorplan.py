@@ -125,7 +125,8 @@ def check_settings(settings, checks):
     checks.expect(int(settings["scan_chains"]) == 8, "settings: %s scan chains, not 8" % settings["scan_chains"])
     checks.expect(number(settings, "chain_balance") <= 0.10, "settings: chain balance above 10%")
     checks.expect(abs(number(settings, "utilization") - 0.52) < 1e-6, "settings: utilization is not 52%")
-    checks.expect(abs(number(settings, "aspect_ratio") - 1.6) < 1e-6, "settings: aspect ratio is not 1.6")
+    wanted = 1 / 1.6 if tall(settings) else 1.6
+    checks.expect(abs(number(settings, "aspect_ratio") - wanted) < 1e-3, "settings: aspect ratio is not %.3f" % wanted)
     low, high = settings["signal_layers"].split("-")
     checks.expect(low in METALS and high in METALS, "settings: signal layers %s leave Metal1 to Metal5" % settings["signal_layers"])
     checks.expect(settings["top_signal_layer"] in METALS, "settings: top signal layer %s" % settings["top_signal_layer"])
@@ -134,9 +135,18 @@ def check_settings(settings, checks):
 def check_outline(layout, sizes, settings, checks):
     x0, y0, x1, y1 = layout.core()
     width, height = x1 - x0, y1 - y0
-    checks.expect(abs(width / height - 1.6) < 0.02, "outline: core %.1f x %.1f um is not 1.6:1" % (width, height))
     die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    checks.expect(die_width > die_height, "outline: the die is not landscape")
+    if tall(settings):
+        # 1:1.6, within one site of width and one row of height.
+        ratio = number(settings, "aspect_ratio")
+        site_width, row_height = sizes["CoreSite"]
+        checks.expect(abs(width - ratio * height) <= site_width + ratio * row_height,
+                      "outline: core %.2f x %.2f um is not 1:1.6 within a site and a row" % (width, height))
+        checks.expect(die_height > die_width, "outline: the die is not portrait")
+        print("outline: core width over height %.4f, 1:1.6 is %.4f" % (width / height, 1 / 1.6))
+    else:
+        checks.expect(abs(width / height - 1.6) < 0.02, "outline: core %.1f x %.1f um is not 1.6:1" % (width, height))
+        checks.expect(die_width > die_height, "outline: the die is not landscape")
     macro_area = 0.0
     cell_area = 0.0
     for master, status, x, y, orientation in layout.components.values():
@@ -166,6 +176,18 @@ def merged(settings):
     return settings.get("merged_memories") == "1"
 
 
+def tall(settings):
+    return "tall_arrangement" in settings
+
+
+def bands(settings):
+    return settings.get("tall_arrangement") == "bands"
+
+
+def tall_columns(settings):
+    return settings.get("tall_arrangement") == "columns"
+
+
 def check_macros(layout, sizes, settings, checks):
     x0, y0, x1, y1 = layout.core()
     halo = number(settings, "macro_halo")
@@ -190,7 +212,13 @@ def check_macros(layout, sizes, settings, checks):
     # North band: tables at the top edge in R0, buffers below them in MX, engines west to east
     engines = sorted(roles["u_window_buffer"])
     checks.expect(len(engines) >= 3, "floorplan: %d engines" % len(engines))
-    if merged(settings):
+    if bands(settings):
+        check_bands(macros, boxes, roles, engines, settings, checks, (x0, y0, x1, y1))
+        check_report_ram(macros, boxes, roles, settings, checks, (x0, y0, x1, y1))
+    elif tall_columns(settings):
+        check_tall_columns(macros, boxes, roles, settings, checks, (x0, y0, x1, y1))
+        check_report_ram(macros, boxes, roles, settings, checks, (x0, y0, x1, y1))
+    elif merged(settings):
         check_columns(macros, boxes, roles, engines, settings, checks, (x0, y0, x1, y1))
         check_report_ram(macros, boxes, roles, settings, checks, (x0, y0, x1, y1))
     else:
@@ -232,7 +260,15 @@ def check_macros(layout, sizes, settings, checks):
         role, engine = macro_role(name)
         sides = {"west": (box[0] - halo, box[1], box[0], box[3]), "east": (box[2], box[1], box[2] + halo, box[3]),
                  "south": (box[0], box[1] - halo, box[2], box[1]), "north": (box[0], box[3], box[2], box[3] + halo)}
-        if role in ("u_value_table", "u_slope_table", "u_model_table"):
+        if bands(settings):
+            # Only band 0 stands at the north edge strip.
+            if engine == 0:
+                del sides["north"]
+        elif tall_columns(settings):
+            # The north tables at the north edge strip, engine 2's at the south.
+            if role == "u_model_table":
+                del sides["north" if engine < 2 else "south"]
+        elif role in ("u_value_table", "u_slope_table", "u_model_table"):
             del sides["north"]
         if role in ("u_ram_low", "u_ram"):
             del sides["south"]
@@ -288,6 +324,82 @@ def check_columns(macros, boxes, roles, engines, settings, checks, core):
         "%.2f" % (boxes[east][0] - boxes[west][2]) for west, east in zip(buffers, buffers[1:])))
 
 
+# BANDS
+# One band an engine across the core, engine 0 at the north edge strip and
+# each next one south of the one before, the planned channel apart. In a band
+# the window buffer stands west and the model table east, both R0, their pin
+# edges on one line, the planned gap apart within a site. The west strip is at
+# least as wide as planned and the east strip about as wide as planned, and
+# both are wider than the merged-memory derivative's buffer gaps.
+EAST_STRIP = (250.0, 290.0)
+
+
+def check_bands(macros, boxes, roles, engines, settings, checks, core):
+    x0, y0, x1, y1 = core
+    strip = number(settings, "edge_strip")
+    gap = number(settings, "band_macro_gap")
+    site_width = 0.48
+    previous_bottom = None
+    west_strips, east_strips = [], []
+    for engine in engines:
+        table, buffer = roles["u_model_table"].get(engine), roles["u_window_buffer"].get(engine)
+        if not checks.expect(table is not None and buffer is not None, "engine %d lacks a band macro" % engine):
+            continue
+        checks.expect(macros[table][4] == "N", "%s is %s, not R0" % (table, macros[table][4]))
+        checks.expect(macros[buffer][4] == "N", "%s is %s, not R0" % (buffer, macros[buffer][4]))
+        apart = boxes[table][0] - boxes[buffer][2]
+        checks.expect(gap - 0.005 <= apart <= gap + site_width,
+                      "engine %d: model table %.2f um east of its window buffer, planned %.2f" % (engine, apart, gap))
+        checks.expect(abs(boxes[table][1] - boxes[buffer][1]) <= 0.01,
+                      "engine %d: pin edges %.2f and %.2f um differ" % (engine, boxes[buffer][1], boxes[table][1]))
+        top = max(boxes[table][3], boxes[buffer][3])
+        if previous_bottom is None:
+            checks.expect(abs(y1 - top - strip) <= 3.78, "band 0 ends %.1f um below the north edge" % (y1 - top))
+        else:
+            channel = previous_bottom - top
+            checks.expect(channel >= number(settings, "table_channel") - 0.01,
+                          "engine %d channel is %.1f um" % (engine - 1, channel))
+        previous_bottom = min(boxes[table][1], boxes[buffer][1])
+        west_strips.append(boxes[buffer][0] - x0)
+        east_strips.append(x1 - boxes[table][2])
+    if west_strips:
+        checks.expect(min(west_strips) >= number(settings, "west_strip") - 0.005,
+                      "west strip %.2f um, planned %.2f" % (min(west_strips), number(settings, "west_strip")))
+        checks.expect(EAST_STRIP[0] <= min(east_strips) and max(east_strips) <= EAST_STRIP[1],
+                      "east strip %.2f to %.2f um, planned %.0f to %.0f" % (min(east_strips), max(east_strips), *EAST_STRIP))
+        checks.expect(min(west_strips + east_strips) >= SMALLEST_BUFFER_GAP,
+                      "a strip is narrower than %.0f um" % SMALLEST_BUFFER_GAP)
+        print("bands: west strip %.2f um, east strip %.2f um, band gaps %s um" % (
+            min(west_strips), min(east_strips),
+            ", ".join("%.2f" % (boxes[roles["u_model_table"][e]][0] - boxes[roles["u_window_buffer"][e]][2]) for e in engines)))
+
+
+# TALL COLUMNS
+# The fallback: engines 0 and 1 as columns at the north edge, the planned gap
+# apart, and engine 2 turned over at the south-west corner, west of the
+# report RAM.
+def check_tall_columns(macros, boxes, roles, settings, checks, core):
+    x0, y0, x1, y1 = core
+    strip = number(settings, "edge_strip")
+    for engine in (0, 1, 2):
+        table, buffer = roles["u_model_table"].get(engine), roles["u_window_buffer"].get(engine)
+        if not checks.expect(table is not None and buffer is not None, "engine %d lacks a column macro" % engine):
+            return
+        north = engine < 2
+        checks.expect(macros[table][4] == ("N" if north else "FS"), "%s is %s" % (table, macros[table][4]))
+        checks.expect(macros[buffer][4] == ("FS" if north else "N"), "%s is %s" % (buffer, macros[buffer][4]))
+        edge = y1 - boxes[table][3] if north else boxes[table][1] - y0
+        checks.expect(abs(edge - strip) <= 3.0, "%s is %.1f um from its edge" % (table, edge))
+        channel = boxes[table][1] - boxes[buffer][3] if north else boxes[buffer][1] - boxes[table][3]
+        checks.expect(abs(channel - number(settings, "table_channel")) <= 4.0, "engine %d channel is %.1f um" % (engine, channel))
+    gap = boxes[roles["u_window_buffer"][1]][0] - boxes[roles["u_window_buffer"][0]][2]
+    checks.expect(gap >= SMALLEST_BUFFER_GAP - 0.005, "north window buffers are %.2f um apart" % gap)
+    ram = roles["u_ram"].get(None)
+    if ram:
+        checks.expect(boxes[roles["u_window_buffer"][2]][2] < boxes[ram][0], "engine 2 is not west of the report RAM")
+    print("tall columns: north buffer gap %.2f um" % gap)
+
+
 # The report RAM in MX at the south edge strip, its east channel from the
 # core's east edge.
 def check_report_ram(macros, boxes, roles, settings, checks, core):
@@ -338,6 +450,13 @@ def check_pins(layout, boxes, roles, settings, checks):
             checks.expect(side == "south", "pin %s is on the %s edge" % (name, side))
             if low:
                 checks.expect(x < low[0], "pin %s is not west of the report RAMs" % name)
+            if tall_columns(settings):
+                # In the gap between engine 2's column and the report RAM.
+                checks.expect(x > boxes[roles["u_window_buffer"][2]][2], "pin %s is not east of engine 2" % name)
+            if bands(settings) and base == "clk":
+                # At the foot of the west strip, west of every window buffer.
+                west = min(boxes[name][0] for name in roles["u_window_buffer"].values())
+                checks.expect(x < west - number(settings, "macro_halo"), "clk is not at the foot of the west strip")
         else:
             checks.misses.append("pin %s has no planned side" % name)
     print("pins: %d checked" % len(sides))

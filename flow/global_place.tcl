@@ -31,8 +31,27 @@ if {[info exists echo_register_region]} {
 
 # GLOBAL PLACEMENT
 # Timing-driven from the start, so that the scan stitcher orders flops by where
-# their logic wants them.
-global_placement -timing_driven -density $place_density
+# their logic wants them. A stepping that sets route_demand_target has the
+# placer swell cells until the estimated demand of the routes falls to that
+# share of their capacity, rather than to all of it.
+set placement_options {}
+if {[info exists route_demand_target]} { lappend placement_options -routability_target_rc_metric $route_demand_target }
+global_placement -timing_driven -density $place_density {*}$placement_options
+
+# A stepping that clears partial_blockages_after_global_placement uses its
+# partial blockages for global placement alone, so that legalization does not
+# push spare clusters out of them.
+if {[info exists partial_blockages_after_global_placement] && !$partial_blockages_after_global_placement} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "partial blockages: $removed removed after global placement"
+}
 
 # ECHO LINK PINS
 # The floorplan orders the echo pins before any register has a place, and in

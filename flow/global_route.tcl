@@ -52,7 +52,7 @@ connect_supplies
 # needs no reserve for speed there, while the horizontal routes past the window
 # buffers' corners need the tracks. The tracks are on the cells' grid, so the
 # upper layers keep most of theirs.
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 
@@ -61,7 +61,11 @@ set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 # after its last round and after each incremental update, so the report of an
 # earlier run goes first.
 file delete -force $report_dir/congestion.rpt
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# A stepping that sets route_without_timing routes every net by congestion
+# alone, so that no net keeps to its shortest way where the routes crowd.
+set route_options {}
+if {[info exists route_without_timing] && $route_without_timing} { lappend route_options -critical_nets_percentage 0 }
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$route_options
 
 # TIMING REPAIR
 # Routed clock nets move hold by some tenths of a nanosecond at the fast

@@ -41,6 +41,9 @@ set macro_strap_width 2.0
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 
+# ROUTING RESERVE
+set metal2_adjustment 0.65       ;# share of Metal2 that global routing leaves for pin escapes and speed
+
 # SCAN
 set scan_chains 8
 set chain_balance 0.10           ;# longest over shortest, less one
