@@ -8,6 +8,7 @@ CHECKS := build/checks
 CHECK_DEF ?= $(BUILD)/final/srr.def
 CHECK_NETLIST ?= $(BUILD)/final/srr.v
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_ASPECT ?= 1.6
 
 define own_check
 	$(2) > $(CHECKS)/$(1).log 2>&1 || failed=$$((failed + 1)); tail -1 $(CHECKS)/$(1).log;
@@ -18,7 +19,7 @@ own-checks:
 	@failed=0; \
 	$(call own_check,scan_shift,GATE_SIM='$(GATE_SIM)' checks/scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS)/scan_shift) \
 	$(call own_check,xcheck,GATE_SIM='$(GATE_SIM)' checks/xcheck.sh $(CHECK_NETLIST) $(CHECKS)/xcheck) \
-	$(call own_check,utilization,python3 checks/utilization.py --def $(CHECK_DEF)) \
+	$(call own_check,utilization,python3 checks/utilization.py --def $(CHECK_DEF) --aspect $(CHECK_ASPECT)) \
 	$(call own_check,spares,python3 checks/spares.py --def $(CHECK_DEF)) \
 	$(call own_check,clock_tree,CLOCK_DEF=$(CHECK_DEF) CLOCK_OUT=$(CHECKS)/clock_tree openroad -exit -no_splash checks/clock_tree.tcl) \
 	echo "own checks: $$failed of 5 failed"; \

@@ -11,14 +11,15 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 
 
-def outline_at(area, utilization, design):
-    # The core is sized as the floorplan sizes it, at 1.6:1 with its height in
-    # whole rows and its width in whole sites. The margins are the present ones.
+def outline_at(area, utilization, design, aspect):
+    # The core is sized as the floorplan sizes it, at the outline's ratio with
+    # its height in whole rows and its width in whole sites. The margins are the
+    # present ones.
     row_height = design.masters["CoreSite"].height
     site_width = design.masters["CoreSite"].width
-    rows = round(math.sqrt(area / utilization / ASPECT) / row_height)
+    rows = round(math.sqrt(area / utilization / aspect) / row_height)
     core_height = rows * row_height
-    core_width = round(core_height * ASPECT / site_width) * site_width
+    core_width = round(core_height * aspect / site_width) * site_width
     margin_x = (design.die[2] - design.die[0]) - (design.core[2] - design.core[0])
     margin_y = (design.die[3] - design.die[1]) - (design.core[3] - design.core[1])
     return core_width + margin_x, core_height + margin_y, area / (core_width * core_height)
@@ -27,7 +28,9 @@ def outline_at(area, utilization, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default="build/flow/final/srr.def")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="die width over height")
     args = parser.parse_args()
+    aspect = args.aspect
 
     design = layout.load(args.def_path)
 
@@ -53,14 +56,14 @@ def main():
     die_height = design.die[3] - design.die[1]
     utilization = (cell_area + macro_area) / core_area
     ratio = die_width / die_height
-    ratio_error = ratio / ASPECT - 1.0
+    ratio_error = ratio / aspect - 1.0
 
     print(f"standard cells {cells}, {cell_area:.0f} um2 ({fillers} fill, decap and tap cells left out)")
     print(f"macros {macros}, {macro_area:.0f} um2")
     print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, {core_area:.0f} um2, ratio {(x1 - x0) / (y1 - y0):.3f}")
     print(f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, ratio {ratio:.3f}")
 
-    width, height, reached = outline_at(cell_area + macro_area, TARGET, design)
+    width, height, reached = outline_at(cell_area + macro_area, TARGET, design, aspect)
     print(f"at {TARGET:.0%} the die would be {width:.2f} x {height:.2f} um, {width * height:.0f} um2 "
           f"({reached:.2%} after rounding to rows and sites)")
 
@@ -69,10 +72,10 @@ def main():
     if not LOW <= utilization <= HIGH:
         faults.append(f"utilization outside {LOW:.0%} to {HIGH:.0%}")
     if abs(ratio_error) > ASPECT_TOLERANCE:
-        faults.append(f"die ratio more than {ASPECT_TOLERANCE:.0%} from {ASPECT}:1")
+        faults.append(f"die ratio more than {ASPECT_TOLERANCE:.0%} from {aspect:g}:1")
     verdict = "FAIL" if faults else "PASS"
     print(f"utilization: {verdict}, {utilization:.2%} of the core (target {TARGET:.0%}, {LOW:.0%} to {HIGH:.0%}), "
-          f"die {ratio:.3f}:1 ({ratio_error:+.2%} from {ASPECT}:1)" + "".join(f"; {fault}" for fault in faults))
+          f"die {ratio:.3f}:1 ({ratio_error:+.2%} from {aspect:g}:1)" + "".join(f"; {fault}" for fault in faults))
     return 1 if faults else 0
 
 
