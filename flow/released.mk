@@ -2,7 +2,8 @@
 # The RTL of each release is synthesized with each of its designs' defines and
 # proved against the current RTL with the same defines: the base and the respin
 # of release 1.0, the compact stepping of release 1.1, the speed grade of
-# release 1.2 and the low-power stepping of release 1.3. A source file that a
+# release 1.2, the low-power stepping of release 1.3 and the merged-memory
+# derivative of release 1.4. A source file that a
 # released design shares with a later one may change only where the later
 # design's own define selects the change. Source files that came after a
 # release are left out of its synthesis.
@@ -12,23 +13,26 @@ RELEASE_1.0 := c753fb14cb9d3645e77a8f2521410fd407ffa7aa
 RELEASE_1.1 := 9e5e68860ecc3ab3dfba356a13373c29e1c68e2f
 RELEASE_1.2 := 80759a04b51f528d657c1eac257863539139caa9
 RELEASE_1.3 := c307b766da0b718a9ecd6fed8336fc6664f7fd23
+RELEASE_1.4 := 0aa9d2f80d4d67ad0eb58648b149aa754423a350
 RELEASED := build/released
-RELEASED_DESIGNS := base respin compact fast lp
+RELEASED_DESIGNS := base respin compact fast lp merged
 RELEASED_FROM_base := 1.0
 RELEASED_FROM_respin := 1.0
 RELEASED_FROM_compact := 1.1
 RELEASED_FROM_fast := 1.2
 RELEASED_FROM_lp := 1.3
+RELEASED_FROM_merged := 1.4
 RELEASED_DEFINES_base :=
 RELEASED_DEFINES_respin := SRR_TIME_CLAMP SRR_UPDATE_FLAG
 RELEASED_DEFINES_compact := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT
 RELEASED_DEFINES_fast := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_FAST
 RELEASED_DEFINES_lp := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_LOW_POWER
+RELEASED_DEFINES_merged := SRR_TIME_CLAMP SRR_UPDATE_FLAG SRR_COMPACT SRR_LOW_POWER SRR_MERGED_MEMORIES
 
 released-equiv: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/passed)
 
 .SECONDARY: $(foreach design,$(RELEASED_DESIGNS),$(RELEASED)/$(design)/synth/srr.v) \
-  $(foreach release,1.0 1.1 1.2 1.3,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
+  $(foreach release,1.0 1.1 1.2 1.3 1.4,$(RELEASED)/$(release)/rtl.sum $(RELEASED)/$(release)/rtl/srr.sv)
 
 $(RELEASED)/%/rtl.sum: FORCE
 	@mkdir -p $(@D)
