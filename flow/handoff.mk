@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from its final folder into
 # build/handoff/REVISION and read back by the tools that will use them. The
-# respin, the compact stepping, the speed grade, the low-power stepping and the
-# merged-memory derivative join the list once their final databases exist. The final folders are not
+# respin, the compact stepping, the speed grade, the low-power stepping, the
+# merged-memory derivative and the tall-outline derivative join the list once
+# their final databases exist. The final folders are not
 # prerequisites, so that a hand-off never starts the layout flow, and the views
 # follow them through a sum of their database and GDS.
 .PHONY: handoff handoff-bad-arc
@@ -14,6 +15,7 @@ HANDOFF_FINAL_compact := build/compact/final
 HANDOFF_FINAL_fast := build/fast/final
 HANDOFF_FINAL_lp := build/lp/final
 HANDOFF_FINAL_merged := build/merged/final
+HANDOFF_FINAL_tall := build/tall/final
 # The constraints take each design's period and update-stage rule from its
 # revision.
 HANDOFF_ENV_respin := SRR_REVISION=respin
@@ -21,10 +23,12 @@ HANDOFF_ENV_compact := SRR_REVISION=compact
 HANDOFF_ENV_fast := SRR_REVISION=fast
 HANDOFF_ENV_lp := SRR_REVISION=lp
 HANDOFF_ENV_merged := SRR_REVISION=merged FLOW_STEPPING=merged
-REVISIONS ?= base $(foreach revision,respin compact fast lp merged,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
+HANDOFF_ENV_tall := SRR_REVISION=tall FLOW_STEPPING=tall
+REVISIONS ?= base $(foreach revision,respin compact fast lp merged tall,$(if $(wildcard $(HANDOFF_FINAL_$(revision))/srr.odb),$(revision)))
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_COMMON := flow/handoff/common.tcl flow/settings.tcl
+HANDOFF_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 handoff: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/passed)
 
@@ -64,9 +68,9 @@ $$($(1)_dir)/srr.lef $$($(1)_dir)/srr.v $$($(1)_dir)/srr_power.v $$($(1)_dir)/bl
 $$($(1)_dir)/srr_%.sdc: $$($(1)_dir)/constraints/%.sdc $$($(1)_dir)/final.sum flow/handoff/constraints.tcl $(HANDOFF_COMMON)
 	$$(call handoff_step,$$($(1)_dir)/constraints_$$*,$$($(1)_env) HANDOFF_MODE=$$* $(LAYOUT) flow/handoff/constraints.tcl)
 
-# One layout session for each corner.
+# One layout session for each corner, which extracts as sign-off does.
 $$($(1)_dir)/srr_%.lib $$($(1)_dir)/srr_%.spef $$($(1)_dir)/checks/block_%.txt: \
-    $$($(1)_dir)/srr_func.sdc $$($(1)_dir)/final.sum flow/handoff/timing.tcl $(HANDOFF_COMMON)
+    $$($(1)_dir)/srr_func.sdc $$($(1)_dir)/final.sum flow/handoff/timing.tcl $(HANDOFF_RULES) $(HANDOFF_COMMON)
 	$$(call handoff_step,$$($(1)_dir)/timing_$$*,$$($(1)_env) HANDOFF_CORNER=$$* $(LAYOUT) flow/handoff/timing.tcl)
 
 # Register arrivals and SRAM clock lead on the views, at both sign-off corners.

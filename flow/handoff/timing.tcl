@@ -8,11 +8,37 @@ load_corner $corner
 read_db $::env(HANDOFF_FINAL)/$design.odb
 
 # PARASITICS
-# The platform's rules hold one model, so this is the same nominal extraction
-# at every corner.
+# The flow's layer RC settings leave a tenth of the technology LEF's cut
+# resistance in the database. The LEF's values are set back before extraction,
+# as sign-off does.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+
+# One extraction with the kit's pattern rules, as sign-off extracts, whose
+# corners differ only in capacitance: 0.88 of it at fast, 1.12 at slow. The
+# SPEF carries the factor in its capacitance unit, as sign-off's does.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
+extract_parasitics -ext_model_file $rules
+set spef $handoff_dir/${design}_$corner.spef
+write_spef $spef.raw
+set input [open $spef.raw]
+set output [open $spef w]
+set units 0
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $capacitance_scale PF"
+    incr units
+  }
+  puts $output $line
+}
+close $input
+close $output
+file delete $spef.raw
+if {$units != 1} { error "$units capacitance unit lines in the extracted SPEF, 1 expected" }
 read_spef $handoff_dir/${design}_$corner.spef
 
 # TIMING MODEL
@@ -62,4 +88,4 @@ foreach {name direction kind patterns} $port_groups {
   }
 }
 close $file
-puts "timing $corner: model, SPEF and block slack written"
+puts "timing $corner: model, SPEF from [file tail $rules] at $capacitance_scale of its capacitance and block slack written"
