@@ -29,7 +29,14 @@ antenna-strict: build/antenna/merged/passed
 build/antenna/merged/antenna.lyrdb: $(MERGED)/final/srr.gds
 
 # SOLVER STAGES
-merged-stages: $(MERGED)/reports/solver_stages_6_place.txt $(MERGED)/reports/solver_stages_8_global_route.txt
+merged-stages: $(MERGED)/reports/solver_stages_6_place.txt $(MERGED)/reports/solver_stages_8_global_route.txt \
+  $(MERGED)/reports/solver_stages_final.txt
+
+$(MERGED)/reports/solver_stages_final.txt: $(MERGED)/final/srr.odb flow/report_stages.tcl
+	@mkdir -p $(@D)
+	REPORT_STAGE=final FLOW_DIR=$(MERGED) FLOW_STEPPING=merged SRR_REVISION=merged \
+	  $(LAYOUT) flow/report_stages.tcl > $(MERGED)/report_stages_final.log 2>&1 || { tail -20 $(MERGED)/report_stages_final.log; exit 1; }
+	@cat $@
 
 $(MERGED)/reports/solver_stages_%.txt: $(MERGED)/%.odb flow/report_stages.tcl
 	@mkdir -p $(@D)

@@ -8,11 +8,17 @@ set stage $::env(REPORT_STAGE)
 if {$stage ne "6_place"} {
   set ::clock_tree_built 1
 }
-read_stage $stage
-if {$stage in {8_global_route 9_detail_route}} {
-  estimate_parasitics -global_routing
+# The final layout is timed with its own extraction.
+if {$stage eq "final"} {
+  read_stage final/srr
+  read_spef $flow_dir/final/srr.spef
 } else {
-  estimate_parasitics -placement
+  read_stage $stage
+  if {$stage in {8_global_route 9_detail_route}} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set groups {

@@ -43,7 +43,14 @@ antenna-strict: build/antenna/tall/passed
 build/antenna/tall/antenna.lyrdb: $(TALL)/final/srr.gds
 
 # SOLVER STAGES
-tall-stages: $(TALL)/reports/solver_stages_6_place.txt $(TALL)/reports/solver_stages_8_global_route.txt
+tall-stages: $(TALL)/reports/solver_stages_6_place.txt $(TALL)/reports/solver_stages_8_global_route.txt \
+  $(TALL)/reports/solver_stages_final.txt
+
+$(TALL)/reports/solver_stages_final.txt: $(TALL)/final/srr.odb flow/report_stages.tcl
+	@mkdir -p $(@D)
+	REPORT_STAGE=final FLOW_DIR=$(TALL) FLOW_STEPPING=tall SRR_REVISION=tall \
+	  $(LAYOUT) flow/report_stages.tcl > $(TALL)/report_stages_final.log 2>&1 || { tail -20 $(TALL)/report_stages_final.log; exit 1; }
+	@cat $@
 
 $(TALL)/reports/solver_stages_%.txt: $(TALL)/%.odb flow/report_stages.tcl
 	@mkdir -p $(@D)
