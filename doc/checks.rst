@@ -263,3 +263,33 @@ checks and measurements serve the derivative and release 1.4:
   the low-power stepping's defines, equal to the current RTL, and ``make
   released-builds-check`` holds the stepping's netlist and DEF. Source files
   added after a release are left out of that release's synthesis.
+
+Tall-outline derivative
+-----------------------
+
+``make own-checks`` runs on the derivative with its own DEF, netlist and scan
+chains (``TALL_CHECKS`` in ``flow/tall.mk``). The utilization check takes the
+outline's ratio as an argument (``CHECK_ASPECT``, 0.625 here, 1.6 for the
+other designs) and judges the die within 1% of it. These checks and
+measurements serve the derivative and release 1.5:
+
+* ``make tall-synth-digest`` compares the SHA-256 of the derivative's
+  synthesized netlist with the merged-memory derivative's and fails unless
+  they are equal. ``make tall-synth-digest-bad`` changes one cell name in a
+  copy and passes only when the comparison fails. It runs in CI
+  (``ci-equiv``) and in ``make signoff``.
+* ``flow/check_floorplan.py`` with ``flow/tall.tcl`` checks the 1:1.6 core
+  within a site and a row, the portrait die, the bands (or the fallback
+  columns), the strip widths, the report RAM and every pin side, with ``clk``
+  at the foot of the west strip. ``make tall-floorplan-bad`` turns engine 1's
+  model table to MX and moves ``clk`` under the report RAM in a copy of the
+  placed DEF, and passes only when the check reports both.
+* ``make tall-stages``, ``make tall-gates`` and ``make tall-queue-paths``
+  report the solve loop's stage slack (also on the final layout with its own
+  extraction, as ``make merged-stages`` now does), the clock gates' enable
+  slack and the report RAM's paths. They are measurements and judge nothing.
+* ``signoff/srr_merged_idle.toml`` and ``signoff/srr_tall_idle.toml`` take the
+  power with no echoes from the last 2.5 us of the workload run, with
+  ``--only power``; they bound nothing beyond the designs' own limits.
+* ``make released-equiv`` also proves the RTL of release 1.4, synthesized with
+  the merged-memory derivative's defines, equal to the current RTL.

@@ -17,7 +17,9 @@ layout had been written, not before, so its fixes went into the plan's wording
 and were checked against the RTL as it stood. The merged-memory derivative's
 section had one review before its RTL (MD-1 and MD-2, with the minor items in
 MD-3), and MD-4 was found while the host side's read rule was worked through
-cycle by cycle ahead of the RTL. Each
+cycle by cycle ahead of the RTL. The tall-outline derivative's section had one
+review (TD-1 and the minor items that the section carries), and TD-2 to TD-4
+were found while its layout and hand-off were built. Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -326,3 +328,27 @@ whether that cover exists and passes at the commit named in the README.
      - The capture register keeps its report until the skid or the port register takes it, so the host side has three places for the two reports held and the one in flight. A read is issued only while at most two are held or in flight, and an assertion states that a high word never arrives at a full capture register.
      - The report queue's unit testbench with random ``rpt_ready`` and the link's rate with ``rpt_ready`` high, and the bench's report-link runs on the derivative.
      - passes
+   * - TD-1
+     - The constraints set the period, the clock gates' 0.4 ns lead and the drop of the 5.30 ns update reserve by revision name and know only base, respin, compact, fast, lp and merged. With ``SRR_REVISION=tall`` every tool stops on the period table; with only the period added, the gate enables lose their lead and the clamped update stage is held to 5.30 ns, so the netlist cannot equal the merged-memory derivative's.
+     - serious
+     - The constraints treat ``tall`` exactly as ``merged`` in all three places, and the sign-off configuration passes ``SRR_REVISION=tall``.
+     - The synthesized netlist's digest equal to the merged-memory derivative's (``make tall-synth-digest``, seen to fail on a netlist changed in one byte) and the released designs' digests unchanged (``make released-builds-check``).
+     - passes
+   * - TD-2
+     - The 3.68 um between a band's window buffer and model table, 3.89 um on the site grid, holds a few vertical tracks between two macros that block Metal1 to Metal4. Global route took it for a way across the band row and ended 24 gcell edges over capacity along it.
+     - serious
+     - The gap is closed to routing below Metal5 by obstructions over it.
+     - The derivative's global route report with no edge over capacity.
+     - passes
+   * - TD-3
+     - The section counts about 350 signals across a band row. The first layouts crossed band 1 with 250 to 420 nets, mostly the engines' sums on their way to the solver's first stage, and they turned round the ends of the pin edge, where global route stayed one or two tracks over on Metal2.
+     - serious
+     - Cells are held to 30% at the ends of each band's pin edge in global placement, placement aims at 80% of the route capacity, Metal2 keeps a reserve of 0.5 instead of 0.65, and the first global route goes by congestion alone (``flow/tall.tcl``). The fallback columns were built and judged on the same terms and did worse.
+     - The derivative's global route report with no edge over capacity, and the runs in its run record.
+     - passes
+   * - TD-4
+     - The hand-off paragraph says sign-off extracts each corner with the kit's minimum, nominal and maximum rules. Sign-off extracts once with the kit's pattern rules and scales capacitance to 0.88 and 1.12 at fast and slow. The kit's corner rules give about 2.5 times the capacitance, and every design then misses setup at the slow corner by 4 to 6 ns.
+     - serious
+     - The views' SPEFs are extracted as sign-off extracts, one per corner, and the disagreement between the kit's two sets of rules stays an open item in the integration notes.
+     - ``make handoff`` on seven designs, each corner's views read with their own SPEF.
+     - open

@@ -338,3 +338,49 @@ planned die of 2052.48 x 1292.76 um:
 The signed-off layout has 51.92% utilization. The spare margin is 25 um
 instead of 15, because a cluster's cells start 20 um west of its site, and the
 spare plan is checked on 5 um samples (``runs/merged.rst``).
+
+Tall-outline derivative
+-----------------------
+
+The derivative has the merged-memory derivative's seven macros in a 1:1.6
+outline, placed by ``flow/floorplan_tall.tcl``, which finds each macro by its
+master and instance name. Each engine is a band across the core: its window
+buffer 150.24 um from the core's west edge and its model table 3.89 um east of
+it (3.68 um rounded up to the site grid), both R0 with their pin edges on one
+row boundary, facing the engine channel below. Band 0's tallest macro ends
+18.9 um below the north edge, and each band below starts 400 um under the pin
+edge of the one before. The band row is 840.27 um wide, which leaves a west
+strip of 150.24 um and an east strip of 275.52 um. The report RAM stands
+40 um west of the core's east edge and 18.9 um above its south edge (MX, pins
+up), with the report link pins beside it on the east edge.
+
+Every route between the bands passes a band row in one of the strips. The
+3.89 um gap inside each band row is closed to routing below Metal5, since
+global route took it for a way across the row and overflowed along it. Cells
+are held to 30% within 60 um of the ends of each pin edge during global
+placement, where the channel's routes turn into the strips. ``clk`` stands at
+the foot of the west strip (x = 130.08 um), so the clock trunk rises through
+the strip; ``rst_n`` and the scan pins stand on the south edge west of the
+report RAM. The echo registers keep their region beside the west pins, and
+the farthest stands 80.8 um from its pin.
+
+The outline was derived from the derivative's first routed layout, on the
+planned die of 1281.60 x 2041.20 um:
+
+- Cells and macros take 864,126 + 471,677 = 1,335,803 um2, so a core at 52%
+  needs 2,568,852 um2.
+- At 1:1.6 that is a height of 2027.4 um, rounded to 536 rows (2026.08 um),
+  and a width of 1266.24 um on the site grid.
+- With the core 10.08 um and 11.34 um inside the die, the die is
+  1286.40 x 2048.76 um (2,635,525 um2, against the goal of 2,700,000 um2).
+
+The signed-off layout has 52.05% utilization. The floorplan check holds the
+core to 1:1.6 within one site of width and one row of height, the die to
+portrait, each band's macros to R0 with their pin edges level and the planned
+gap apart, band 0 to the north edge strip and each band the channel below the
+one before, the west strip to 150 um or more and the east strip to 250 to
+290 um, the report RAM to its place, and ``clk`` to the foot of the west strip.
+``make tall-floorplan-bad`` turns one model table over and moves ``clk`` under
+the report RAM, and the check fails on both. The fallback columns stay in the
+script and the check (``tall_arrangement columns``); the choice between them
+is in ``runs/tall.rst``.

@@ -8,12 +8,14 @@ made and checked. The ports and link protocols are in ``doc/interface.rst``.
 
 The block has two revisions with the same ports and pins, the base and its
 metal-only respin (``doc/interface.rst``, section Revisions). The compact
-stepping, a full-mask stepping with its own outline, is in the last section. Unless a run is
-named, the figures come from one ``make handoff`` of both revisions on their
-final layouts, which were built from commit 1e5b69f (``build/flow/final`` and
-``build/respin/final``, not rebuilt for these notes). The hand-off took 3 min
-31 s for the base and 3 min 39 s for the respin. Where a table gives one
-figure, both revisions gave it.
+stepping, the speed grade, the low-power stepping, the merged-memory derivative
+and the tall-outline derivative are full-mask designs with outlines of their
+own, each in a section of its own at the end. Unless a run is named, the
+figures come from one ``make -j6 handoff`` of all seven designs with the
+hand-off scripts of commit 58f6bdf. The final layouts that it reads were not rebuilt
+for these notes. Those of the base and the respin were built from commit
+1e5b69f (``build/flow/final`` and ``build/respin/final``). Where a table gives
+one figure, both revisions gave it.
 
 Pins and edges
 --------------
@@ -52,8 +54,8 @@ Clocks
 =============  ======  ============  ===========  ===================================
 Clock          Pin     func period   shift        Register arrival, slow / fast
 =============  ======  ============  ===========  ===================================
-``clk``        south   7.30 ns       40 ns        1.809 to 1.996 / 0.804 to 0.869 ns
-``host_clk``   east    10.0 ns       40 ns        2.007 to 2.022 / 0.877 to 0.892 ns
+``clk``        south   7.30 ns       40 ns        1.931 to 2.119 / 0.839 to 0.917 ns
+``host_clk``   east    10.0 ns       40 ns        2.055 to 2.078 / 0.899 to 0.922 ns
 =============  ======  ============  ===========  ===================================
 
 The two clocks are asynchronous in ``func``. Every crossing passes through a
@@ -62,28 +64,30 @@ them. In ``shift`` the tester drives both at 25 MHz in phase.
 
 The register arrivals are those of the hand-off views
 (``checks/clocks_slow.txt`` and ``clocks_fast.txt``), with 8,204 registers on
-``clk`` and 247 on ``host_clk``. The views carry no driving cell on the clock
-pins, so they lie about 0.08 ns below the flow's finish report at the slow
-corner.
+``clk`` and 247 on ``host_clk``. Each is the mean of the register's early and
+late arrival, with no driving cell on the clock pins. The mean over the
+registers is 2.034 ns on ``clk`` and 2.066 ns on ``host_clk`` at the slow
+corner, and 0.879 and 0.912 ns at the fast corner.
 
 The clock tree inside the block clocks each SRAM clock pin about 0.6 ns ahead of
-the mean arrival at its registers. The read data of the SRAMs takes 5.0 to
-5.4 ns into a flop beside the macro, and the lead moves slack from the write
-side to the read side (see the comments of ``constraints/func.sdc``). The lead
-is built by the clock-tree stage with delay cells at the root of each register
-tree. On the hand-off views it measured 0.467 to 0.606 ns on ``clk`` (0.605 in
-the respin) and 0.536 to 0.637 ns on ``host_clk`` at the slow corner, and 0.216
-to 0.260 ns and 0.245 to 0.288 ns at the fast corner. The lead stays inside the block, and the top
-balances its tree to the block's clock pins. The timing views carry the
-insertion delay of the block as
+the mean arrival at its registers at the slow corner. The read data of the
+SRAMs takes 5.0 to 5.4 ns into a flop beside the macro, and the lead moves
+slack from the write side to the read side (see the comments of
+``constraints/func.sdc``). The lead is built by the clock-tree stage with delay
+cells at the root of each register tree. On the hand-off views it measures
+0.553 to 0.656 ns on ``clk`` and 0.567 to 0.668 ns on ``host_clk`` at the slow
+corner, and 0.254 to 0.296 ns and 0.268 to 0.311 ns at the fast corner, the
+same in the respin. The lead stays inside the block, and the top balances its
+tree to the block's clock pins. The timing views carry the insertion delay of
+the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, with the SRAM pins as the
 earliest sinks:
 
 =============  ====================  ====================  ====================
 Clock          slow                  typ                   fast
 =============  ====================  ====================  ====================
-``clk``        1.303 to 2.021 ns     0.839 to 1.302 ns     0.576 to 0.885 ns
-``host_clk``   1.374 to 2.039 ns     0.868 to 1.310 ns     0.596 to 0.903 ns
+``clk``        1.371 to 2.144 ns     0.859 to 1.377 ns     0.578 to 0.940 ns
+``host_clk``   1.393 to 2.182 ns     0.877 to 1.399 ns     0.599 to 0.960 ns
 =============  ====================  ====================  ====================
 
 These are the values at a zero input slew, and they grow with the slew that the
@@ -101,8 +105,8 @@ starts later by that pin's arrival:
 =============  ==================================================  =============  =============  =============
 Clock          Reference pin                                       slow           typ            fast
 =============  ==================================================  =============  =============  =============
-``clk``        ``u_engine[1].u_unit.slope_word[6]$_DFF_P_/CLK``    1.795 / 2.034  1.155 / 1.315  0.784 / 0.896
-``host_clk``   ``u_report_queue.skid_data[32]$_DFFE_PP0P_/CLK``    1.892 / 2.128  1.209 / 1.365  0.829 / 0.939
+``clk``        ``u_engine[1].u_unit.slope_word[6]$_DFF_P_/CLK``    1.917 / 2.171  1.221 / 1.391  0.821 / 0.941
+``host_clk``   ``u_report_queue.skid_data[32]$_DFFE_PP0P_/CLK``    1.936 / 2.179  1.237 / 1.397  0.849 / 0.963
 =============  ==================================================  =============  =============  =============
 
 The arrivals are early / late in ns, with the 5% derates of the constraints.
@@ -156,6 +160,13 @@ tester changes ``scan_in`` at the mean clock arrival. ``scan_en`` has a buffer
 tree of its own. No chain ends on the first stage of a synchronizer. In
 ``func`` both scan controls must be held at 0.
 
+With ``scan_mode`` high, ``rst_n`` goes straight to the ``D`` pin of the core
+reset synchronizer's first stage (``u_core_reset.stage[0]``), and that path is
+timed only in ``shift``. In ``shift`` the top must bring ``rst_n`` to the block
+through at least one cell, a buffer no stronger than ``sg13g2_buf_4``, because
+the path has too little hold margin for an ideal edge on the tall-outline
+derivative (section Flat timing).
+
 Power
 -----
 
@@ -180,35 +191,41 @@ its feed points. The hand-off does not check the feed.
 Views
 -----
 
-``make handoff`` writes each revision's views into ``build/handoff/REVISION``
-and reads every view back with a tool that will use it. Any view that cannot be
-written or read, any failed comparison, a missing file or a report line that the
-scripts cannot read fails the target. The final folder is ``build/flow/final``
-for the base and ``build/respin/final`` for the respin. The final folders are
-only read, and the target fails if either changed during the run.
-``make handoff REVISIONS=base`` makes the base alone. The respin's views are
-made with ``SRR_REVISION=respin``, so its constraints time the solver's update
-stage to the period instead of the base's 5.30 ns bound
-(``constraints/func.sdc``). Its ``srr_func.sdc`` therefore has one
-``set_max_delay`` fewer than the base's.
+``make handoff`` writes and reads back the views of seven designs (base,
+respin, compact, fast, lp, merged and tall), each into
+``build/handoff/DESIGN``, and takes about 5.5 minutes with ``-j6``. A design
+other than the base joins the list once its final database exists. Every view
+is read back with a tool that will use it. Any view that cannot be written or
+read, any failed comparison, a missing file or a report line that the scripts
+cannot read fails the target. The final folder is ``build/flow/final`` for the
+base and ``build/respin/final`` for the respin, and each other design names its
+own in its section. The final folders are only read, and the target fails if
+one changed during the run. ``make handoff REVISIONS=base`` makes the base
+alone. The respin's views are made with ``SRR_REVISION=respin``, so its
+constraints time the solver's update stage to the period instead of the base's
+5.30 ns bound (``constraints/func.sdc``). Its ``srr_func.sdc`` therefore has
+one ``set_max_delay`` fewer than the base's.
 
 =============================  =====================================  ============================================
 View                           Made by                                Read back by
 =============================  =====================================  ============================================
-``srr.gds``                    copy of the final GDS                  KLayout: one top cell ``srr``, the die size
+``srr.gds``                    copy of the final GDS                  GDS reader: one top cell ``srr``, the die
+                                                                      size
 ``srr.lef``                    ``write_abstract_lef``                 a fresh layout session: size, pins and their
                                                                       directions equal to the block's
-``srr_{slow,typ,fast}.lib``    ``write_timing_model``, one layout     sta: cell ``srr`` with every port and the
-                               session for each corner                arcs that its port group needs, and the
-                                                                      comparison below
-``srr.v``                      ``write_verilog``                      sta: linked with the kit's Liberty at each
-                                                                      corner
-``srr_power.v``                ``write_verilog -include_pwr_gnd``     sta: linked, and every cell counted on
-                                                                      ``VDD`` and ``VSS``
-``srr_{slow,typ,fast}.spef``   ``extract_parasitics``, in the         sta: read onto ``srr.v``, every net with a
-                               corner's session                       load annotated
-``srr_{func,shift}.sdc``       ``write_sdc`` of the mode's            sta: read onto ``srr.v`` with each SPEF,
-                               constraints on the routed design,      ``check_setup`` clean
+``srr_{slow,typ,fast}.lib``    ``write_timing_model``, one layout     timing tool: cell ``srr`` with every port
+                               session for each corner, on that       and the arcs that its port group needs, and
+                               corner's SPEF                          the comparison below
+``srr.v``                      ``write_verilog``                      timing tool: linked with the kit's Liberty
+                                                                      at each corner
+``srr_power.v``                ``write_verilog -include_pwr_gnd``     timing tool: linked, and every cell counted
+                                                                      on ``VDD`` and ``VSS``
+``srr_{slow,typ,fast}.spef``   ``extract_parasitics`` with the        timing tool: read onto ``srr.v``, every net
+                               kit's pattern rules, capacitance       with a load annotated
+                               scaled for the corner, in the
+                               corner's session
+``srr_{func,shift}.sdc``       ``write_sdc`` of the mode's            timing tool: read onto ``srr.v`` with each
+                               constraints on the routed design,      SPEF, ``check_setup`` clean
                                clocks propagated
 =============================  =====================================  ============================================
 
@@ -216,8 +233,9 @@ Timing views are written from copies of the constraints without
 ``set_driving_cell``, which would count the driving cell of the clock port into
 every arc. Each corner's model is written in a layout session with only that
 corner loaded, because with several corners loaded the fast model takes the
-slow corner's clock-to-output and hides hold misses at the top. The models are
-written from the ``func`` constraints. ``scan_en`` and ``scan_mode`` are
+slow corner's clock-to-output and hides hold misses at the top. That session
+extracts the corner's SPEF and reads it before the model is written. The models
+are written from the ``func`` constraints. ``scan_en`` and ``scan_mode`` are
 constant there, so they have pins but no arcs.
 
 Kit Liberty by corner:
@@ -232,12 +250,53 @@ fast    ``sg13g2_stdcell_fast_1p32V_m40C``   ``RM_IHPSG13_*_fast_1p32V_m55C``
 
 The fast SRAM views are characterized at -55 C, the cells at -40 C.
 
-The platform's extraction rules (``rcx_patterns.rules`` of the ihp-sg13g2
-platform) hold a single model, a nominal one fitted to correlation designs,
-with no minimum or maximum corner. Each corner's SPEF is therefore the same
-nominal extraction. In this run the three files of each revision differed only
-in the order of a few entries and the last digit of a few capacitances, which
-come out of a threaded extraction in a different order. A top that needs RC corners must scale the wires itself.
+Extraction
+~~~~~~~~~~
+
+The SPEFs are extracted as sign-off extracts. Each corner's session runs one
+extraction with the kit's pattern rules
+(``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``,
+the file behind the flow platform's ``rcx_patterns.rules``) and writes the
+corner's capacitance scale into the ``*C_UNIT`` line of the SPEF header, as
+sign-off's SPEFs carry it:
+
+======  ====================  ===========================
+Corner  ``*C_UNIT``           Total net capacitance, base
+======  ====================  ===========================
+slow    1.12 PF               529.0 pF
+typ     1 PF                  472.3 pF
+fast    0.88 PF               415.6 pF
+======  ====================  ===========================
+
+Before extraction the cut layers are given sign-off's resistances, those of
+the technology LEF (``Cont`` 22.0 ohm, ``Via1`` to ``Via4`` 20.0 ohm,
+``TopVia1`` 4.0 ohm and ``TopVia2`` 2.2 ohm). The flow's layer RC settings
+leave a tenth of these values in the routed database.
+
+Kit rule files
+~~~~~~~~~~~~~~
+
+The kit also ships rules for each corner (``ihp-sg13g2.min.magic.rules``,
+``nom`` and ``max`` in the same folder). In a probe run of the hand-off they
+loaded and gave different parasitics at each corner, the minimum and maximum
+at about 0.88 and 1.12 of the nominal. Their nominal, however, has about 2.5
+times the capacitance of the pattern rules:
+
+================================  ===========================
+Rules                             Total net capacitance, base
+================================  ===========================
+``IHP_rcx_patterns.rules``        472.3 pF
+``ihp-sg13g2.min.magic.rules``    1,038.6 pF
+``ihp-sg13g2.nom.magic.rules``    1,177.2 pF
+``ihp-sg13g2.max.magic.rules``    1,313.1 pF
+================================  ===========================
+
+Most of the difference is coupling between neighbouring wires, 3.7 times as
+much, against 1.4 times as much capacitance to ground. With those rules every
+design missed setup at the slow corner by 4.1 to 6.0 ns (the base by
+4.056 ns), where sign-off passes. The views therefore follow sign-off's
+extraction. Which rules are closer to silicon is not settled here, and it is an
+open item (section Open items).
 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
@@ -259,27 +318,71 @@ SDC                      ``check_setup`` clean for both modes at every corner
 =======================  ==========================================================
 
 The kit's cell Liberty has no supply pins, and the SRAM Liberty names its
-supplies without the LEF's ``!``, so sta cannot see the supply connections. The
-power netlist check counts them in the netlist instead.
+supplies without the LEF's ``!``, so the timing tool cannot see the supply
+connections. The power netlist check counts them in the netlist instead.
 
-The netlist, SPEF and SDC together give this flat timing in sta, worst setup
-/ hold slack in ns:
+Flat timing
+~~~~~~~~~~~
+
+The netlist, the SDC and each corner's own SPEF together give this flat timing
+in the timing tool (``check_netlist.tcl``), worst setup / hold slack in ns,
+for all seven designs:
 
 ========  ======  =================  =================
-Revision  Corner  func               shift
+Design    Corner  func               shift
 ========  ======  =================  =================
-base      slow    +0.755 / +0.227    +18.141 / +0.138
-base      typ     +1.460 / +0.133    +18.698 / +0.068
-base      fast    +1.758 / +0.077    +19.030 / +0.016
-respin    slow    +0.755 / +0.102    +18.138 / +0.102
-respin    typ     +1.460 / +0.133    +18.695 / +0.068
-respin    fast    +1.758 / +0.077    +19.028 / +0.016
+base      slow    +0.593 / +0.233    +17.972 / +0.202
+base      typ     +1.449 / +0.131    +18.636 / +0.104
+base      fast    +1.755 / +0.078    +19.022 / +0.033
+respin    slow    +0.593 / +0.232    +17.967 / +0.202
+respin    typ     +1.449 / +0.130    +18.633 / +0.104
+respin    fast    +1.755 / +0.078    +19.019 / +0.033
+compact   slow    +0.204 / +0.223    +18.497 / +0.199
+compact   typ     +1.499 / +0.148    +18.968 / +0.105
+compact   fast    +1.780 / +0.071    +19.230 / +0.049
+fast      slow    +0.074 / +0.224    +18.050 / +0.224
+fast      typ     +0.936 / +0.156    +18.714 / +0.101
+fast      fast    +1.198 / +0.077    +19.084 / +0.037
+lp        slow    +0.399 / +0.248    +18.532 / +0.237
+lp        typ     +1.471 / +0.140    +18.932 / +0.109
+lp        fast    +1.776 / +0.078    +19.162 / +0.034
+merged    slow    +0.372 / +0.120    +18.303 / +0.120
+merged    typ     +1.464 / +0.087    +18.858 / +0.087
+merged    fast    +1.747 / +0.055    +19.164 / +0.055
+tall      slow    +0.332 / +0.267    +18.284 / +0.096
+tall      typ     +1.458 / +0.136    +18.760 / +0.024
+tall      fast    +1.739 / +0.062    +19.047 / -0.026
 ========  ======  =================  =================
 
-The respin's worst hold at the slow corner is the queue's data pin for report
+Every design meets setup at every corner. The least margin is at the slow
+corner, from +0.074 ns for the speed grade to +0.593 ns for the base and the
+respin.
+
+The top times hold on the fast views, so the fast-corner hold is what the
+integrator will see: +0.055 to +0.078 ns in ``func``, and +0.033 to +0.055 ns
+in ``shift`` for every design but the tall-outline derivative. That derivative
+misses hold in ``shift`` at the fast corner by 0.026 ns, from ``rst_n`` to
+``u_core_reset.stage[0]``, the ``D`` pin of the first stage of the core reset
+synchronizer. That path is timed in ``shift`` only, where the tester drives
+``rst_n``. Sign-off, whose shift constraints drive every input through
+``sg13g2_buf_4``, reads +0.016 ns on the same path
+(``hold/shift/fast_1p32V_m40C``). The views have no driving cell, so the input
+edge there is ideal. The next worst endpoints of the derivative in ``shift`` at
+the fast corner are the first stages of the read pointer synchronizer
+(``u_report_queue.u_sync_read_gray.stage1[*]``) at +0.01 ns and the scan input
+of a spare flop at +0.02 ns.
+
+The flow repairs hold with the ``func`` constraints only, where the resets'
+hold is not timed, so the layout leaves this path as it is. The top therefore
+drives ``rst_n`` through a cell in ``shift`` (section Scan), and the path is an
+open item.
+
+With the earlier views, which had one nominal extraction at every corner, the
+respin's worst hold at the slow corner was the queue's data pin for report
 bit 63 (``u_report_queue.u_ram_high.u_sram/A_DIN[31]``), which its flag flop
-now drives. We timed the solver's update stage once more on the same views in
-sta at the slow corner, ``func`` mode, outside the hand-off target:
+now drives (+0.102 ns, against +0.227 ns in the base). We timed the solver's
+update stage once more on those views in the timing tool at the slow corner,
+``func`` mode, outside the hand-off target:
 
 =================================  =======================  =========
 Path                               Limit                    Slack
@@ -299,16 +402,16 @@ Liberty against the block
 For each port group we compare the worst slack that the block has at the port
 budgets with the slack that its model gives for the same budgets. The block
 side is timed in the corner's layout session, on the routed database with the
-corner's SPEF and ``srr_func.sdc``. The model side is timed in sta, with the
-model as the only cell of a wrapper, clocks propagated, and the same clocks,
-derates, loads and budgets. Each budget on a reference pin becomes a delay from
-the clock port there, with the pin's arrival at that corner from the table
-above.
+corner's SPEF and ``srr_func.sdc``. The model side is timed in the timing
+tool, with the model as the only cell of a wrapper, clocks propagated, and the
+same clocks, derates, loads and budgets. Each budget on a reference pin
+becomes a delay from the clock port there, with the pin's arrival at that
+corner from the table above.
 
 A model cannot carry clock pessimism removal across its clock pin, so the block
 is compared with pessimism removal turned off. Its sign-off slack is higher by
 that credit, which the top loses when it times the block through the model (up
-to 0.220 ns on the report outputs at the slow corner). The bounded groups
+to 0.226 ns on the report outputs at the slow corner). The bounded groups
 (resets, ``scan_in``, ``scan_out``) are compared at their clock-relative budget
 with the bound taken off on both sides, since no arc can carry
 ``-ignore_clock_latency``, and for setup only, since their hold is unchecked.
@@ -320,39 +423,39 @@ at 1.9 and 23.4 fF, where the delay is close to linear in the load. The numbers
 are written with four decimals in the SDC and five digits in the tables. All of
 that is well below 1 ps. A real fault is at least ten times larger: a driving
 cell counted into the arcs (about 25 ps), a lost 5% derate (about 100 ps on a
-2 ns arc), the wrong corner, or pessimism removal mixed in (41 to 220 ps here).
+2 ns arc), the wrong corner, or pessimism removal mixed in (41 to 226 ps here).
 
-Slack in ns, block without pessimism removal against the model. The respin gave
-the same figures as the base to the last digit:
+Slack in ns, block without pessimism removal against the model. The respin's
+figures differ from the base's by no more than 0.001 ns:
 
 ===========  ======  ================  ================  ================
 Group        Check   slow              typ               fast
 ===========  ======  ================  ================  ================
-echo in      setup   0.943 / 0.943     1.460 / 1.460     1.758 / 1.758
-echo in      hold    0.462 / 0.462     0.258 / 0.258     0.152 / 0.152
-rpt_ready    setup   2.758 / 2.758     3.649 / 3.649     4.158 / 4.158
-rpt_ready    hold    0.500 / 0.500     0.294 / 0.294     0.172 / 0.172
-echo_ready   setup   1.266 / 1.265     1.653 / 1.652     1.876 / 1.875
-echo_ready   hold    0.404 / 0.404     0.219 / 0.219     0.125 / 0.125
-report out   setup   4.022 / 4.020     4.456 / 4.454     4.706 / 4.705
-report out   hold    0.234 / 0.234     0.121 / 0.120     0.058 / 0.058
-resets       setup   4.972 / 4.972     5.751 / 5.751     6.179 / 6.179
-scan_in      setup   5.668 / 5.668     6.200 / 6.200     6.504 / 6.504
-scan_out     setup   -1.477 / -1.479   -0.975 / -0.977   -0.703 / -0.704
+echo in      setup   0.900 / 0.900     1.449 / 1.449     1.755 / 1.755
+echo in      hold    0.473 / 0.473     0.259 / 0.259     0.150 / 0.150
+rpt_ready    setup   2.694 / 2.694     3.635 / 3.635     4.160 / 4.161
+rpt_ready    hold    0.512 / 0.512     0.290 / 0.290     0.161 / 0.161
+echo_ready   setup   1.240 / 1.239     1.649 / 1.648     1.881 / 1.881
+echo_ready   hold    0.394 / 0.394     0.204 / 0.204     0.106 / 0.106
+report out   setup   3.969 / 3.967     4.448 / 4.447     4.715 / 4.714
+report out   hold    0.239 / 0.239     0.123 / 0.123     0.058 / 0.058
+resets       setup   4.907 / 4.907     5.727 / 5.727     6.170 / 6.170
+scan_in      setup   5.594 / 5.594     6.191 / 6.191     6.510 / 6.510
+scan_out     setup   -1.469 / -1.471   -0.956 / -0.956   -0.684 / -0.684
 ===========  ======  ================  ================  ================
 
 The largest difference is 0.002 ns. The negative ``scan_out`` figures come from
 the comparison's clock-relative budget, where the last chain ends on a
 ``host_clk`` flop but its budget is on ``clk``. They are not the block's
-timing, which bounds those paths (+5.589 ns at the slow corner).
+timing, which bounds those paths (+5.461 ns at the slow corner).
 
 The comparison was seen to fail on a bad model. ``make handoff-bad-arc`` copies
 the slow model into ``build/handoff/base/bad_arc``, moves every value of its
 late ``clk`` to ``echo_ready`` arc by +0.050 ns and passes only if the check
-then fails. Run after the hand-off above, it reported::
+then fails. On the base's current views it reported::
 
-   echo_ready  setup      1.351     1.266     1.213   -0.053
-   FAIL echo_ready setup: the model gives 1.213 ns, the block 1.266 ns
+   echo_ready  setup      1.329     1.240     1.187   -0.053
+   FAIL echo_ready setup: the model gives 1.187 ns, the block 1.240 ns
 
 The other read-backs were each run once by hand on an edited copy of the base's
 views, and each failed as it must:
@@ -446,23 +549,14 @@ Its views come from the same ``make handoff`` (``HANDOFF_FINAL_compact`` is
 compact's outline with 428 cells and 156 pins, Liberty at each corner with
 every port group within 0.010 ns of the block, the netlist and its power
 netlist (160,376 cells, every cell on ``VDD`` and ``VSS``), the SPEF and both
-modes' SDC with ``check_setup`` clean. The flat timing of the views in sta,
-worst setup / hold slack in ns:
+modes' SDC with ``check_setup`` clean. The flat timing of its views is given in
+section Views, under Flat timing.
 
-========  =================  =================
-Corner    func               shift
-========  =================  =================
-slow      +0.372 / +0.137    +18.651 / +0.116
-typ       +1.510 / +0.090    +19.039 / +0.057
-fast      +1.786 / +0.065    +19.264 / +0.019
-========  =================  =================
-
-The mean clock insertion is 1.440 ns on ``clk`` and 1.655 ns on ``host_clk``
-at the slow corner, and 0.631 and 0.717 ns at the fast corner, shorter than
+The mean clock insertion is 1.548 ns on ``clk`` and 1.690 ns on ``host_clk``
+at the slow corner, and 0.670 and 0.723 ns at the fast corner, shorter than
 the base's on the smaller die. The top must balance its clocks to these
-figures. The SPEF of each corner comes from the one nominal extraction, as for
-the base. Sign-off's worst setup on the routed layout is +0.474 ns, and the
-views' flat timing in sta gives +0.372 ns with the one extraction.
+figures. Sign-off's worst setup on the routed layout is +0.474 ns, and the
+views give +0.204 ns at the slow corner.
 
 
 Speed grade
@@ -497,22 +591,14 @@ with 428 cells and 156 pins, Liberty at each corner with every port group
 within 0.010 ns of the block, the netlist and its power netlist (162,083
 cells, every cell on ``VDD`` and ``VSS``), the SPEF and both modes' SDC with
 ``check_setup`` clean. Each corner's views were written in a session of their
-own. The flat timing of the views in sta, worst setup / hold slack in ns:
+own. The flat timing of its views is given in section Views, under Flat timing.
 
-========  =================  =================
-Corner    func               shift
-========  =================  =================
-slow      +0.260 / +0.136    +18.209 / +0.136
-typ       +0.938 / +0.118    +18.767 / +0.097
-fast      +1.196 / +0.071    +19.088 / +0.033
-========  =================  =================
-
-The mean clock insertion is 1.306 ns on ``clk`` and 1.451 ns on ``host_clk``
-at the slow corner, and 0.576 and 0.641 ns at the fast corner. Sign-off's
+The mean clock insertion is 1.406 ns on ``clk`` and 1.504 ns on ``host_clk``
+at the slow corner, and 0.622 and 0.671 ns at the fast corner. Sign-off's
 worst setup on the routed layout is +0.356 ns and its worst hold +0.085 ns
-(shift, fast corner). The views' flat timing with the one nominal extraction
-gives +0.260 ns and +0.033 ns, so the top should leave at least that hold
-margin at the block's scan ports.
+(shift, fast corner). The views give +0.074 ns setup at the slow corner and
++0.037 ns hold at the fast corner (shift), so the top should leave at least
+that hold margin at the block's scan ports.
 
 Low-power stepping
 ------------------
@@ -565,22 +651,14 @@ and LEF at the stepping's outline with 428 cells and 156 pins, Liberty at each
 corner with every port group within 0.010 ns of the block, the netlist and its
 power netlist (160,494 cells, every cell on ``VDD`` and ``VSS``), the SPEF and
 both modes' SDC. Each corner's views were written in a session of their own.
-The flat timing of the views in sta, worst setup / hold slack in ns:
+The flat timing of its views is given in section Views, under Flat timing.
 
-========  =================  =================
-Corner    func               shift
-========  =================  =================
-slow      +0.610 / +0.179    +18.658 / +0.179
-typ       +1.472 / +0.129    +19.019 / +0.091
-fast      +1.766 / +0.070    +19.227 / +0.021
-========  =================  =================
-
-The mean clock insertion is 1.606 ns on ``clk`` and 1.712 ns on ``host_clk``
-at the slow corner, and 0.699 and 0.746 ns at the fast corner. Sign-off's
+The mean clock insertion is 1.714 ns on ``clk`` and 1.753 ns on ``host_clk``
+at the slow corner, and 0.732 and 0.755 ns at the fast corner. Sign-off's
 worst setup on the routed layout is +0.782 ns and its worst hold +0.058 ns
-(shift, fast corner, into the ``core_up`` synchronizer). The views' flat
-timing with the one nominal extraction gives +0.021 ns in shift, so the top
-should leave hold margin at the block's scan ports.
+(shift, fast corner, into the ``core_up`` synchronizer). The views give
++0.399 ns setup at the slow corner and +0.034 ns hold at the fast corner
+(shift), so the top should leave hold margin at the block's scan ports.
 
 Merged-memory derivative
 ------------------------
@@ -634,10 +712,14 @@ netlist with its parasitics (``runs/merged.rst``):
 Condition                                   Power
 ==========================================  =========
 Workload, a window about every 63 cycles    28.4 mW
+Clocks running, no echoes (the workload     11.2 mW
+run's idle end)
 Low-power stepping on the same workload     29.4 mW
 ==========================================  =========
 
-The power with no echoes was not measured for the derivative.
+The figure with no echoes is sign-off's power over the last 2.5 us of the
+workload run (89,000 to 91,500 ns), the window of the low-power stepping's
+figure.
 
 Its views come from ``make handoff`` (``HANDOFF_FINAL_merged`` is
 ``build/merged/final``, with ``SRR_REVISION=merged`` and its stepping
@@ -646,21 +728,126 @@ the derivative's outline with 443 cells and 156 pins, Liberty at each corner
 with every port group within 0.010 ns of the block, the netlist and its power
 netlist (156,448 cells, every cell on ``VDD`` and ``VSS``, every SRAM array
 supply on ``VDD``), the SPEF and both modes' SDC. Each corner's views were
-written in a session of their own. The flat timing of the views in sta, worst
-setup / hold slack in ns:
+written in a session of their own. The flat timing of its views is given in
+section Views, under Flat timing.
 
-========  =================  =================
-Corner    func               shift
-========  =================  =================
-slow      +0.485 / +0.021    +18.440 / +0.021
-typ       +1.489 / +0.033    +18.919 / +0.033
-fast      +1.764 / +0.022    +19.192 / +0.022
-========  =================  =================
+The mean clock insertion is 1.724 ns on ``clk`` and 1.765 ns on ``host_clk``
+at the slow corner, and 0.745 and 0.747 ns at the fast corner. The SRAM clock
+pins lead the registers by 0.496 to 0.608 ns in the views at the slow corner.
+Sign-off's worst setup on the routed layout is +0.726 ns and its worst hold
++0.078 ns (both modes, fast corner, from the high-word holding register into
+the report RAM's write data). The views give +0.372 ns setup at the slow
+corner and +0.055 ns hold at the fast corner (both modes), so the top should
+leave hold margin at the block's ports.
 
-The mean clock insertion is 1.621 ns on ``clk`` and 1.728 ns on ``host_clk``
-at the slow corner, and 0.705 and 0.743 ns at the fast corner. The SRAM clock
-pins lead the registers by 0.44 to 0.59 ns in the views. Sign-off's worst
-setup on the routed layout is +0.726 ns and its worst hold +0.078 ns (both
-modes, fast corner, from the high-word holding register into the report
-RAM's write data). The views' flat timing with the one nominal extraction
-gives +0.021 ns, so the top should leave hold margin at the block's ports.
+Tall-outline derivative
+-----------------------
+
+The tall-outline derivative ``srr_tall`` is a hard macro of its own,
+1286.40 x 2048.76 um (2,635,525 um2). It has the same RTL, 156 ports and pin
+names, clocks, modes, scan ports, supplies and clock gates as the
+merged-memory derivative, and the same seven SRAM macros. Its synthesized
+netlist is the merged-memory derivative's, with the same SHA-256, so only the
+layout differs. The core is 1266.24 x 2026.08 um, 1:1.6 in width to height,
+with its lower left corner at (10.08, 11.34) um and a utilization of 52.05%.
+
+The three engines lie as bands across the core, engine 0 to the north. Each
+band holds the engine's window buffer at its west end and the model table
+3.89 um east of it, both R0 with their pins facing south. The report RAM stands
+near the south edge, and a strip of 150.24 um is left along the west edge and
+one of 275.52 um along the east edge. Places are the lower left corners of the
+macros in um:
+
+========================================  ================================  =====  ==============================
+Instance                                  Macro                             Count  Orientation, place
+========================================  ================================  =====  ==============================
+``u_engine[i].u_unit.u_window_buffer``    RM_IHPSG13_2P_256x16_c2_bm_bist   3      R0, x = 160.32 in band i
+``u_engine[i].u_unit.u_model_table``      RM_IHPSG13_1P_256x32_c2_bm_bist   3      R0, x = 584.16 in band i
+``u_report_queue.u_ram``                  RM_IHPSG13_2P_512x32_c2_bm_bist   1      MX at (550.56, 30.24)
+========================================  ================================  =====  ==============================
+
+=============  ==================
+Band, engine   y of both macros
+=============  ==================
+0              1878.66
+1              1338.12
+2              797.58
+=============  ==================
+
+The BIST ports are tied off in every design. This derivative ties the BIST,
+mask and delay pins of its SRAMs as the merged-memory derivative does (section
+Merged-memory derivative), so a memory test at the top cannot reach the
+macros through the block's ports, and the block offers scan only. Each SRAM's
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are on the block's ``VDD`` and
+``VSS``.
+
+The echo link enters on the west edge, with its pins level with their
+registers within 200 um centred on that edge. The report link, ``host_clk``
+and ``host_rst_n`` leave on the east edge beside the report RAM. ``clk`` enters
+on the south edge at the foot of the west strip, and ``rst_n`` and the scan
+pins on the south edge west of the report RAM. Positions are read from the
+views' ``block.txt``:
+
+=====================================  ======  =====  =========  =======================
+Pins                                   Dir     Edge   Layer      Position
+=====================================  ======  =====  =========  =======================
+``echo_valid``, ``echo_ready``,        in/out  west   Metal3     y = 924.42 to 1124.34,
+``echo_data[63:0]``                                              level with their
+                                                                 registers
+``host_clk``, ``host_rst_n``,          in/out  east   Metal3     y = 260.82 to 339.78
+``rpt_valid``, ``rpt_ready``,
+``rpt_data[63:0]``
+``clk``                                in      south  Metal2     x = 130.08
+``rst_n``, ``scan_en``,                in/out  south  Metal2     x = 241.44 to 540.00
+``scan_mode``, ``scan_in[7:0]``,
+``scan_out[7:0]``
+``VDD``, ``VSS``                       inout   --     TopMetal2  straps over the core
+=====================================  ======  =====  =========  =======================
+
+Power on the bench's ``workload`` run at the typical corner in ``func``, from
+sign-off's power on the final netlist with its parasitics:
+
+==========================================  =========  ==============
+Condition                                   Tall       Merged-memory
+==========================================  =========  ==============
+Workload, a window about every 63 cycles    30.2 mW    28.4 mW
+Clocks running, no echoes (89,000 to        12.2 mW    11.2 mW
+91,500 ns of the workload run)
+==========================================  =========  ==============
+
+Sign-off passed on the routed layout, static IR drop included. Its worst setup
+is +0.636 ns and its worst hold +0.016 ns (shift, fast corner, from ``rst_n``
+into the core reset synchronizer).
+
+Its views come from ``make handoff`` (``HANDOFF_FINAL_tall`` is
+``build/tall/final``, with ``SRR_REVISION=tall``, which the constraints time
+as the merged-memory derivative, and its stepping settings, which name its
+macros). Every read-back passed: the GDS and LEF at the derivative's outline
+with 444 cells and 156 pins, Liberty at each corner with every port group
+within 0.010 ns of the block, the netlist and its power netlist (162,747
+cells, every cell on ``VDD`` and ``VSS``, every SRAM array supply on ``VDD``),
+the SPEF and both modes' SDC. Each corner's views were written in a session of
+their own. The flat timing of its views is given in section Views, under Flat
+timing.
+
+The mean clock insertion is 2.207 ns on ``clk`` and 2.224 ns on ``host_clk``
+at the slow corner, and 0.990 and 0.950 ns at the fast corner, longer than the
+merged-memory derivative's on the taller die. The SRAM clock pins lead the
+registers by 0.511 to 0.675 ns in the views at the slow corner. The views give
++0.332 ns setup at the slow corner. Their hold at the fast corner is +0.062 ns
+in ``func`` and -0.026 ns in ``shift``, at ``rst_n`` with an ideal input edge,
+so the top must drive ``rst_n`` through a cell in ``shift`` as section Scan
+requires.
+
+Open items
+----------
+
+* Extraction rules. The views and sign-off extract with the kit's pattern
+  rules. The kit's corner rules give about 2.5 times the capacitance, and with
+  them every design misses setup at the slow corner by 4.1 to 6.0 ns (section
+  Kit rule files). Which of the two is closer to silicon is not settled.
+* ``rst_n`` hold in ``shift`` on the tall-outline derivative. The views miss
+  hold by 0.026 ns at the fast corner with an ideal input edge, and sign-off
+  holds by +0.016 ns behind ``sg13g2_buf_4``. The flow repairs hold with the
+  ``func`` constraints only, where the resets' hold is not timed, so the block
+  relies on the top's cell on ``rst_n`` (section Scan).

@@ -1074,6 +1074,81 @@ Checks
 * The placed netlist proved against the RTL, and the sign-off command's checks
   with the derivative's limits.
 
+Tall-outline derivative
+-----------------------
+
+The tall-outline derivative (design ``srr_tall``) is the merged-memory
+derivative for a chip slot that is taller than wide: the same RTL and defines,
+top, ports, prefixes, clocks, modes, seven macros, function, cycle budgets,
+clock gates, spares rule, power bound of 34.0 mW and die goal of 2.70 mm2, in
+a 1:1.6 outline (width to height). The pin sides stay: the echo link west,
+now on a long edge, the report link and ``host_clk`` east, and ``clk``,
+``rst_n`` and scan south. The constraints know the design as revision
+``tall`` and treat it exactly as ``merged`` (the period table at 7.30 ns, the
+clock gates' 0.4 ns lead, no 5.30 ns update reserve), so synthesis sees the
+same constraints and the synthesized netlist is the merged-memory
+derivative's, byte for byte.
+
+Floorplan
+~~~~~~~~~
+
+The macros have their pins on one long edge, take only R0 and MX, block
+Metal1 to Metal4 and let only horizontal Metal5 across, so every north-south
+route passes beside them. In a core about 1,266 um wide the three engine
+columns (about 1,494 um with their gaps) do not fit, so each engine is a band
+across the core:
+
+==========  ===============  ===========================================================
+Band        Place            Macros
+==========  ===============  ===========================================================
+engine 0    north edge       window buffer (west) and model table (east), 3.68 um apart,
+                             both R0 with pins down, the engine channel below
+engine 1    below band 0     the same
+engine 2    below band 1     the same
+report      south-east       report RAM, MX with pins up, 40 um from the east edge and
+                             about 20 um above the south edge, report pins beside it
+==========  ===============  ===========================================================
+
+* A band's macro row is 840.3 um wide. The west strip, at least 150 um, holds
+  the input unit and the echo registers beside the echo pins and carries the
+  window writes. The east strip, about 270 um, is the solver's spine from band
+  0 to the report RAM. Every route between the bands passes one of the two
+  strips, and each is wider than the merged-memory derivative's 117 um buffer
+  gaps.
+* The buffer is west, toward the input unit, and the table east, toward the
+  solver, since the solve loop ends at the table address.
+* A band is about 137 um of macros and 400 um of channel. About 150 um is left
+  above the report RAM for the queue's logic.
+* ``clk`` stands at the foot of the west strip, so the clock trunk rises
+  through a strip and not under a band row. The other south pins stand west of
+  the report RAM.
+* The fallback, for bands that fail at global route or in the solve loop:
+  engines 0 and 1 as the merged-memory derivative's columns in the north half,
+  117 um apart, and engine 2 as a column beside the report RAM, with the south
+  pins in the gap between them.
+
+The outline is derived at 52% from the first routed layout (floorplan notes).
+The SRAM clock lead of 0.6 ns, the gates' 0.4 ns lead and the port budgets are
+measured again on the new tree, whose trunk to band 0 is about 2 mm. The echo
+link keeps 2.33 ns inside the block (7.30 - 4.75 - 0.22) with one flop at
+each pin. Spare clusters cover the points behind the north macros and the
+middle of the report RAM within 150 um. The grid keeps its 75.6 um pitch.
+
+Checks
+~~~~~~
+
+* The synthesized netlist's digest equal to the merged-memory derivative's
+  (``make tall-synth-digest``), and the released designs' digests unchanged.
+* The placed netlist proved against the RTL.
+* The floorplan check: aspect ratio within row and site rounding, macro
+  places and orientations, strip widths and pin sides.
+* Global route with no gcell edge over the router's capacity.
+* The clock tree's insertion delay and skew, SRAM and gate leads, the echo
+  registers' distance to their pins, the report RAM's read slack, the solve
+  loop's stage slack, spare reach and area, and chain lengths, each against
+  the merged-memory derivative's.
+* Power on the workload and with no echoes, for both derivatives.
+
 Sign-off and RTL freeze
 -----------------------
 
@@ -1098,8 +1173,9 @@ with the base's and the respin's defines and proves each equal to the current
 RTL with the same defines.
 
 The speed grade adds ``SRR_FAST``, the low-power stepping ``SRR_LOW_POWER``
-and the merged-memory derivative ``SRR_MERGED_MEMORIES`` in the same way.
-``make released-equiv`` also proves the speed grade of release 1.2 and the
-low-power stepping of release 1.3, and ``make released-builds-check`` holds the
-netlists and routed DEFs of all five released designs to their digests.
+and the merged-memory derivative ``SRR_MERGED_MEMORIES`` in the same way; the
+tall-outline derivative adds no define. ``make released-equiv`` also proves
+the speed grade of release 1.2, the low-power stepping of release 1.3 and the
+merged-memory derivative of release 1.4, and ``make released-builds-check``
+holds the netlists and routed DEFs of the released designs to their digests.
 
