@@ -17,7 +17,7 @@ set merged_memories 1
 # and repair took 864,126 um2 beside 471,677 um2 of macros (52.5%). At 52%
 # they need a core of 2,568,852 um2. With 536 rows at 1:1.6 the core is
 # 1266.24 x 2026.08 um (52.1%), and the die 1286.40 x 2048.76 um
-# (2,635,524 um2).
+# (2,635,525 um2).
 set aspect_ratio 0.625           ;# core width over height
 set die_size {1286.40 2048.76}
 

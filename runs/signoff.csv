@@ -83,3 +83,17 @@ srr_respin,setup_slack_ns,0.926232
 srr_respin,synth_cells,55065
 srr_respin,timed_endpoints,37893
 srr_respin,wire_length_um,3.23089e+06
+srr_tall,bench_cycles_per_echo,58
+srr_tall,cell_area_um2,863705
+srr_tall,core_area_um2,2.5655e+06
+srr_tall,die_area_um2,2.63552e+06
+srr_tall,excepted_endpoints,88
+srr_tall,exceptions,14
+srr_tall,hold_slack_ns,0.016308
+srr_tall,max_delays_ns,7.3
+srr_tall,period_ns,7.3
+srr_tall,power_mw,30.1896
+srr_tall,setup_slack_ns,0.635511
+srr_tall,synth_cells,44406
+srr_tall,timed_endpoints,27675
+srr_tall,wire_length_um,2.89768e+06
