@@ -278,3 +278,33 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 852,285 cells + 471,677 macros, 51.92%
      - ``merged.rst``
+   * - Tall-outline derivative 6, bands on the planned die
+     - work tree before 8fee4be
+     - routed
+     - +0.452 (flow)
+     - 0
+     - +0.032 (flow)
+     - 21 gcell edges over at band 1's east corner
+     - 0 (router)
+     - 864,126 cells + 471,677 macros; outline derived from it; runs 1 to 16 in ``tall.rst``
+     - ``tall.rst``
+   * - Tall-outline derivative 8, fallback columns
+     - work tree before 8fee4be
+     - global route
+     - +0.258 (flow, global route)
+     - 0
+     - --
+     - 5 gcell edges over in the north gap
+     - --
+     - judged at placement and global route against the bands; not kept
+     - ``tall.rst``
+   * - Tall-outline derivative 17, signed off
+     - d75614f
+     - sign-off
+     - +0.636 (sign-off)
+     - 0
+     - +0.016 (sign-off, fast, shift)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 863,705 cells + 471,677 macros, 52.05%
+     - ``tall.rst``
