@@ -199,7 +199,8 @@ RESPIN_CHECKS := CHECKS=build/checks/respin CHECK_DEF=build/respin/final/srr.def
 SIGNOFF_DESIGNS := srr srr_respin srr_compact srr_fast srr_lp srr_merged srr_tall
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
 
-# The sign-off runs read only their own folders, so four run side by side.
+# The sign-off runs read only their own folders, so two run side by side. Four
+# together took all 47 GB of the machine, and one was killed for memory.
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_DESIGNS))
 
 $(addprefix signoff-run-,$(SIGNOFF_DESIGNS)): signoff-run-%:
@@ -209,7 +210,7 @@ $(addprefix signoff-run-,$(SIGNOFF_DESIGNS)): signoff-run-%:
 
 signoff: layout respin compact fast lp merged tall
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-runs || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPIN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) || status=1; \
