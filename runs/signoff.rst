@@ -491,3 +491,84 @@ Not run or not judged
 * Density rules, and the inside of the SRAM macros (the kit's black boxes).
 * The IR drop is fed over all of the block's TopMetal2 straps as supply pins,
   so the chip's own feed points can add to it.
+
+Release 1.5
+-----------
+
+For release 1.5 ``make signoff`` ran on a clean clone of commit d06e0fc, beside
+the project's folder, with an empty build folder. Its first attempt ran four
+sign-off runs side by side, took all 47 GB of the machine's memory and had the
+respin's run killed; it was stopped after building the seven layouts. The
+clone was brought to commit 374354a, which changes only the number of sign-off
+runs side by side to two, and ``make signoff`` ran again on the same build
+folder, reusing the layouts by their content sums. It passed in 5,574 s (93
+minutes, beside the release runs below from the 50th minute on):
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+============================  ==================================================
+
+The lock check passed in the clone, which stands beside the project's folder.
+The own checks passed on all seven (0 of 5 failed each), as did the respin's
+change equivalence, the placement checks and equivalence of the five later
+designs, the tall-outline derivative's netlist digest against the
+merged-memory derivative's, the layer comparison, ``make
+released-builds-check`` (the netlists and DEFs of all seven designs equal to
+their digests) and the strict antenna deck on the seven GDS (no marker). The
+tall-outline derivative's figures repeat its record (power 30.19 mW, setup
++0.636 ns, hold +0.016 ns).
+
+.. code-block:: text
+
+   SIGNOFF PASS srr_tall: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   digests equal
+   the base, the respin, the compact, the grade, the low-power stepping and both derivatives rebuild exactly as released
+   antenna markers: 0, 0 over the standing ratio of 220 or unread
+
+``signoff run --release`` ran on the seven configurations in the same clone,
+two at a time:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed             832 s 
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed             1382 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed             672 s 
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed             738 s 
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed             725 s 
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed             678 s 
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed             653 s 
+============================  ==================================  ======
+
+Each counts the bench's own runs alone; the coverage and mutant figures, the
+same as release 1.4's for the six earlier designs, are in the README.
+
+The kit's extra DRC rules ran once on the tall-outline derivative's GDS, from a
+copy of its configuration with ``extra_rules = true`` and a patience of 20,
+with ``--only drc``, on the work tree's GDS, whose DEF equals the clean
+clone's. It passed: 862 KLayout rules, no marker, in 1,273 s. A first attempt
+beside four sign-off runs was stopped for memory. Density was not checked.
+
+``make handoff`` wrote and read back the views of the seven designs in the work
+tree, one SPEF per corner (``doc/integration.rst``), in 5.5 minutes with six
+jobs. ``bash .ci/run`` on a clean clone of commit 374354a with an empty
+``HOME`` passed all ten steps in 1,116 s (19 minutes, against the
+specification's aim of about 20), alone on the machine. The step times are in
+the README.
+
+Not run or not judged
+---------------------
+
+* The kit's extra DRC decks are left out of the sign-off runs
+  (``extra_rules = false``). They were run once on each GDS apart.
+* Density rules, and the inside of the SRAM macros (the kit's black boxes).
+* The IR drop is fed over all of the block's TopMetal2 straps as supply pins.
