@@ -81,3 +81,19 @@ sign-off runs that judged them and what stayed open.
      - as 1.3.1, and in the derivative: spares at 3.35% against the floor of
        3%, hold +0.078 ns (both modes), views' hold +0.021 ns, power with no
        echoes not measured
+   * - 1.5
+     - ``4485f1621688512d2bf9304e515113a13539b4aa``
+       (layouts of ``d06e0fc``, sign-off runs of ``374354a``, documents
+       only after them)
+     - the six designs of 1.4, rebuilt to the same netlists and DEFs;
+       tall-outline derivative ``srr_tall`` (``designs/srr_tall.json``),
+       the merged-memory derivative's netlist in a 1:1.6 outline, layout of
+       commit ``d75614f``, rebuilt to the same netlist and DEF
+     - ``make signoff`` on a clean checkout: ``SIGNOFF PASS`` on all seven
+       with record 16 of 16; ``--release`` ``SIGNOFF PASS`` on all seven
+       (``runs/signoff.rst``, section Release 1.5, ``runs/tall.rst``)
+     - as 1.4, and in the tall-outline derivative: spares at 3.16% against
+       the floor of 3%, hold +0.016 ns at ``rst_n`` in shift (views
+       -0.026 ns with an ideal input), global route clean only with its own
+       routing settings; the kit's corner extraction rules disagree with the
+       pattern rules that sign-off and the views use
