@@ -326,5 +326,13 @@ measurements serve the derivative:
   rules without their Metal3 tables. The bad case runs in CI.
 * ``signoff/srr_mbist_idle.toml`` takes the power with no echoes, as the
   other derivatives' do.
+* ``make idle-window`` runs the workload of the low-power stepping and of the
+  three later derivatives on their RTL with ``tb/idle_monitor.sv`` bound into
+  the testbench, which logs every beat and report taken and every reset edge.
+  It passes when each design's last beat and last report come before its idle
+  configuration's ``from_ns`` and no reset edge falls in the window, and stops
+  on a run that fails, a log without reports or a line it cannot parse. ``make
+  idle-window-bad`` opens the stepping's window at 85,000 ns and passes only
+  when the check fails. Both run in CI (``unit-benches-ci``).
 * ``make released-equiv`` also proves the RTL of release 1.5, synthesized with
   the tall-outline derivative's defines, equal to the current RTL.

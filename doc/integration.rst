@@ -892,7 +892,8 @@ Low-power stepping on the same workload     29.4 mW
 
 The figure with no echoes is sign-off's power over the last 2.5 us of the
 workload run (89,000 to 91,500 ns), the window of the low-power stepping's
-figure.
+figure. The window opens 294 ns after the workload's last report (``make
+idle-window``).
 
 Its views come from ``make handoff`` (``HANDOFF_FINAL_merged`` is
 ``build/merged/final``, with ``SRR_REVISION=merged`` and its stepping

@@ -71,7 +71,9 @@ expected, since the gates' branches add 128 tree cells.
 The figure with no echoes is a run of our own (``signoff run
 signoff/srr_lp_idle.toml --only power``): the same check on the last 2.5 us of
 the workload run, after the last report has been taken (89,000 to 91,500 ns).
-It is recorded, not bounded. Of its 11.9 mW, the spare flops take 1.05, the
+The window opens 314 ns after the last report, as ``make idle-window`` shows
+from the workload's own run with a monitor bound into the testbench. It is
+recorded, not bounded. Of its 11.9 mW, the spare flops take 1.05, the
 ungated control registers and synchronizers 2.29, the echo pin registers 0.72
 and the FIFO entries 2.19 mW; the last two come from the bench's
 ``echo_data``, which keeps changing while ``echo_valid`` is low.

@@ -249,8 +249,8 @@ Not run or not judged
 
 * The kit's extra DRC rules and the density rules were not run on this
   layout.
-* Whether the last report of the workload is taken before 89,000 ns was not
-  checked; the window is the low-power stepping's.
+* The window opens 294 ns after the last report of the workload (``make
+  idle-window``, added after this run).
 * The IR figure assumes the grid fed at every TopMetal2 strap.
 * The derivative passes global route only with its own Metal2 reserve of 0.5.
 * Spares are at 3.17% against the 3% floor.
