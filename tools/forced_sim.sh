@@ -8,6 +8,7 @@ design=$3
 defines=$4
 shift 4
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+config=${FORCED_SIM_CONFIG:-}
 mkdir -p "$out"
 log=$out/srr_tb.log
 rm -f "$log"
@@ -23,10 +24,24 @@ rm -f "$log"
   echo "--timescale 1ns/1ps"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
-               $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['macros']))" "$design"); do
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$kit/sg13g2_sram/verilog/$model.v"
   done
+
+  # A macro with a model under [[macro]] in the sign-off configuration that
+  # FORCED_SIM_CONFIG names takes that model, every other macro the kit's.
+  python3 - "$design" "$kit" "$config" <<'EOF' || { echo "FAIL: no macro models from $design${config:+ and $config}" > "$log"; exit 2; }
+import json, sys, tomllib
+design, kit, config = sys.argv[1:]
+own = {}
+if config:
+    for macro in tomllib.load(open(config, "rb")).get("macro", []):
+        if macro.get("model"):
+            own[macro["name"]] = macro["model"] if isinstance(macro["model"], list) else [macro["model"]]
+for name in json.load(open(design))["macros"]:
+    print("\n".join(own.get(name, [kit + "/sg13g2_sram/verilog/" + name + ".v"])))
+EOF
+
   python3 - "$design" "$rtl" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
