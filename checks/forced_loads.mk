@@ -10,6 +10,7 @@ FORCED_LOADS := build/forced_loads
 FORCED_LOADS_DESIGN := designs/srr_lp.json
 FORCED_LOADS_DEFINES := $(LP_DEFINES)
 FORCED_LOADS_PLUSARGS := +test=config
+FORCED_LOADS_CONFIG :=
 FORCED_LOADS_CASES = $(shell awk -F '\t' 'NR > 1 && NF { print $$1 }' $(FORCED_LOADS_TSV) 2>/dev/null)
 
 forced-loads:
@@ -61,7 +62,8 @@ $(FORCED_LOADS)/%/result: FORCE
 	@test ! -f $@ || exit 0; \
 	message=$$(cat $(@D)/message); \
 	if [ -z "$$message" ]; then echo "FAIL $*: no message" > $@; exit 0; fi; \
-	$(FORCED_SIM) $(@D)/sim $(@D)/rtl $(FORCED_LOADS_DESIGN) "$(FORCED_LOADS_DEFINES)" $(FORCED_LOADS_PLUSARGS); \
+	FORCED_SIM_CONFIG="$(FORCED_LOADS_CONFIG)" $(FORCED_SIM) $(@D)/sim $(@D)/rtl $(FORCED_LOADS_DESIGN) "$(FORCED_LOADS_DEFINES)" \
+	  $(FORCED_LOADS_PLUSARGS); \
 	status=$$?; \
 	log=$(@D)/sim/srr_tb.log; \
 	fired=$$(MESSAGE="$$message" awk 'substr($$0, length($$0) - length(ENVIRON["MESSAGE"]) + 1) == ENVIRON["MESSAGE"]' $$log 2>/dev/null | wc -l); \
@@ -83,3 +85,15 @@ forced-loads-merged:
 	+$(MAKE) --no-print-directory forced-loads FORCED_LOADS_TSV=tests/cases/forced_loads_merged.tsv \
 	  FORCED_LOADS_DESIGN=designs/srr_merged.json FORCED_LOADS_DEFINES="$(MERGED_DEFINES)" \
 	  FORCED_LOADS=build/forced_loads_merged
+
+# The memory-test derivative's own load conditions, run with the project's
+# SRAM models from its sign-off configuration and a config test that sends one
+# memory-test request. A capture net is driven by a collar output, and its row
+# forces the net itself in place of an assignment.
+.PHONY: forced-loads-mbist
+
+forced-loads-mbist:
+	+$(MAKE) --no-print-directory forced-loads FORCED_LOADS_TSV=tests/cases/forced_loads_mbist.tsv \
+	  FORCED_LOADS_DESIGN=designs/srr_mbist.json FORCED_LOADS_DEFINES="$(MBIST_DEFINES)" \
+	  FORCED_LOADS_CONFIG=signoff/srr_mbist.toml FORCED_LOADS_PLUSARGS="+test=config +mbist=traffic" \
+	  FORCED_LOADS=build/forced_loads_mbist

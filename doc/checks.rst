@@ -310,6 +310,13 @@ measurements serve the derivative:
   mbist-unit-bad`` holds the collars' compare at no mismatch in a copy of the
   RTL and passes only when every fault run fails on its result. Both run in
   CI (``unit-benches-ci``).
+* ``make forced-loads-mbist`` forces each of the derivative's five load
+  conditions (``tests/cases/forced_loads_mbist.tsv``) in a copy of the RTL and
+  runs the bench's ``config`` test with ``+mbist=traffic``, which sends one
+  memory-test request, and the project's SRAM models. A case passes only when
+  the run fails with its assertion's message, and all five pass. The three
+  capture nets are driven by collar outputs, so their rows force the net
+  itself. It runs in CI (``unit-benches-ci``).
 * ``flow/check_floorplan.py`` with ``flow/mbist.tcl`` also checks the collar
   strips, the controller's region and that each BIST clock pin is on its
   port's clock net. ``make mbist-floorplan-bad`` moves a register of engine
