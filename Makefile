@@ -290,7 +290,7 @@ ci-flow:
 ci-equiv: equiv compact-equiv fast-equiv lp-equiv merged-equiv tall-equiv tall-synth-digest mbist-equiv mbist-revision-digest
 ci-early:
 	+$(MAKE) --no-print-directory -j4 early compact-early fast-early lp-early merged-early tall-early mbist-early
-unit-benches-ci: unit-benches forced-loads-merged forced-loads-mbist mbist-unit mbist-unit-bad capacitance-model-bad idle-window idle-window-bad
+unit-benches-ci: unit-benches forced-loads-merged forced-loads-mbist mbist-unit mbist-unit-bad capacitance-model-bad idle-window idle-window-bad model-compare model-compare-bad
 
 compact-flow:
 	+$(COMPACT_MAKE) flow-ci
@@ -347,3 +347,4 @@ include checks/unit_benches.mk
 include checks/forced_loads.mk
 include checks/mbist_bench.mk
 include checks/idle_window.mk
+include checks/model_compare.mk

@@ -310,6 +310,12 @@ measurements serve the derivative:
   mbist-unit-bad`` holds the collars' compare at no mismatch in a copy of the
   RTL and passes only when every fault run fails on its result. Both run in
   CI (``unit-benches-ci``).
+* ``make model-compare`` runs each of the project's three SRAM models beside
+  the kit's functional model of the same macro under random pins and compares
+  every ``DOUT`` after each edge and pin change (``tb/README.rst``, SRAM
+  models). ``make model-compare-bad`` passes only when a copy of one model
+  whose port B ``DOUT`` goes unknown between reads fails. Both run in CI
+  (``unit-benches-ci``).
 * ``make forced-loads-mbist`` forces each of the derivative's five load
   conditions (``tests/cases/forced_loads_mbist.tsv``) in a copy of the RTL and
   runs the bench's ``config`` test with ``+mbist=traffic``, which sends one
