@@ -111,9 +111,26 @@ After the test      the tables hold test patterns and must be loaded again befor
 ==================  ===============================================================
 
 A reset during the test ends it with no result report, and the tables must
-then be loaded again. The test must not be asked for while windows are still
-being sent that the host needs fitted against the current tables, since the
-tables are overwritten.
+then be loaded again. A host reset may come in any cycle: it can upset a read
+of the report RAM in flight, which the reset discards, and never the RAM's
+contents. The test must not be asked for while windows are still being sent
+that the host needs fitted against the current tables, since the tables are
+overwritten.
+
+A request that still waits when a reset comes, behind windows or in the drain
+wait, has the outcomes below (plan, section Memory-test derivative).
+
+==================  ===============================================================
+Reset               Outcome
+==================  ===============================================================
+``host_rst_n``      the request is kept and the test runs after the reset. Its
+                    result is the first report after the reset, and every window
+                    report not yet taken is lost. The tables must then be loaded
+                    again.
+``rst_n`` or both   the request is dropped with the windows behind it: no test and
+                    no result. The tables are kept, and the clip level must be
+                    sent again as after any ``rst_n``.
+==================  ===============================================================
 
 Configuration state
 -------------------

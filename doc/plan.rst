@@ -1191,8 +1191,8 @@ header does, and starts the test in that cycle. ``echo_ready`` is low from
 the cycle after a request reaches the head of the FIFO until the cycle after
 the result's high word is written, and rises at the next edge if the FIFO has
 room. No beat is taken while the test runs, and beats taken before wait in the
-FIFO behind the request. A request that still waits at a host reset is kept,
-as a configuration packet is, and runs once the flush has ended.
+FIFO behind the request. A reset while the request waits is described below
+(Resets while a request waits).
 
 Test
 ~~~~
@@ -1330,20 +1330,74 @@ The tables hold the checkerboard and must be loaded again before the next
 window. The clip level, the link framing and every pointer are as before the
 request, apart from the slot that the result took.
 
-A core reset, a host reset or both during a test end it with no report. The
-controller and the host-side collar clear their BIST controls at the first
-clock edge of the reset and their enables one edge later, so every macro is
-back on its functional ports within two edges. On ``clk`` the early reset
-clears the controls and the core reset, one edge behind it, the enables. On
-``host_clk`` the host reset level clears the controls at its first edge and a
-flop that has seen it clears the enable at the next. The collars' pin
-registers have no asynchronous clear and are cleared at clock edges, as the
-table pins are, and their clock gates stay open while the reset is low. A host
-reset empties the host half and flushes the core half, which ends the test as
-well: at the flush's first edge the controller drops its controls, one edge
-later its enable, and it returns to idle at the edge after the collars have
-taken the enable's fall. The tables then hold test patterns and must be loaded
-again.
+A core reset, a host reset or both during a test end it with no report, and
+every macro is back on its functional ports within two edges of the clock
+that serves it. The tables then hold test patterns and must be loaded again.
+
+* ``rst_n`` is taken at a ``clk`` edge in both directions, so nothing on
+  ``clk`` changes between edges. The early reset clears the ``clk`` collars'
+  pin registers (controls, address and data) at the next edge, as the table
+  pins are cleared, and the core reset, one edge behind it, clears the
+  controller and the collars' enables. The collars' gates stay open while the
+  early reset is low.
+* ``host_rst_n`` asserts at once. The host-side collar's sweep, compare and
+  pin registers (enable, read and address) clear with it, as the host half's
+  own read port registers do, and release through the host reset's
+  synchronizer. The host reset also empties the host half and flushes the
+  core half, which ends the test on ``clk``: at the flush's first edge the
+  controller drops its controls, one edge later its enable, and it returns to
+  idle at the edge after the collars have taken the enable's fall.
+* With ``scan_mode`` high both outputs of the core reset synchronizer follow
+  ``rst_n`` at once. In this derivative the two bypasses are the kit's
+  multiplexer cells (``u_early_bypass``, ``u_sync_bypass``), so that
+  synthesis cannot join ``rst_n`` to the synchronizer's middle stage past the
+  select and make the early reset asynchronous in function.
+
+Because the host reset is asynchronous to ``host_clk``, the collar's clear
+can reach the report RAM's port B pins (``B_BIST_EN``, ``B_BIST_MEN``,
+``B_BIST_REN``, ``B_BIST_ADDR``) inside the macro's hold window at a
+``B_CLK`` edge. Port B only reads: ``B_WEN`` and ``B_BIST_WEN`` are tied low.
+Such a clear can therefore upset the word being read, or the word left on
+``B_DOUT``, and can never write the array. The upset word is not used, since
+the sweep ends without done, the test without a result, and the host half's
+read registers and pointers are cleared by the same reset. Port A and every
+other macro are on ``clk`` and see only the flush, at ``clk`` edges.
+
+Resets while a request waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request waits at the head of the FIFO behind windows still being fitted or
+reported, or in the drain wait once the engines are idle and reports are held
+by ``rpt_ready`` low.
+
+===================  ==============================================================
+Reset                Outcome
+===================  ==============================================================
+``host_rst_n``       The request is kept, as a configuration packet is, since a
+alone                flush clears only the live bits of the FIFO's windows. Every
+                     window report not yet read is lost, in the host half and in
+                     the report RAM, and so is a window behind the request.
+                     Configuration packets behind it are kept and applied after
+                     the test. The test starts once the flush has ended and the
+                     synchronized read pointer is back at 0, takes slot 0, and its
+                     result is the first report after the reset, within L plus
+                     the flush's tail of about a dozen ``clk`` cycles from the
+                     reset's release. The tables then hold test patterns and must
+                     be loaded again.
+``rst_n`` alone      The request is dropped with the rest of the FIFO. No test
+                     starts and no result is written. The windows in flight give
+                     no report, apart from reports already in the host half,
+                     which may leave within three ``host_clk`` edges as for any
+                     ``rst_n``. The tables keep their contents, and only the clip
+                     level must be sent again.
+Both together        As ``rst_n`` alone.
+===================  ==============================================================
+
+The outcome is the same behind windows and in the drain wait. The drain check
+cannot pass early during a host reset: the flush sets ``alloc_ptr`` and
+``commit_ptr`` to 0, so the queue reads as drained only once the read pointer,
+synchronized back from the host half, is 0 as well, and ``alloc_ready`` waits
+for the host half to leave reset.
 
 Length
 ~~~~~~
@@ -1382,8 +1436,7 @@ Gate                         Clock       Enable                                 
 ===========================  ==========  ======================================  ============================
 ``u_mbist.u_gate``           ``clk``     a test starts or runs, or the early     ``mbist_load_event``
                                          reset is low
-``u_collar_rb.u_gate``       host        a sweep runs or is asked for, or the    ``host_collar_load_event``
-                                         host reset is low
+``u_collar_rb.u_gate``       host        a sweep runs or is asked for            ``host_collar_load_event``
 ===========================  ==========  ======================================  ============================
 
 The controller's active flag is on the free-running clock. Every other

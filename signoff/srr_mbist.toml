@@ -56,7 +56,7 @@ reason = "Gray-coded queue pointers, so at most one bit moves per write or read"
 scheme = "synchroniser"
 from = ["u_report_queue.core_up", "u_report_queue.host_active"]
 to = ["u_report_queue.u_sync_*"]
-reason = "level flags that tell each half of the queue that the other half is out of reset; a chain may also end on one of them, and that path to scan_out falls under the entry for the tester below"
+reason = "level flags that tell each half of the queue that the other half is out of reset; a chain may also end on one of them, and that path to scan_out needs an entry for the tester as below"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,9 +84,9 @@ reason = "asynchronous host reset, asserted at once and released through its syn
 
 [[crossing]]
 scheme = "other"
-from = ["u_report_queue.*"]
+from = ["u_host_reset.stage[1]"]
 to = ["scan_out"]
-reason = "the last chain ends on a host_clk flop, and the tester reads scan_out only in shift"
+reason = "the last chain ends on a host_clk flop, in this layout the host reset synchronizer's middle stage, which shifts as any flop with scan_mode high, and the tester reads scan_out only in shift"
 
 [power]
 mode = "func"
@@ -113,10 +113,13 @@ top = "flush_tb"
 files = ["tb/flush_tb.sv"]
 plusargs = ["+test=fit", "+test=fit +host_ns=13.1", "+test=fit +host_ns=4.1"]
 
-# Fault matrix, resets in every step and requests behind windows of the memory test (tb/README.rst).
+# Fault matrix, resets in every step, requests behind windows and resets while a request waits
+# (tb/README.rst).
 [[extra_bench]]
 top = "mbist_tb"
 files = ["tb/srr_fault_pkg.sv", "tb/mbist_tb.sv"]
 plusargs = ["+test=faults +macro=table", "+test=faults +macro=buffer +host_ns=4.1",
             "+test=faults +macro=report +host_ns=13.1", "+test=resets +reset=core +host_ns=13.1",
-            "+test=resets +reset=host", "+test=order", "+test=order +host_ns=4.1"]
+            "+test=resets +reset=host", "+test=order", "+test=order +host_ns=4.1",
+            "+test=waiting +reset=host", "+test=waiting +reset=core +host_ns=13.1",
+            "+test=waiting +reset=both +host_ns=4.1"]

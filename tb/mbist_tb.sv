@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Memory test of srr: the fault matrix, resets in every step of the test, requests behind windows and the test length.
+// Memory test of srr: the fault matrix, resets in and before the test, requests behind windows and the test length.
 module mbist_tb;
 
   import srr_fault_pkg::*;
@@ -845,6 +845,130 @@ module mbist_tb;
     check_function(3);
   endtask
 
+  // RESETS WHILE A REQUEST WAITS
+  task automatic enqueue_clip_level();
+    beat_t beat;
+    for (int position = 1; position < config_end; position += packet_length(stream_words[position]))
+      if (stream_words[position][63:62] == 2'd2) begin
+        beat = '0;
+        beat.data = stream_words[position];
+        tx_queue.push_back(beat);
+      end
+  endtask
+
+  // The request waits at the FIFO head with a window behind it, either behind six windows of which
+  // two have been reported or behind eight reports that rpt_ready held low keeps in the report RAM.
+  // host_rst_n alone keeps the request, so its result must be the first report after the reset.
+  // rst_n clears the FIFO, so no test and no result may follow, and the tables still hold the case.
+  task automatic reset_waiting(input logic core, input logic host, input logic drain);
+    longint accesses;
+    longint writes_base;
+    longint release_cycle;
+    longint result_cycle;
+    int     windows;
+    int     requests_before;
+    int     results_before;
+    int     reports_start;
+    int     reports_at_reset;
+    int     window_reports;
+    int     reports_left;
+    string  place;
+    string  losses;
+
+    windows = drain ? 8 : 6;
+    place = drain ? "in the drain wait" : "behind windows in flight";
+    wait_idle();
+    accesses = march_accesses;
+    writes_base = function_writes[MACRO_REPORT];
+    requests_before = requests_taken;
+    results_before = results_taken;
+    reports_start = reports_taken;
+    host_hold = drain;
+
+    enqueue_windows(windows);
+    enqueue_request(result_code(11'd0));
+    enqueue_windows(1);
+    wait_request(requests_before + 1);
+    while (offer_active || tx_queue.size() > 0 || echo_ready !== 1'b0) clk_wait(1);
+
+    // where the request waits
+    if (drain) begin
+      while (function_writes[MACRO_REPORT] < writes_base + 2 * windows) clk_wait(1);
+      clk_wait(50);
+      require(reports_taken == reports_start && rpt_valid === 1'b1, "reports held with rpt_ready low");
+    end else begin
+      while (reports_taken < reports_start + 2) clk_wait(1);
+      require(function_writes[MACRO_REPORT] < writes_base + 2 * windows, "windows still in the engines");
+    end
+    if (march_accesses != accesses || bist_ports != 0) fail({"the test started ", place});
+
+    // The expected list changes in the time step of the reset. Under rst_n the reports still
+    // waiting may leave for three host_clk edges, so they become optional until it ends.
+    reports_at_reset = reports_taken;
+    window_reports = 0;
+    foreach (expected_queue[i])
+      if (!expected_queue[i].result) window_reports++;
+    if (core) begin
+      expected_queue = expected_queue.find(item) with (!item.result);
+      foreach (expected_queue[i]) expected_queue[i].optional = 1'b1;
+    end else begin
+      expected_queue = expected_queue.find(item) with (item.result);
+    end
+    pulse_reset(core, host);
+    release_cycle = clk_cycle;
+    host_hold = 1'b0;
+    reports_left = reports_taken - reports_at_reset;
+
+    if (core) begin
+      // the tables survive, so the clip level alone goes in again
+      expected_queue.delete();
+      enqueue_clip_level();
+      enqueue_windows(2);
+      wait_idle();
+      if (results_taken != results_before) fail({"a result after ", reset_name(core, host)});
+      if (march_accesses != accesses) fail({"a test ran after ", reset_name(core, host)});
+      losses = $sformatf("%0d of %0d window reports lost, %0d left in the reset", window_reports - reports_left,
+                         window_reports, reports_left);
+      $display("request %s at %s: dropped, no test, no result, tables kept; %s", place, reset_name(core, host), losses);
+    end else begin
+      while (results_taken == results_before) begin
+        clk_wait(1);
+        if (clk_cycle - release_cycle > length_bound() + 100)
+          fail("no result within L + 100 clk cycles of host_rst_n");
+      end
+      result_cycle = clk_cycle;
+      if (reports_taken != reports_at_reset + 1) fail("the result was not the first report after host_rst_n");
+      wait_idle();
+      if (march_accesses - accesses != 2 * MARCH_ACCESSES)
+        fail($sformatf("%0d report RAM port A accesses after host_rst_n, expected one test of %0d",
+                       march_accesses - accesses, 2 * MARCH_ACCESSES));
+      losses = $sformatf("%0d of %0d window reports lost", window_reports, window_reports);
+      $display("request %s at %s: kept, result first, %0d clk cycles after the reset (echo_ready high after %0d); %s",
+               place, reset_name(core, host), result_cycle - release_cycle, low_start + ready_low_span - release_cycle,
+               losses);
+    end
+    if (bist_ports != 0) fail("a macro port left on its BIST pins");
+
+    // tables again, then windows
+    check_function(3);
+  endtask
+
+  task automatic test_waiting();
+    string kind;
+    logic  core;
+    logic  host;
+
+    if (!$value$plusargs("reset=%s", kind)) kind = "host";
+    core = (kind == "core" || kind == "both");
+    host = (kind == "host" || kind == "both");
+    if (!core && !host) fail({"unknown +reset=", kind});
+    load_case("basic");
+    check_function(3);
+    clear_fault();
+    reset_waiting(core, host, 1'b0);
+    reset_waiting(core, host, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "faults";
@@ -866,10 +990,11 @@ module mbist_tb;
     host_rst_n = 1'b1;
 
     case (test_name)
-      "faults": test_faults();
-      "resets": test_resets();
-      "order":  test_order();
-      default:  fail({"unknown test ", test_name});
+      "faults":  test_faults();
+      "resets":  test_resets();
+      "order":   test_order();
+      "waiting": test_waiting();
+      default:   fail({"unknown test ", test_name});
     endcase
 
     // nothing more may come out
