@@ -50,11 +50,24 @@ if {[llength [get_cells -quiet {u_mbist.*}]]} {
   lappend sram_clock_patterns *.u_sram/A_BIST_CLK *.u_sram/B_BIST_CLK
 }
 set sram_clock_pins [get_pins $sram_clock_patterns]
+# The memory-test derivative's report RAM port A read goes straight into the
+# port A collar's read register, 6.56 ns after the clock at the slow corner,
+# and the derates take about 0.16 ns of a lead. With the common lead the first
+# routed layout kept +0.017 ns on that path, so port A and its BIST clock pin
+# lead by 0.9 ns. Its write side had 2.1 ns to spare in the merged-memory
+# derivative. The clock tree builds these leads (sram_pin_leads, pin and ns).
+set sram_pin_leads {}
+if {[llength [get_cells -quiet {u_mbist.*}]]} {
+  set sram_pin_leads {u_report_queue.u_ram.u_sram/A_CLK 0.9 u_report_queue.u_ram.u_sram/A_BIST_CLK 0.9}
+}
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   # Ideal clocks get the lead as latency, so that synthesis and placement time
   # the clock that the tree will build. A pin latency would override the
   # propagated latency of the built branches, so it is left out after the tree.
   set_clock_latency -$sram_clock_lead $sram_clock_pins
+  foreach {pin lead} $sram_pin_leads {
+    set_clock_latency -$lead [get_pins $pin]
+  }
 }
 
 # CLOCK GATE LEAD

@@ -23,8 +23,17 @@ if {[llength [get_cells -quiet {u_mbist.*}]]} {
   lappend sram_clock_patterns *.u_sram/A_BIST_CLK *.u_sram/B_BIST_CLK
 }
 set sram_clock_pins [get_pins $sram_clock_patterns]
+# The memory-test derivative's report RAM port A leads by 0.9 ns, as in
+# functional mode.
+set sram_pin_leads {}
+if {[llength [get_cells -quiet {u_mbist.*}]]} {
+  set sram_pin_leads {u_report_queue.u_ram.u_sram/A_CLK 0.9 u_report_queue.u_ram.u_sram/A_BIST_CLK 0.9}
+}
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   set_clock_latency -0.6 $sram_clock_pins
+  foreach {pin lead} $sram_pin_leads {
+    set_clock_latency -$lead [get_pins $pin]
+  }
 }
 
 # ON-CHIP VARIATION

@@ -22,7 +22,9 @@ review (TD-1 and the minor items that the section carries), and TD-2 to TD-4
 were found while its layout and hand-off were built. The memory-test
 derivative's section had one review before its RTL (MT-1 to MT-4, with the
 minor items in MT-5), and MT-6 to MT-8 were found while its RTL, testbench
-and layout were built. Each
+and layout were built. Its state before release had one more review of the
+documents, the testbench and the settings, which ran no flow (MR-1 to MR-6).
+Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -402,4 +404,40 @@ whether that cover exists and passes at the commit named in the README.
      - minor
      - The plan gives the bound from the built sequence, 11,688 cycles at the nominal clocks, and the controller lets a result or abort in its last cycle end as it would.
      - The unit testbench's length runs at three host periods and its host reset at every offset around the result write.
+     - passes
+   * - MR-1
+     - The section's reset paragraph said that the collars' pin registers have no asynchronous clear and are cleared at clock edges. Since MT-6 the host-side collar's pin registers clear with the host reset, which asserts at once, and since MT-7 the core reset synchronizer's bypasses are kit multiplexer cells, so the text no longer matched the RTL and said nothing of a clear inside port B's hold window.
+     - minor
+     - The plan (Memory-test derivative, After the test) and the interface notes describe each reset as built. A host reset's clear can reach port B's BIST pins inside the macro's hold window and upset the word being read, which the reset discards; port B has both write enables tied low, so it never writes the array.
+     - The unit testbench's host resets at each step (``+test=resets +reset=host``) and sign-off's crossing check on the derivative.
+     - passes
+   * - MR-2
+     - The project's SRAM models carry every memory-test run of the sign-off command, and the only support for their matching the kit's functional models was a comparison that no committed script ran. A model whose ``DOUT`` changed between reads would have gone unseen.
+     - serious
+     - ``make model-compare`` runs each project model beside the kit's model of the same macro under random pins on both ports, with the enables, the bit mask and ``BIST_EN`` switching, and compares ``DOUT`` after every edge and pin change.
+     - ``make model-compare`` (about 2.6 million compares, none mismatched) and ``make model-compare-bad`` (port B's ``DOUT`` unknown between reads: 326,849 mismatches), both in CI.
+     - passes
+   * - MR-3
+     - The derivative's five new load conditions had each been forced once by hand, so a later change that broke an assertion's tie to its event would not be seen.
+     - minor
+     - The cases are a table (``tests/cases/forced_loads_mbist.tsv``) run as the other derivatives' are, with the project's SRAM models and a run that sends a request.
+     - ``make forced-loads-mbist``: 5 of 5 fire their assertions, in CI.
+     - passes
+   * - MR-4
+     - A request that waits when a reset comes was kept through a host reset by the text alone, no run exercised it, and the outcome of a core reset was not stated. A flush that dropped the request, or a drain check that passed on the host pointer's reset value, would have started a test over the host's reports or lost the result unseen.
+     - serious
+     - The plan states the outcome of each reset behind windows and in the drain wait: a host reset keeps the request and its result is the first report after the reset; a core reset, alone or with the host reset, drops it with no test, and the tables are kept.
+     - The unit testbench's ``+test=waiting`` runs for each reset, which failed on scratch copies of the RTL whose flush drops the request, whose drain check leaves out the host read pointer, or whose FIFO survives ``rst_n``.
+     - passes
+   * - MR-5
+     - The report RAM's port A leads by 0.9 ns in the built tree, but the constraints gave every SRAM clock pin 0.6 ns of ideal latency, so synthesis and placement timed that port against a lead that the tree does not build, and the derivative's one skew lived in the flow's settings.
+     - minor
+     - The constraints give port A and its BIST clock pin 0.9 ns where the memory test is built (found by its controller), in both modes, and the tree builds the leads that the constraints name. The derivative was rebuilt with it.
+     - ``write_sdc`` of both modes, before and after the tree, identical to the earlier constraints for all seven released designs and different only in those two latencies for the derivative; ``make mbist-revision-digest``; the own clock tree check with the 0.9 ns plan; sign-off.
+     - passes
+   * - MR-6
+     - The power with no echoes of the low-power stepping and the three later derivatives is read from 89,000 to 91,500 ns of the workload run, and no run showed that window to lie after the last report.
+     - minor
+     - ``make idle-window`` runs each design's workload on its RTL with a monitor bound into the testbench: the last report comes 314 ns (low-power stepping) and 294 ns (the derivatives) before the window opens, and no reset edge falls inside it. The recorded figures stand.
+     - ``make idle-window`` and ``make idle-window-bad`` (a window opening at 85,000 ns fails), both in CI.
      - passes

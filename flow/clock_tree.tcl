@@ -114,7 +114,7 @@ join_bist_clock_pins
 set sram_clock_lead 0.6
 set sram_clock_tolerance 0.05
 
-# A design's settings may give a macro clock pin a lead of its own
+# The constraints may give a macro clock pin a lead of its own
 # (sram_pin_leads, pin and ns), which its port's BIST clock pin shares.
 proc pin_lead {pin} {
   global sram_clock_lead sram_pin_leads

@@ -20,7 +20,7 @@ mbist-ci:
 	+EQUIV_DEFINES="$(MBIST_DEFINES)" $(MBIST_MAKE) -k EQUIV=$(MBIST)/equiv flow-ci equiv
 
 # The report RAM's port A and its BIST clock pin lead by 0.9 ns, as planned in
-# flow/mbist.tcl.
+# the constraints.
 MBIST_CHECKS := CHECKS=build/checks/mbist CHECK_DEF=$(MBIST)/final/srr.def \
   CHECK_NETLIST=$(MBIST)/final/srr.v CHECK_CHAINS=$(MBIST)/scan_chains.txt \
   CHECK_CLOCK_LEADS="u_report_queue.u_ram.u_sram/A_CLK 0.9 u_report_queue.u_ram.u_sram/A_BIST_CLK 0.9"

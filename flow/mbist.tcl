@@ -35,13 +35,9 @@ set controller_depth 60.0        ;# um below engine 1's window buffer
 set metal2_adjustment 0.5
 
 # CLOCK TREE
+# The constraints give the report RAM's port A a lead of 0.9 ns
+# (sram_pin_leads), which the tree builds.
 set macro_offsets_after_repair 1
-# The report RAM's port A read goes straight into the port A collar's read
-# register, 6.56 ns after the clock at the slow corner. The derates take
-# about 0.16 ns of a lead, and with the common lead of 0.6 ns the first routed
-# layout kept +0.017 ns on that path. Port A therefore leads by 0.9 ns. Its
-# write side had 2.1 ns to spare in the merged-memory derivative.
-set sram_pin_leads {u_report_queue.u_ram.u_sram/A_CLK 0.9}
 
 # TIMING REPAIR
 # Hold is repaired with the shift constraints beside the functional ones, so

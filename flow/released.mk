@@ -67,13 +67,13 @@ $(RELEASED)/%/passed: $(RELEASED)/%/synth/srr.v $(RTL) $(EQUIV_FILES)
 	@touch $@
 
 # RELEASED BUILDS
-# The synthesis netlists and routed DEFs of the designs of releases 1.0 to 1.5,
+# The synthesis netlists and routed DEFs of the designs of releases 1.0 to 1.6,
 # as those releases built them. An equivalence proof pairs registers
 # freely, so it would pass an extra copy of a register; the digests do not.
 .PHONY: released-builds released-builds-check
 
 RELEASED_BUILDS := runs/released_builds.sha256
-RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact build/fast build/lp build/merged build/tall,$(folder)/synth/srr.v $(folder)/final/srr.def)
+RELEASED_FILES := $(foreach folder,$(BUILD) build/respin build/compact build/fast build/lp build/merged build/tall build/mbist,$(folder)/synth/srr.v $(folder)/final/srr.def)
 
 released-builds:
 	{ echo "# Written by make released-builds: the synthesis netlists and routed DEFs of the released designs."; \
@@ -81,4 +81,4 @@ released-builds:
 
 released-builds-check:
 	grep -v '^#' $(RELEASED_BUILDS) | sha256sum --strict -c -
-	@echo "the base, the respin, the compact, the grade, the low-power stepping and both derivatives rebuild exactly as released"
+	@echo "the base, the respin, the compact, the grade, the low-power stepping and the three derivatives rebuild exactly as released"
