@@ -97,3 +97,19 @@ sign-off runs that judged them and what stayed open.
        -0.026 ns with an ideal input), global route clean only with its own
        routing settings; the kit's corner extraction rules disagree with the
        pattern rules that sign-off and the views use
+   * - 1.6
+     - the commit that names this entry's documents (layouts and sign-off
+       runs of ``5a19782``, documents only after it)
+     - the seven designs of 1.5, rebuilt to the same netlists and DEFs;
+       memory-test derivative ``srr_mbist`` (``designs/srr_mbist.json``),
+       the merged-memory derivative with a March C- test of its seven SRAMs
+       through their BIST ports, layout of commit ``5a19782``, rebuilt to the
+       same netlist and DEF
+     - ``make signoff`` on a clean checkout: ``SIGNOFF PASS`` on all eight
+       with record 16 of 16; ``--release`` ``SIGNOFF PASS`` on all eight
+       (``runs/signoff.rst``, section Release 1.6, ``runs/mbist.rst``)
+     - as 1.5, and in the memory-test derivative: spares at 3.16% against
+       the floor of 3%, global route clean only with its own Metal2 reserve,
+       the report RAM's port A at a lead of 0.9 ns, density rules not run;
+       the base's and the respin's views miss shift hold by 0.005 ns with the
+       driving cell

@@ -16,20 +16,22 @@ Constraints
 
 The constraints treat revision ``mbist`` exactly as ``merged``: the period
 table (7.30 ns), the clock gates' lead of 0.4 ns and the list that drops the
-5.30 ns update reserve. The BIST clock pins' lead is set where the
-controller exists, not by the revision's name. The synthesis run shows it:
+5.30 ns update reserve. The BIST clock pins' lead, and the report RAM's port A
+lead of 0.9 ns on ``A_CLK`` and ``A_BIST_CLK`` (``sram_pin_leads``, in both
+modes), are set where the controller exists, not by the revision's name, and
+the clock tree builds the leads that the constraints name. The synthesis run shows it:
 its log gives "the clock of 7.30 ns", its paths start at the gates' clock
 latency of -0.4000, and ``make mbist-revision-digest`` synthesizes the
 derivative's RTL under revision ``merged`` and finds the same netlist as
-under ``mbist``, byte for byte (``546d54bf...``). The comparison fails on a
+under ``mbist``, byte for byte (``2f781afa...`` since run 6). The comparison fails on a
 netlist changed in one byte (``make mbist-revision-digest-bad``). It runs in
 CI.
 
 Size
 ----
 
-Synthesis keeps every register by name. The derivative synthesizes to 45,924
-cells against the merged-memory derivative's 44,406. The table below counts
+Synthesis keeps every register by name. The derivative synthesizes to 46,030
+cells (45,924 before run 6) against the merged-memory derivative's 44,406. The table below counts
 the memory-test modules in a synthesis of the same RTL with those modules
 kept in place (46,730 cells in all there, since the kept boundaries stop some
 sharing):
@@ -99,8 +101,10 @@ Run   Change                                      Tree     Global   Edges   Outc
 4     Metal2 reserve 0.5 instead of 0.65, as in   +0.452   +0.476   0       sign-off slack: setup +0.518, hold +0.084
       the tall-outline derivative                                           (func) and +0.075 (shift); crossings failed
                                                                             on 518 unlisted paths
-5     reset bypasses as cells and the host-side   +0.439   +0.467   0       signed off (below)
-      collar cleared with the host reset (RTL)
+5     reset bypasses as cells and the host-side   +0.439   +0.467   0       signed off: setup +0.419, hold +0.099 in
+      collar cleared with the host reset (RTL)                              both modes (release 1.5's work tree)
+6     port A's 0.9 ns lead in the constraints,    +0.363   +0.294   0       signed off (below); the port A read is
+      so synthesis and placement time it                                    the worst setup path at +0.507 ns
 ====  ==========================================  =======  =======  ======  ============================================
 
 Run 4's crossing check found ``rst_n`` reaching every register that the early
@@ -119,32 +123,55 @@ otherwise) ended global route one edge over, held the synchronizers' first
 stages in ``shift`` by -0.004 ns against +0.007 ns, and used 520 hold buffers
 against 632.
 
+Run 6 gave synthesis and placement the report RAM port A's lead of 0.9 ns
+through the constraints, where runs 2 to 5 had timed that port with the
+common 0.6 ns until the tree built 0.9. Synthesis then made 106 more cells,
+and the tree's slack fell from +0.439 to +0.363 ns and the global route's
+from +0.467 to +0.294 ns in the flow's own estimate, while sign-off's worst
+setup rose from +0.419 to +0.507 ns and the port A read from the own
+extraction's +0.376 to +0.413 ns. ``write_sdc`` of both modes, before and
+after the tree, read onto each design's netlist, is identical for the seven
+released designs with the earlier and the new constraints, and for the
+derivative differs only in the two lines that set port A's latency before
+the tree:
+
+.. code-block:: text
+
+   < set_clock_latency -0.6000 [get_pins {u_report_queue.u_ram.u_sram/A_CLK}]
+   < set_clock_latency -0.6000 [get_pins {u_report_queue.u_ram.u_sram/A_BIST_CLK}]
+   > set_clock_latency -0.9000 [get_pins {u_report_queue.u_ram.u_sram/A_CLK}]
+   > set_clock_latency -0.9000 [get_pins {u_report_queue.u_ram.u_sram/A_BIST_CLK}]
+
+The layout's last chain now ends on ``u_host_reset.stage[1]``, a host_clk
+flop as before, and the sign-off configuration's entry for the tester's
+``scan_out`` crossing names it.
+
 Global route
 ------------
 
 The first routes of run 5 were 4,531 tracks over on 3,431 gcell edges, and
-the extra rounds took them to none. The final congestion report reads 0 / 0 /
-0 on every layer, at 21.96% of the resources, with the tightest area at
-(1353.6, 892.8) um at 98% of what detailed routing can fill. The flow's last
+the extra rounds took them to none. In run 6 the final congestion report
+reads 0 / 0 / 0 on every layer, at 21.66% of the resources. The flow's last
 line reads "global route: no gcell edge over capacity at the end". Detailed
 routing ended with no violation.
 
 Timing
 ------
 
-Sign-off (``signoff run signoff/srr_mbist.toml``) on the final layout, worst
-slack at each check:
+Sign-off (``signoff run signoff/srr_mbist.toml``) on the final layout of run
+6, worst slack at each check:
 
 =================  ==========  =========  ===================================================================
 Check              Corner      Slack      Path
 =================  ==========  =========  ===================================================================
-setup, func        slow        +0.419 ns  ``u_solver.grant[0]`` to ``u_solver.stage1_a[9]``
-hold, func         fast        +0.099 ns  ``u_engine[0].u_unit.table_write_data[15]`` to the model table's
-                                          ``A_DIN[15]``
-hold, shift        fast        +0.099 ns  the same
-hold, func         slow        +0.166 ns  ``u_engine[0].u_unit.table_write_data[9]`` to ``A_DIN[25]``
-removal, shift     fast        +0.343 ns  ``host_rst_n`` to ``u_host_reset.stage[2]``
-recovery, func     slow        +1.715 ns  the core reset to ``u_collar_ta.captured``
+setup, func        slow        +0.507 ns  the report RAM's ``A_DOUT[18]`` to ``u_collar_ra``'s
+                                          ``read_register[18]``
+hold, func         fast        +0.102 ns  ``u_engine[0].u_unit.u_collar_wa.bist_address[2]`` to the window
+                                          buffer's ``A_BIST_ADDR[2]``
+hold, shift        fast        +0.099 ns  ``u_report_queue.commit_gray[7]`` to its synchronizer's first stage
+hold, func         slow        +0.258 ns  ``u_collar_wa.pin_even`` to the window buffer's ``A_BIST_DIN[8]``
+removal, shift     fast        +0.331 ns  ``host_rst_n`` to ``u_host_reset.stage[2]``
+recovery, func     slow        +1.782 ns  the core reset to ``u_engine[1].u_unit.weight_product``
 =================  ==========  =========  ===================================================================
 
 ``make mbist-report`` measures, on the final layout with the flow's own
@@ -153,32 +180,31 @@ extraction, against the merged-memory derivative's release layout:
 ==========================================  ==========================  ==========================
 Figure                                      Memory test                 Merged-memory
 ==========================================  ==========================  ==========================
-Report RAM port A read into its collar      +0.376 ns                   (no such read)
+Report RAM port A read into its collar      +0.413 ns                   (no such read)
 register, slow
-Report RAM port B read, slow                +2.581 ns                   +2.667 ns
-Solve loop at the table address, slow       +5.422 ns                   +5.098 ns
-Table read registers into the products,     +0.463 ns, fanout 8         +0.605 ns, fanout 8
+Report RAM port B read, slow                +2.568 ns                   +2.667 ns
+Solve loop at the table address, slow       +5.434 ns                   +5.098 ns
+Table read registers into the products,     +0.306 ns, fanout 7         +0.605 ns, fanout 8
 slow (the comparators' load)
-SRAM clock leads, slow                      0.453 to 0.560 ns, the      0.451 to 0.570 ns
-                                            report RAM's A 0.785 ns,
+SRAM clock leads, slow                      0.425 to 0.634 ns, the      0.451 to 0.570 ns
+                                            report RAM's A 0.864 ns,
                                             each BIST clock pin on its
                                             port's net
-Collar registers, lead of their macro       0.509 to 0.785 ns
+Collar registers, lead of their macro       0.461 to 0.879 ns
 clock pin
-Clock gates ``u_mbist.u_gate``,             1.084 / 0.462 ns ahead,
-``u_collar_rb.u_gate``                      enable slack 1.508 /
-                                            7.953 ns
-Hold in shift from ``rst_n``, fast          +0.319 ns                   +0.185 ns
-Hold in shift from ``host_rst_n``, fast     +0.322 ns                   +0.094 ns
-Echo registers, farthest from its pin       82.3 um                     83.9 um
+Clock gates ``u_mbist.u_gate``,             0.896 / 0.459 ns ahead,
+``u_collar_rb.u_gate``                      enable slack 1.535 /
+                                            8.071 ns
+Hold in shift from ``rst_n``, fast          +0.374 ns                   +0.185 ns
+Hold in shift from ``host_rst_n``, fast     +0.304 ns                   +0.094 ns
+Echo registers, farthest from its pin       81.8 um                     83.9 um
 Chains                                      8 of 808 to 809 flops       8 of 763 to 764 flops
-Spares                                      3.17%, 143.8 um             3.35%, 143.3 um
-``clk`` insertion and skew, slow            1.918 / 0.218 ns            1.677 / 0.214 ns
-``host_clk`` insertion and skew, slow       1.996 / 0.104 ns            1.797 / 0.038 ns
+Spares                                      3.16%, 143.8 um             3.35%, 143.3 um
+``clk`` insertion and skew, slow            1.743 / 0.186 ns            1.677 / 0.214 ns
+``host_clk`` insertion and skew, slow       1.878 / 0.072 ns            1.797 / 0.038 ns
 ==========================================  ==========================  ==========================
 
-The report RAM's port A read is sign-off's figure too: its slack there is at
-least the worst setup of +0.419 ns, since that path is not the worst.
+The report RAM's port A read is sign-off's worst setup path, at +0.507 ns.
 
 Power
 -----
@@ -193,20 +219,21 @@ Group          Merged    Merged    Memory    Memory
                cells     mW        test      test mW
                                    cells
 =============  ========  ========  ========  ========
-SRAMs          7         5.956     7         5.951
-Flip-flops     6,109     11.415    6,466     11.438
-Clock tree     1,205     6.242     1,341     6.828
-Clock gates    68        0.189     70        0.191
-Other logic    46,463    4.585     47,311    4.745
-Total                    28.386              29.154
+SRAMs          7         5.956     7         5.946
+Flip-flops     6,109     11.415    6,466     11.480
+Clock tree     1,205     6.242     1,379     6.745
+Clock gates    68        0.189     70        0.192
+Other logic    46,463    4.585     47,221    4.716
+Total                    28.386              29.079
 =============  ========  ========  ========  ========
 
-The test logic costs 0.77 mW on the workload, 0.59 mW of it in the clock tree
-(136 more buffers, most for the hold repair in both modes and the collars),
+The test logic costs 0.69 mW on the workload, 0.50 mW of it in the clock tree
+(174 more buffers, most for the hold repair in both modes and the collars),
 while its 352 flops stay behind their gates. With no echoes (the last 2.5 us
-of the same run, 89,000 to 91,500 ns, ``signoff run
-signoff/srr_mbist_idle.toml --only power``) the derivative takes 11.946 mW
-and the merged-memory derivative 11.206 mW.
+of the same run, 89,000 to 91,500 ns, after the last report as ``make
+idle-window`` shows, ``signoff run signoff/srr_mbist_idle.toml --only
+power``) the derivative takes 11.851 mW (11.946 on run 5's layout) and the
+merged-memory derivative 11.206 mW.
 
 Test length
 -----------
@@ -225,9 +252,10 @@ request into an idle block against the plan's bound:
 Release bars
 ------------
 
-``signoff run signoff/srr_mbist.toml --release`` ran once on the same layout
-and files at commit 1fb21b1, for the derivative's own figures: ``SIGNOFF
-PASS``, 30 checks passed, with only the main testbench's runs counting.
+``signoff run signoff/srr_mbist.toml --release`` ran on the clean clone of
+commit 5a19782 for release 1.6 (``runs/signoff.rst``, section Release 1.6):
+``SIGNOFF PASS``, 30 checks passed, with only the main testbench's runs
+counting.
 
 ==================  =================================  ===================================
 Check               Bar                                Result
@@ -241,16 +269,15 @@ coverage, branches  at least 90%                       98.425% (375 of 381)
 record              within 2% of ``runs/signoff.csv``  every figure equal
 ==================  =================================  ===================================
 
-The derivative is not released: the release of eight designs waits until the
-main testbench with the memory test is back in the specification's lock.
+The same bars passed on run 5's layout at commit 1fb21b1.
 
 Not run or not judged
 ---------------------
 
-* The kit's extra DRC rules and the density rules were not run on this
-  layout.
-* The window opens 294 ns after the last report of the workload (``make
-  idle-window``, added after this run).
+* The kit's extra DRC rules ran once on run 6's GDS, from a copy of the
+  configuration with ``extra_rules = true`` and a patience of 20, with
+  ``--only drc``: 862 KLayout rules, no marker, in 1,522 s. The density rules
+  were not run.
 * The IR figure assumes the grid fed at every TopMetal2 strap.
 * The derivative passes global route only with its own Metal2 reserve of 0.5.
-* Spares are at 3.17% against the 3% floor.
+* Spares are at 3.16% against the 3% floor.

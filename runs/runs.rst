@@ -338,3 +338,13 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 885,108 cells + 471,677 macros, 52.00%
      - ``mbist.rst``
+   * - Memory-test derivative 6, port A lead in the constraints
+     - 5a19782
+     - sign-off
+     - +0.507 (sign-off)
+     - 0
+     - +0.099 (sign-off, fast, both modes)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 885,444 cells + 471,677 macros, 51.96%
+     - ``mbist.rst``

@@ -573,15 +573,93 @@ Not run or not judged
 * Density rules, and the inside of the SRAM macros (the kit's black boxes).
 * The IR drop is fed over all of the block's TopMetal2 straps as supply pins.
 
-Memory-test derivative, not released
-------------------------------------
+Memory-test derivative before release 1.6
+-----------------------------------------
 
 ``signoff run signoff/srr_mbist.toml --record`` on the work tree's layout of
 commit ef0c35c (``make mbist``) gave ``SIGNOFF PASS`` and wrote its 14 figures
 into ``runs/signoff.csv`` at commit 1fb21b1. A run with ``--release`` on the
 same files passed as well, with the main testbench alone at 27 of 30 and 19
-of 20 mutants, 99.2% of lines and 98.4% of branches (``runs/mbist.rst``). The
-derivative was not built from a clean checkout and is in no release; the
-release of eight designs, with ``make signoff`` on a clean checkout, waits
-until the main testbench is back in the specification's lock. The kit's extra
-DRC rules and the density rules were not run on its GDS.
+of 20 mutants, 99.2% of lines and 98.4% of branches (``runs/mbist.rst``).
+That layout was replaced in release 1.6 (run 6 in ``runs/mbist.rst``).
+
+Release 1.6
+-----------
+
+The memory-test derivative's layout was rebuilt with the report RAM port A's
+lead in the constraints (commit 5a19782), and ``signoff run
+signoff/srr_mbist.toml --record`` on the work tree's layout gave ``SIGNOFF
+PASS`` and rewrote its figures in ``runs/signoff.csv``. A first run on that
+layout failed the crossing check alone: the last scan chain now ends on
+``u_host_reset.stage[1]``, and the configuration's entry for the tester's
+``scan_out`` crossing named ``u_report_queue.*``. The entry names the new
+chain end, with the same reason.
+
+``make signoff`` then ran on a clean clone of commit 5a19782, beside the
+project's folder, with an empty build folder. It rebuilt the eight layouts,
+every netlist and DEF equal to ``runs/released_builds.sha256`` (16 digests,
+the memory-test derivative's among them), and passed in 6,677 s (111
+minutes, beside the release runs below from the 69th minute on):
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_mbist.toml``    SIGNOFF PASS, 30 passed, record 16 of 16
+============================  ==================================================
+
+The lock check passed in the clone, with the main testbench and its fault
+package in the lock. The own checks passed on all eight (0 of 5 failed each),
+as did the respin's change equivalence, the placement checks and equivalence
+of the six later designs, the tall-outline derivative's netlist digest, the
+layer comparison, ``make released-builds-check`` and the strict antenna deck
+on the eight GDS (no marker).
+
+.. code-block:: text
+
+   SIGNOFF PASS srr_mbist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   digests equal
+   the base, the respin, the compact, the grade, the low-power stepping and the three derivatives rebuild exactly as released
+   antenna markers: 0, 0 over the standing ratio of 220 or unread
+
+``signoff run --release`` ran on the eight configurations in the same clone,
+two at a time:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed             809 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed             1351 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed             647 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed             721 s
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed             743 s
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed             684 s
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed             674 s
+``signoff/srr_mbist.toml``    SIGNOFF PASS, 30 passed             604 s
+============================  ==================================  ======
+
+Each counts the bench's own runs alone. The seven earlier designs' coverage
+and mutant figures are those of release 1.5; the memory-test derivative's
+main testbench catches 27 of 30 and 19 of 20 mutants and covers 99.184% of
+lines and 98.425% of branches.
+
+.. code-block:: text
+
+   mutants all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   coverage lines 99.184 % (at least 90), 1215 of 1225 covered
+   coverage branches 98.425 % (at least 90), 375 of 381 covered
+
+The kit's extra DRC rules ran once on the memory-test derivative's GDS, from
+a copy of its configuration with ``extra_rules = true`` and a patience of 20,
+with ``--only drc``, on the work tree's GDS, whose DEF equals the clean
+clone's. It passed: 862 KLayout rules, no marker, in 1,522 s. Density was not
+checked. ``make handoff`` wrote and read back the views of the eight designs
+in the work tree in 1,879 s, every read-back passing.
