@@ -98,8 +98,8 @@ sign-off runs that judged them and what stayed open.
        routing settings; the kit's corner extraction rules disagree with the
        pattern rules that sign-off and the views use
    * - 1.6
-     - the commit that names this entry's documents (layouts and sign-off
-       runs of ``5a19782``, documents only after it)
+     - ``9d26cdf69a3267969bcb2b44a2c9da6fd245c520``
+       (layouts and sign-off runs of ``5a19782``, documents only after it)
      - the seven designs of 1.5, rebuilt to the same netlists and DEFs;
        memory-test derivative ``srr_mbist`` (``designs/srr_mbist.json``),
        the merged-memory derivative with a March C- test of its seven SRAMs
