@@ -63,7 +63,8 @@ Clock          Pin     func period   shift        Register arrival, slow / fast
 ``host_clk``   east    10.0 ns       40 ns        2.055 to 2.078 / 0.899 to 0.922 ns
 =============  ======  ============  ===========  ===================================
 
-The two clocks are asynchronous in ``func``. Every crossing passes through a
+The two clocks are asynchronous in ``func``. ``host_clk`` may have any period
+of 10.0 ns or more, with no relation to ``clk``. Every crossing passes through a
 two-flop synchronizer inside the block, so the top needs no relation between
 them. In ``shift`` the tester drives both at 25 MHz in phase.
 
@@ -127,8 +128,10 @@ Reset order
 
 Both resets are active low and may be asserted in any cycle. Each must be held
 for at least 16 ``clk`` periods and 4 ``host_clk`` periods, and both clocks
-must run while it is low. The core takes ``rst_n`` at the third ``clk`` edge
-after it falls, and the host half clears ``rpt_valid`` within three
+must run while it is low. At power-up both resets are asserted, each for at
+least its minimum length, before the first beat. They may overlap or follow
+one another. The core takes ``rst_n`` at the third or fourth ``clk`` edge
+after it falls, and the host half clears ``rpt_valid`` within four
 ``host_clk`` edges after that. ``host_rst_n`` clears ``rpt_valid`` at once.
 
 The resets may be released in either order. ``echo_ready`` rises only once both
@@ -842,8 +845,8 @@ The merged-memory derivative is a hard macro of its own, 2040.00 x 1285.20 um,
 with the same 156 ports, modes, scan ports, supplies and clock gates as the
 low-power stepping and the respin's reports at 7.30 ns. It holds seven SRAM
 macros instead of eleven. The top sees no difference in function or timing
-at the ports: one report every two ``host_clk`` cycles with ``rpt_ready``
-high, and the same reset and flush behaviour.
+at the ports: one report every two ``host_clk`` cycles on average with
+``rpt_ready`` high, and the same reset and flush behaviour.
 
 ========================================  ================================  =====  ============================
 Instance                                  Macro                             Count  Orientation, place

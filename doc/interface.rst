@@ -15,7 +15,7 @@ Port            Dir   Width  Clock     Function
 ==============  ====  =====  ========  ================================================
 ``clk``         in    1                core clock, 7.30 ns (6.67 ns in the speed grade)
 ``rst_n``       in    1      clk       core reset, active low
-``host_clk``    in    1                host clock, 10.0 ns, asynchronous to ``clk``
+``host_clk``    in    1                host clock, 10.0 ns or more, asynchronous to ``clk``
 ``host_rst_n``  in    1      host_clk  host reset, active low
 ``echo_valid``  in    1      clk       a beat is offered
 ``echo_data``   in    64     clk       header or data beat
@@ -132,6 +132,11 @@ Reset               Outcome
                     sent again as after any ``rst_n``.
 ==================  ===============================================================
 
+Once ``echo_ready`` has fallen for a request, a host reset may find it waiting
+or its test running, with the outcome of each: a waiting request is kept and
+gives its result, a running test ends with none. The host tells them apart by
+whether the result arrives.
+
 Configuration state
 -------------------
 
@@ -188,22 +193,30 @@ Resets
 
 ``rst_n`` and ``host_rst_n`` are each held low for at least 16 ``clk`` periods
 and 4 ``host_clk`` periods. Both clocks run during a reset. A reset may
-start in any cycle, also during a transfer on either link.
+start in any cycle, also during a transfer on either link. At power-up both
+resets are asserted, each for at least its minimum length, before the first
+beat. They may overlap or follow one another.
 
 ====================  ===========================================================
 Reset                 Seen at the ports
 ====================  ===========================================================
-``rst_n`` alone       The core takes the reset at the third ``clk`` edge after
-                      ``rst_n`` falls. A beat transferred up to that edge is
-                      lost with the rest of its packet, and the detector restarts at a
-                      header once ``echo_ready`` rises again. The clip level
-                      returns to 1023 and the tables keep their contents. Within
-                      three ``host_clk`` edges after that the host half empties its side of
-                      the queue and ``rpt_valid`` falls at a ``host_clk`` edge.
+``rst_n`` alone       The core takes the reset at the third or fourth ``clk``
+                      edge after ``rst_n`` falls. A beat transferred up to that
+                      edge is lost with the rest of its packet, and the detector
+                      restarts at a header once ``echo_ready`` rises again. The
+                      clip level returns to 1023. The words that a table-load
+                      packet cut by the reset addresses are undefined, and the
+                      other words keep their contents. Within four ``host_clk``
+                      edges after that
+                      the host half empties its side of the queue and
+                      ``rpt_valid`` falls at a ``host_clk`` edge.
                       Reports transferred before then are valid reports of windows
                       sent before the reset. No other report of those windows
                       appears.
 ``host_rst_n`` alone  ``rpt_valid`` falls at once and stays low during the reset.
+                      ``echo_ready`` is low from the fourth or fifth ``clk`` edge
+                      after ``host_rst_n`` falls until both halves have left
+                      reset.
                       Every window whose header was transferred before
                       ``echo_ready`` rises again after the reset is dropped and
                       gives no report. Configuration packets, the tables, the clip
@@ -236,7 +249,8 @@ for a window stays free, and any choice that keeps every engine busy while
 windows wait meets the figure.
 
 While committed reports wait and ``rpt_ready`` is held high, the report link
-transfers one report every two ``host_clk`` cycles.
+transfers one report every two ``host_clk`` cycles on average: the n-th report
+after the first leaves within 2n + 1 ``host_clk`` cycles of it.
 
 Once every engine is idle, a configuration packet occupies the input unit for
 one ``clk`` cycle for its header and one for each table word, four to a data

@@ -1379,15 +1379,16 @@ alone                flush clears only the live bits of the FIFO's windows. Ever
                      the report RAM, and so is a window behind the request.
                      Configuration packets behind it are kept and applied after
                      the test. The test starts once the flush has ended and the
-                     synchronized read pointer is back at 0, takes slot 0, and its
-                     result is the first report after the reset, within L plus
-                     the flush's tail of about a dozen ``clk`` cycles from the
-                     reset's release. The tables then hold test patterns and must
-                     be loaded again.
+                     synchronized read pointer is back at 0, and takes slot 0.
+                     ``echo_ready`` rises again, the test ended, within L + 7 +
+                     4 x Th / Tc ``clk`` cycles of the reset's release (L + 12
+                     with the nominal clocks), and the result is the first
+                     report after the reset. The tables then hold test patterns
+                     and must be loaded again.
 ``rst_n`` alone      The request is dropped with the rest of the FIFO. No test
                      starts and no result is written. The windows in flight give
                      no report, apart from reports already in the host half,
-                     which may leave within three ``host_clk`` edges as for any
+                     which may leave within four ``host_clk`` edges as for any
                      ``rst_n``. The tables keep their contents, and only the clip
                      level must be sent again.
 Both together        As ``rst_n`` alone.
@@ -1430,6 +1431,15 @@ destination clock, which adds up to ``2 Th + 2 Tc`` a background.
 
 Clock gates
 ~~~~~~~~~~~
+
+After a host reset that keeps a waiting request, the host half leaves reset
+at the third ``host_clk`` edge after the release at the latest and sets its
+active flag at the next, within ``4 Th``. The flag crosses to ``clk`` in at
+most three edges and ends the flush at one more, within ``4 Tc``, and the
+request starts in that cycle. The test then holds ``echo_ready`` low for at
+most L cycles from the cycle after its start. With one cycle for the
+release's phase against ``clk`` that is ``L + 6 + 4 Th / Tc``, and the bound
+of the table above keeps one cycle more.
 
 ===========================  ==========  ======================================  ============================
 Gate                         Clock       Enable                                  Assertion
