@@ -1182,11 +1182,20 @@ in one cycle,
 * the report queue is drained: ``commit_ptr`` equals ``alloc_ptr``, the
   holding register is empty, and the read pointer synchronized from the host
   half equals ``commit_ptr``, and
-* a slot can be allocated (``alloc_ready``).
+* a slot can be allocated (``alloc_ready``), and
+* the input unit's table port register is empty (``table_write`` low).
 
 A slot's high word is written two edges after its engine goes idle and
 ``commit_ptr`` moves one edge later, so idle engines alone do not make the
-report RAM safe to overwrite. A request then takes its slot, as a window
+report RAM safe to overwrite. A table-load packet's last word is in the table
+port register in the cycle after the dispatcher takes it and in the engines'
+table pin registers in the next, while the engines are idle. The BIST enables
+switch two edges after the start, so a request straight behind the packet
+starts in the cycle after the register empties, and the last table write ends
+a cycle before the enables switch. A window's last buffer write comes in the
+cycle after the dispatcher takes its last word, while the engine counts as
+busy for three more cycles (``hold_off``), and an engine reads its buffer and
+table only while it holds a window, so these ports are idle at every start. A request then takes its slot, as a window
 header does, and starts the test in that cycle. ``echo_ready`` is low from
 the cycle after a request reaches the head of the FIFO until the cycle after
 the result's high word is written, and rises at the next edge if the FIFO has
@@ -1423,15 +1432,6 @@ the first cycle with ``echo_ready`` low to the last one.
 * At the ends there are one cycle to raise the enables, two to lower them,
   two result writes and the cycle of ``echo_ready``'s own register.
 
-The bound adds the worst phase of every crossing. A directed simulation of an
-idle block measured 11,682 to 11,684 cycles over 24 phases of ``host_clk`` at
-10 ns, 10,841 to 10,842 at 4.1 ns and 12,126 to 12,127 at 13.1 ns, against
-bounds of 11,688, 10,844 and 12,131. In silicon a synchronizer can take one more cycle of its
-destination clock, which adds up to ``2 Th + 2 Tc`` a background.
-
-Clock gates
-~~~~~~~~~~~
-
 After a host reset that keeps a waiting request, the host half leaves reset
 at the third ``host_clk`` edge after the release at the latest and sets its
 active flag at the next, within ``4 Th``. The flag crosses to ``clk`` in at
@@ -1440,6 +1440,15 @@ request starts in that cycle. The test then holds ``echo_ready`` low for at
 most L cycles from the cycle after its start. With one cycle for the
 release's phase against ``clk`` that is ``L + 6 + 4 Th / Tc``, and the bound
 of the table above keeps one cycle more.
+
+The bound adds the worst phase of every crossing. A directed simulation of an
+idle block measured 11,682 to 11,684 cycles over 24 phases of ``host_clk`` at
+10 ns, 10,841 to 10,842 at 4.1 ns and 12,126 to 12,127 at 13.1 ns, against
+bounds of 11,688, 10,844 and 12,131. In silicon a synchronizer can take one more cycle of its
+destination clock, which adds up to ``2 Th + 2 Tc`` a background.
+
+Clock gates
+~~~~~~~~~~~
 
 ===========================  ==========  ======================================  ============================
 Gate                         Clock       Enable                                  Assertion

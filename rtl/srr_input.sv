@@ -350,10 +350,14 @@ module srr_input
               end
             end
 `ifdef SRR_MBIST
-            // A request waits for idle engines, a drained queue and a slot,
-            // so that no macro is in use when the test takes its ports.
+            // A request waits for idle engines, a drained queue, a slot and
+            // an empty table port register, so that no macro is in use when
+            // the test takes its ports. The engines' table pins take that
+            // register's word one edge later and the BIST enables switch two
+            // edges after the start, so a table's last write ends a cycle
+            // before they do.
             TEST_REQUEST: begin
-              if (!flush && all_idle && queue_drained && alloc_ready) begin
+              if (!flush && all_idle && queue_drained && alloc_ready && !table_write) begin
                 test_start = 1'b1;
                 pop = 1'b1;
               end
@@ -668,8 +672,8 @@ module srr_input
   // MEMORY TEST
   test_on_idle: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    test_start |-> (&engine_idle) && engines_settled && queue_drained && alloc_ready
-  ) else $error("memory test started with an engine busy or the queue not drained");
+    test_start |-> (&engine_idle) && engines_settled && queue_drained && alloc_ready && !table_write
+  ) else $error("memory test started with an engine busy, the queue not drained or a table write in flight");
 
   test_holds_link: assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)

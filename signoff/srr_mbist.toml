@@ -122,4 +122,4 @@ plusargs = ["+test=faults +macro=table", "+test=faults +macro=buffer +host_ns=4.
             "+test=faults +macro=report +host_ns=13.1", "+test=resets +reset=core +host_ns=13.1",
             "+test=resets +reset=host", "+test=order", "+test=order +host_ns=4.1",
             "+test=waiting +reset=host", "+test=waiting +reset=core +host_ns=13.1",
-            "+test=waiting +reset=both +host_ns=4.1"]
+            "+test=waiting +reset=both +host_ns=4.1", "+test=loads", "+test=loads +host_ns=13.1"]

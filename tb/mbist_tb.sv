@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Memory test of srr: the fault matrix, resets in and before the test, requests behind windows and the test length.
+// Memory test of srr: the fault matrix, resets in and before the test, requests behind windows and table loads, and the test length.
 module mbist_tb;
 
   import srr_fault_pkg::*;
@@ -141,6 +141,10 @@ module mbist_tb;
   longint      ready_low_span   = 0;     // clk edges with echo_ready low, of the last low span
   logic        ready_low        = 1'b0;
   int          reports_before_request = 0;
+  longint      table_write_cycle = 0;    // clk cycle of the last functional model-table write
+  longint      table_writes_seen = 0;
+  longint      bist_rise_gap    = -1;    // clk cycles from that write to the last rise of the BIST enables
+  logic        bist_seen        = 1'b0;
 
   // COUNTS
   int beats_taken      = 0;
@@ -379,6 +383,17 @@ module mbist_tb;
       else if (ready_low_seen && rst_n && host_rst_n) drop_headers = 1'b0;
     end
 
+    if (function_writes[MACRO_TABLE] != table_writes_seen) begin
+      table_writes_seen = function_writes[MACRO_TABLE];
+      table_write_cycle = clk_cycle;
+    end
+    if (bist_ports > 0 && !bist_seen) begin
+      bist_seen = 1'b1;
+      bist_rise_gap = clk_cycle - table_write_cycle;
+    end else if (bist_ports == 0) begin
+      bist_seen = 1'b0;
+    end
+
     if (echo_transfer) idle_cycles = 0;
     else if (++idle_cycles > IDLE_LIMIT)
       fail($sformatf("no transfer for %0d clk cycles (%0d reports outstanding, %0d beats queued, echo_ready %b)",
@@ -506,6 +521,12 @@ module mbist_tb;
     ratio = host_period / clk_period;
     sweep = (519.0 * ratio + 3.0 > 257.0) ? 519.0 * ratio + 3.0 : 257.0;
     return int'($floor(2.0 * (5120.0 + sweep + 3.0 * ratio + 3.0) + 6.0));
+  endfunction
+
+  // A request kept by host_rst_n alone: echo_ready rises within L + 7 + 4 x Th / Tc clk cycles of
+  // the reset's release (plan, Resets while a request waits).
+  function automatic int kept_bound();
+    return length_bound() + int'($floor(7.0 + 4.0 * host_period / clk_period));
   endfunction
 
   function automatic int length_floor();
@@ -845,6 +866,76 @@ module mbist_tb;
     check_function(3);
   endtask
 
+  // REQUESTS BEHIND TABLE LOADS
+  // The request is the beat straight after a table-load packet's last data beat, so it reaches the
+  // FIFO head as the dispatcher takes the packet's last word. The test may take the ports only once
+  // that word's write has left the model tables' pins a cycle before the BIST enables switch, which
+  // the collars' bist_enable_idle assertions check. At the pins, the bench fails the run where the
+  // enables rose at the edge of a table write, and checks that they rose within a few edges of
+  // it, so that the case was met, and that the result came in its place, after the reports of the
+  // windows ahead of it.
+  localparam int LOAD_GAP_LIMIT = 4;      // clk edges from the last table write to the enables' rise
+
+  task automatic request_behind_load(input int position, input int data_beats, input int windows);
+    beat_t       beat;
+    logic [63:0] header;
+    longint      accesses;
+    int          results_before;
+    int          reports_before;
+
+    header = stream_words[position];
+    require(header[63:62] == 2'd1 && int'(header[37:32]) + 1 >= data_beats, "a table-load packet in the case");
+    wait_idle();
+    accesses = march_accesses;
+    results_before = results_taken;
+    reports_before = reports_taken;
+    bist_rise_gap = -1;
+
+    enqueue_windows(windows);
+    header[37:32] = 6'(data_beats - 1);
+    beat = '0;
+    beat.data = header;
+    tx_queue.push_back(beat);
+    for (int i = 1; i <= data_beats; i++) begin
+      beat = '0;
+      beat.data = stream_words[position + i];
+      tx_queue.push_back(beat);
+    end
+    enqueue_request(result_code(11'd0));
+    wait_idle();
+
+    if (results_taken != results_before + 1) fail("no result");
+    if (reports_taken != reports_before + windows + 1)
+      fail($sformatf("%0d reports, expected %0d window reports and the result", reports_taken - reports_before, windows));
+    if (march_accesses - accesses != 2 * MARCH_ACCESSES)
+      fail($sformatf("%0d report RAM port A accesses in a test, expected %0d", march_accesses - accesses,
+                     2 * MARCH_ACCESSES));
+    if (bist_rise_gap == 0) fail("the BIST enables rose at the edge of a model-table write");
+    require(bist_rise_gap >= 0 && bist_rise_gap <= LOAD_GAP_LIMIT,
+            $sformatf("the test started straight after the last table write (%0d clk edges)", bist_rise_gap));
+    $display("request behind a table load of %0d data beats (%s table) and %0d windows: result in its place, enables up %0d clk edges after the last table write",
+             data_beats, header[56] ? "slope" : "value", windows, bist_rise_gap);
+    check_function(3);
+  endtask
+
+  task automatic test_loads();
+    int tables[$];
+
+    load_case("basic");
+    for (int position = 1; position < config_end; position += packet_length(stream_words[position]))
+      if (stream_words[position][63:62] == 2'd1) tables.push_back(position);
+    require(tables.size() > 0, "table-load packets in the case");
+    check_function(3);
+    clear_fault();
+
+    // each table's full packet, with nothing in flight
+    foreach (tables[i])
+      request_behind_load(tables[i], int'(stream_words[tables[i]][37:32]) + 1, 0);
+
+    // behind six windows in flight and a short load, which waits for the engines to go idle
+    request_behind_load(tables[0], 4, 6);
+  endtask
+
   // RESETS WHILE A REQUEST WAITS
   task automatic enqueue_clip_level();
     beat_t beat;
@@ -939,13 +1030,16 @@ module mbist_tb;
       result_cycle = clk_cycle;
       if (reports_taken != reports_at_reset + 1) fail("the result was not the first report after host_rst_n");
       wait_idle();
+      if (low_start + ready_low_span - release_cycle > kept_bound())
+        fail($sformatf("echo_ready high %0d clk cycles after host_rst_n, bound %0d", low_start + ready_low_span - release_cycle,
+                       kept_bound()));
       if (march_accesses - accesses != 2 * MARCH_ACCESSES)
         fail($sformatf("%0d report RAM port A accesses after host_rst_n, expected one test of %0d",
                        march_accesses - accesses, 2 * MARCH_ACCESSES));
       losses = $sformatf("%0d of %0d window reports lost", window_reports, window_reports);
-      $display("request %s at %s: kept, result first, %0d clk cycles after the reset (echo_ready high after %0d); %s",
+      $display("request %s at %s: kept, result first, %0d clk cycles after the reset (echo_ready high after %0d, bound %0d); %s",
                place, reset_name(core, host), result_cycle - release_cycle, low_start + ready_low_span - release_cycle,
-               losses);
+               kept_bound(), losses);
     end
     if (bist_ports != 0) fail("a macro port left on its BIST pins");
 
@@ -994,6 +1088,7 @@ module mbist_tb;
       "resets":  test_resets();
       "order":   test_order();
       "waiting": test_waiting();
+      "loads":   test_loads();
       default:   fail({"unknown test ", test_name});
     endcase
 
