@@ -133,15 +133,23 @@ proc clock_arrival {pin clock corner} {
 
 # With the BIST ports in use, the collar registers that drive them are
 # neighbours too, since those pins have the functional pins' setup and hold.
-proc neighbour_clock_pins {macro} {
+# Where the design's settings ask for it, a clock pin's neighbours are those
+# of its own port's functional pins (the pins that start with its letter)
+# alone, as the plan counts the lead, and its BIST clock pin shares them.
+proc neighbour_clock_pins {macro {port ""}} {
   global bist_ports
-  set skipped [expr {$bist_ports ? {_CLK$|_DLY$} : {_CLK$|BIST|_DLY$}}]
+  set skipped [expr {$bist_ports && $port eq "" ? {_CLK$|_DLY$} : {_CLK$|BIST|_DLY$}}]
   set cell [get_cells $macro]
   set data_inputs {}
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {![regexp $skipped [get_property $pin name]]} { lappend data_inputs $pin }
+    set name [get_property $pin name]
+    if {$port ne "" && ![string match ${port}_* $name]} continue
+    if {![regexp $skipped $name]} { lappend data_inputs $pin }
   }
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {$port eq "" || [string match ${port}_* [get_property $pin name]]} { lappend outputs $pin }
+  }
   set found {}
   foreach pin [concat [get_fanin -to $data_inputs -startpoints_only] \
                       [get_fanout -from $outputs -endpoints_only]] {
@@ -191,8 +199,9 @@ estimate_parasitics -placement
 set neighbours {}
 dict for {port pins} $macro_clock_pins {
   foreach pin $pins {
-    lassign [split [string map {\\/ |} $pin] /] macro
-    dict set neighbours $pin [neighbour_clock_pins [string map {| \\/} $macro]]
+    lassign [split [string map {\\/ |} $pin] /] macro pin_name
+    set port_letter [expr {$macro_port_neighbours ? [string index $pin_name 0] : ""}]
+    dict set neighbours $pin [neighbour_clock_pins [string map {| \\/} $macro] $port_letter]
   }
 }
 

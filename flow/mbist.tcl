@@ -36,8 +36,13 @@ set metal2_adjustment 0.5
 
 # CLOCK TREE
 # The constraints give the report RAM's port A a lead of 0.9 ns
-# (sram_pin_leads), which the tree builds.
+# (sram_pin_leads), which the tree builds. Each clock pin's lead counts from
+# the registers of its own port's functional pins, as the plan counts it:
+# counted over both ports of a window buffer and their collars, port B's read
+# registers were left with a lead of 0.42 ns after routing against the
+# planned 0.60 +- 0.15.
 set macro_offsets_after_repair 1
+set macro_port_neighbours 1
 
 # TIMING REPAIR
 # Hold is repaired with the shift constraints beside the functional ones, so

@@ -82,6 +82,7 @@ set setup_margin 0.0
 
 # CLOCK TREE
 set macro_offsets_after_repair 0 ;# set the SRAM clock offsets again after the repairs
+set macro_port_neighbours 0      ;# count an SRAM clock pin's lead from its own port's registers alone
 
 # STEPPING
 # A stepping's own settings file follows these and overrides them.
