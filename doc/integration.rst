@@ -13,11 +13,11 @@ derivative, the tall-outline derivative and the memory-test derivative are
 full-mask designs with outlines of their own, each in a section of its own at
 the end. Unless a run is named, the figures come from one ``make -j6
 handoff`` of the first seven designs with the hand-off scripts of commit
-58f6bdf. The flat timing table and the memory-test derivative's figures come
-from ``make handoff`` of the eight designs at commit 5a19782, on the same
-final layouts of the first seven and the memory-test derivative's layout of
-that commit; the first seven's flat timing figures are those of the scripts of
-commit 4633752. The final layouts that it reads were not rebuilt
+58f6bdf. The flat timing table comes from ``make handoff`` of the eight
+designs at commit 5a19782, on the same final layouts of the first seven; the
+first seven's flat timing figures are those of the scripts of commit 4633752.
+The memory-test derivative's figures come from its hand-off alone (``make
+build/handoff/mbist/passed``, 282 s) on its layout of commit 6ea1fe9. The final layouts that it reads were not rebuilt
 for these notes. Those of the base and the respin were built from commit
 1e5b69f (``build/flow/final`` and ``build/respin/final``). Where a table gives
 one figure, both revisions gave it.
@@ -522,9 +522,9 @@ merged    fast    +1.747 / +0.055    +1.730 / +0.050    +19.164 / +0.055   +19.1
 tall      slow    +0.332 / +0.267    +0.332 / +0.267    +18.284 / +0.096   +18.335 / +0.108
 tall      typ     +1.458 / +0.136    +1.429 / +0.136    +18.760 / +0.024   +18.786 / +0.041
 tall      fast    +1.739 / +0.062    +1.725 / +0.062    +19.047 / -0.026   +19.060 / -0.017
-mbist     slow    +0.146 / +0.172    +0.146 / +0.165    +18.843 / +0.172   +18.901 / +0.165
-mbist     typ     +1.483 / +0.116    +1.451 / +0.111    +19.119 / +0.116   +19.149 / +0.111
-mbist     fast    +1.778 / +0.068    +1.759 / +0.064    +19.282 / +0.068   +19.297 / +0.064
+mbist     slow    +0.214 / +0.126    +0.214 / +0.117    +18.764 / +0.126   +18.844 / +0.117
+mbist     typ     +1.490 / +0.109    +1.464 / +0.103    +19.093 / +0.109   +19.137 / +0.103
+mbist     fast    +1.775 / +0.079    +1.757 / +0.079    +19.286 / +0.079   +19.308 / +0.079
 ========  ======  =================  =================  =================  =================
 
 Every design meets setup at every corner. The least margin is at the slow
@@ -532,8 +532,8 @@ corner, from +0.074 ns for the speed grade to +0.593 ns for the base and the
 respin.
 
 The top times hold on the fast views, so the fast-corner hold is what the
-integrator will see: +0.055 to +0.078 ns in ``func`` with ideal edges and
-+0.050 to +0.078 ns driven. In ``shift`` the driving cell on the clock ports
+integrator will see: +0.055 to +0.079 ns in ``func`` with ideal edges and
++0.050 to +0.079 ns driven. In ``shift`` the driving cell on the clock ports
 moves the figures both ways, because it delays each clock by its own load:
 
 * The base and the respin hold by +0.033 ns with ideal edges and miss by
@@ -547,7 +547,7 @@ moves the figures both ways, because it delays each clock by its own load:
   in ``shift`` only, where the tester drives ``rst_n``. Sign-off reads
   +0.016 ns on the same path (``hold/shift/fast_1p32V_m40C``).
 * The memory-test derivative, whose flow repairs hold in both modes, holds by
-  +0.068 ns with ideal edges and +0.064 ns driven.
+  +0.079 ns with ideal edges and driven.
 
 The flow of the released designs repairs hold with the ``func`` constraints
 only, where these paths are not timed, so their layouts leave them as they
@@ -1028,7 +1028,7 @@ clocks, modes, scan ports and supplies as the merged-memory derivative, and
 the same seven SRAM macros. With no memory test asked for, it reports exactly
 what the merged-memory derivative reports, with the same cycle timing on both
 links. The core is 2044.32 x 1277.64 um with its lower left corner at
-(10.08, 11.34) um and a utilization of 52.00%. Places are the lower left
+(10.08, 11.34) um and a utilization of 51.98%. Places are the lower left
 corners of the macros in um:
 
 ========================================  ================================  ===========================
@@ -1138,27 +1138,26 @@ sign-off's power on the final netlist with its parasitics:
 Condition                                   Memory     Merged-memory
                                             test
 ==========================================  =========  ==============
-Workload, a window about every 63 cycles    29.1 mW    28.4 mW
-Clocks running, no echoes (89,000 to        11.9 mW     11.2 mW
+Workload, a window about every 63 cycles    29.0 mW    28.4 mW
+Clocks running, no echoes (89,000 to        11.6 mW     11.2 mW
 91,500 ns of the workload run)
 ==========================================  =========  ==============
 
 Sign-off passed on the routed layout, static IR drop included. Its worst setup
-is +0.507 ns, on the report RAM's port A read, and its worst hold +0.099 ns in
+is +0.452 ns, on the report RAM's port A read, and its worst hold +0.100 ns in
 both modes. The flow repairs hold in both modes here, so the reset inputs hold
-by +0.30 ns or more in ``shift`` at the fast corner (``make mbist-report``).
+by +0.145 ns or more in ``shift`` at the fast corner (``make mbist-report``).
 
 Its views come from ``make handoff`` (``HANDOFF_FINAL_mbist`` is
 ``build/mbist/final``, with ``SRR_REVISION=mbist``, which the constraints time
 as the merged-memory derivative, and its stepping settings). Every read-back
-passed: the GDS and LEF at the derivative's outline with 444 cells and 156
-pins, Liberty at each corner, the netlist and its power netlist (160,181
+passed: the GDS and LEF at the derivative's outline with 443 cells and 156
+pins, Liberty at each corner, the netlist and its power netlist (159,631
 cells, every cell on ``VDD`` and ``VSS``, every SRAM array supply on ``VDD``),
-the SPEF and both modes' SDC. The mean clock insertion is 1.790 ns on ``clk``
-and 1.849 ns on ``host_clk`` at the slow corner, and 0.776 and 0.757 ns at the
-fast corner. The views give +0.146 ns setup at the slow corner and +0.068 ns
+the SPEF and both modes' SDC. The mean clock insertion is 1.818 ns on ``clk``
+and 1.787 ns on ``host_clk`` at the slow corner, and 0.803 and 0.781 ns at the
+fast corner. The views give +0.214 ns setup at the slow corner and +0.079 ns
 hold at the fast corner in both modes (section Views, under Flat timing).
-``make handoff`` of the eight designs took 1,879 s.
 
 Open items
 ----------

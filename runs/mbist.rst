@@ -23,18 +23,19 @@ the clock tree builds the leads that the constraints name. The synthesis run sho
 its log gives "the clock of 7.30 ns", its paths start at the gates' clock
 latency of -0.4000, and ``make mbist-revision-digest`` synthesizes the
 derivative's RTL under revision ``merged`` and finds the same netlist as
-under ``mbist``, byte for byte (``2f781afa...`` since run 6). The comparison fails on a
+under ``mbist``, byte for byte (``eeb50711...`` since run 7). The comparison fails on a
 netlist changed in one byte (``make mbist-revision-digest-bad``). It runs in
 CI.
 
 Size
 ----
 
-Synthesis keeps every register by name. The derivative synthesizes to 46,030
-cells (45,924 before run 6) against the merged-memory derivative's 44,406. The table below counts
-the memory-test modules in a synthesis of the same RTL with those modules
-kept in place (46,730 cells in all there, since the kept boundaries stop some
-sharing):
+Synthesis keeps every register by name. The derivative synthesizes to 45,921
+cells since run 7 (46,030 in run 6, 45,924 before it) against the
+merged-memory derivative's 44,406. The table below counts the memory-test
+modules in a synthesis of run 6's RTL with those modules kept in place
+(46,730 cells in all there, since the kept boundaries stop some sharing); run
+7 changed the input unit only, outside these modules:
 
 ========================================  =====  ===========  ==========
 Module                                    Count  Cells each   Flops each
@@ -103,8 +104,17 @@ Run   Change                                      Tree     Global   Edges   Outc
                                                                             on 518 unlisted paths
 5     reset bypasses as cells and the host-side   +0.439   +0.467   0       signed off: setup +0.419, hold +0.099 in
       collar cleared with the host reset (RTL)                              both modes (release 1.5's work tree)
-6     port A's 0.9 ns lead in the constraints,    +0.363   +0.294   0       signed off (below); the port A read is
-      so synthesis and placement time it                                    the worst setup path at +0.507 ns
+6     port A's 0.9 ns lead in the constraints,    +0.363   +0.294   0       signed off: the port A read is the worst
+      so synthesis and placement time it                                    setup path at +0.507 ns (release 1.6)
+7     a request waits for the input unit's table  +0.404   +0.470   0       sign-off passed (setup +0.415, hold
+      port register to empty (RTL)                                          +0.100); the own clock-tree check failed:
+                                                                            window buffer 2's port B led its read
+                                                                            registers by 0.420 ns after routing
+8     each clock pin's lead counted from its own  not      +0.512   0       that lead 0.439 ns after routing, 0.525 ns
+      port's registers and collar                 kept                      in the flow's count
+9     the lead counted from its own port's        +0.398   +0.531   0       signed off (below): setup +0.452, hold
+      functional registers, as the plan counts                              +0.100 in both modes; own checks 5 of 5,
+      it                                                                    that lead 0.489 ns
 ====  ==========================================  =======  =======  ======  ============================================
 
 Run 4's crossing check found ``rst_n`` reaching every register that the early
@@ -144,34 +154,52 @@ the tree:
 
 The layout's last chain now ends on ``u_host_reset.stage[1]``, a host_clk
 flop as before, and the sign-off configuration's entry for the tester's
-``scan_out`` crossing names it.
+``scan_out`` crossing names it. Runs 7 to 9 end it there too.
+
+Run 7 rebuilt the derivative on the RTL whose memory-test request waits for
+the input unit's table port register to empty. Before it, a request sent as
+the beat straight after a table-load packet's last data beat started the test
+while that word was still in the register, and every model table's BIST_EN
+switched at the edge at which the macro took the functional write
+(``bist_enable_idle`` in all three engines, seen in the unit testbench's
+``+test=loads`` on a copy of the earlier RTL; tb/README.rst). Synthesis gave
+109 cells fewer, and sign-off passed on run 7's layout. The own clock-tree
+check failed it: window buffer 2's port B clock pin led the registers of its
+functional pins by 0.420 ns after routing, against the planned 0.60 +- 0.15,
+since the pin arrived 0.16 to 0.20 ns after those of the other two buffers
+behind a trim that the tree had sized for the mean of both ports' registers
+and their collars. Run 8 counted each pin's lead over its own port's
+registers and collar registers (0.525 ns in the flow, 0.439 ns after routing),
+and run 9 over its own port's functional registers alone, as the plan and the
+check count it (``macro_port_neighbours`` in ``flow/mbist.tcl``; the released
+designs keep the old count and rebuild to their digests).
 
 Global route
 ------------
 
-The first routes of run 5 were 4,531 tracks over on 3,431 gcell edges, and
-the extra rounds took them to none. In run 6 the final congestion report
-reads 0 / 0 / 0 on every layer, at 21.66% of the resources. The flow's last
-line reads "global route: no gcell edge over capacity at the end". Detailed
-routing ended with no violation.
+The first routes of run 9 were 3,824 tracks over on 2,866 gcell edges, and
+the extra rounds took them to none. The flow's last line reads "global
+route: no gcell edge over capacity at the end". Detailed routing ended with
+no violation.
 
 Timing
 ------
 
 Sign-off (``signoff run signoff/srr_mbist.toml``) on the final layout of run
-6, worst slack at each check:
+9, worst slack at each check:
 
 =================  ==========  =========  ===================================================================
 Check              Corner      Slack      Path
 =================  ==========  =========  ===================================================================
-setup, func        slow        +0.507 ns  the report RAM's ``A_DOUT[18]`` to ``u_collar_ra``'s
-                                          ``read_register[18]``
-hold, func         fast        +0.102 ns  ``u_engine[0].u_unit.u_collar_wa.bist_address[2]`` to the window
-                                          buffer's ``A_BIST_ADDR[2]``
-hold, shift        fast        +0.099 ns  ``u_report_queue.commit_gray[7]`` to its synchronizer's first stage
-hold, func         slow        +0.258 ns  ``u_collar_wa.pin_even`` to the window buffer's ``A_BIST_DIN[8]``
-removal, shift     fast        +0.331 ns  ``host_rst_n`` to ``u_host_reset.stage[2]``
-recovery, func     slow        +1.782 ns  the core reset to ``u_engine[1].u_unit.weight_product``
+setup, func        slow        +0.452 ns  the report RAM's ``A_DOUT[1]`` to ``u_collar_ra``'s
+                                          ``read_register[1]``
+hold, func         fast        +0.100 ns  ``spare_35_flop0`` to ``u_engine[1].u_unit.model_table_address[7]``
+                                          (scan data)
+hold, shift        fast        +0.100 ns  the same path
+hold, func         slow        +0.170 ns  ``u_engine[2].u_unit.u_collar_wb.bist_address[3]`` to the window
+                                          buffer's ``B_BIST_ADDR[3]``
+removal, shift     fast        +0.190 ns  ``rst_n`` to ``u_engine[1].u_unit.peak_value[5]``
+recovery, func     slow        +1.679 ns  the core reset to ``u_engine[0].u_unit.u_collar_wa.captured``
 =================  ==========  =========  ===================================================================
 
 ``make mbist-report`` measures, on the final layout with the flow's own
@@ -180,31 +208,34 @@ extraction, against the merged-memory derivative's release layout:
 ==========================================  ==========================  ==========================
 Figure                                      Memory test                 Merged-memory
 ==========================================  ==========================  ==========================
-Report RAM port A read into its collar      +0.413 ns                   (no such read)
+Report RAM port A read into its collar      +0.356 ns                   (no such read)
 register, slow
-Report RAM port B read, slow                +2.568 ns                   +2.667 ns
-Solve loop at the table address, slow       +5.434 ns                   +5.098 ns
-Table read registers into the products,     +0.306 ns, fanout 7         +0.605 ns, fanout 8
+Report RAM port B read, slow                +2.520 ns                   +2.667 ns
+Solve loop at the table address, slow       +5.477 ns                   +5.098 ns
+Table read registers into the products,     +0.544 ns, fanout 7         +0.605 ns, fanout 8
 slow (the comparators' load)
-SRAM clock leads, slow                      0.425 to 0.634 ns, the      0.451 to 0.570 ns
-                                            report RAM's A 0.864 ns,
+SRAM clock leads, slow                      0.415 to 0.687 ns, the      0.439 to 0.593 ns
+                                            report RAM's A 0.837 ns,
                                             each BIST clock pin on its
                                             port's net
-Collar registers, lead of their macro       0.461 to 0.879 ns
+Collar registers, lead of their macro       0.381 to 0.832 ns
 clock pin
-Clock gates ``u_mbist.u_gate``,             0.896 / 0.459 ns ahead,
-``u_collar_rb.u_gate``                      enable slack 1.535 /
-                                            8.071 ns
-Hold in shift from ``rst_n``, fast          +0.374 ns                   +0.185 ns
-Hold in shift from ``host_rst_n``, fast     +0.304 ns                   +0.094 ns
-Echo registers, farthest from its pin       81.8 um                     83.9 um
+Clock gates ``u_mbist.u_gate``,             1.120 / 0.467 ns ahead,
+``u_collar_rb.u_gate``                      enable slack 1.194 /
+                                            8.012 ns
+Hold in shift from ``rst_n``, fast          +0.145 ns                   +0.185 ns
+Hold in shift from ``host_rst_n``, fast     +0.283 ns                   +0.094 ns
+Echo registers, farthest from its pin       78.8 um                     83.9 um
 Chains                                      8 of 808 to 809 flops       8 of 763 to 764 flops
-Spares                                      3.16%, 143.8 um             3.35%, 143.3 um
-``clk`` insertion and skew, slow            1.743 / 0.186 ns            1.677 / 0.214 ns
-``host_clk`` insertion and skew, slow       1.878 / 0.072 ns            1.797 / 0.038 ns
+Spares                                      3.16%, 143.1 um             3.35%, 143.3 um
+``clk`` insertion and skew, slow            1.756 / 0.240 ns            1.677 / 0.214 ns
+``host_clk`` insertion and skew, slow       1.865 / 0.089 ns            1.797 / 0.038 ns
 ==========================================  ==========================  ==========================
 
-The report RAM's port A read is sign-off's worst setup path, at +0.507 ns.
+The report RAM's port A read is sign-off's worst setup path, at +0.452 ns.
+The flow's own extraction here counts leads with the derates and reads window
+buffer 2's port B at 0.415 ns; the own clock-tree check, with nominal
+arrivals, reads 0.489 ns (0.60 +- 0.15 planned).
 
 Power
 -----
@@ -219,21 +250,22 @@ Group          Merged    Merged    Memory    Memory
                cells     mW        test      test mW
                                    cells
 =============  ========  ========  ========  ========
-SRAMs          7         5.956     7         5.946
-Flip-flops     6,109     11.415    6,466     11.480
-Clock tree     1,205     6.242     1,379     6.745
-Clock gates    68        0.189     70        0.192
-Other logic    46,463    4.585     47,221    4.716
-Total                    28.386              29.079
+SRAMs          7         5.956     7         5.948
+Flip-flops     6,109     11.415    6,466     11.494
+Clock tree     1,205     6.242     1,322     6.643
+Clock gates    68        0.189     70        0.190
+Other logic    46,463    4.585     47,173    4.726
+Total                    28.386              29.002
 =============  ========  ========  ========  ========
 
-The test logic costs 0.69 mW on the workload, 0.50 mW of it in the clock tree
-(174 more buffers, most for the hold repair in both modes and the collars),
-while its 352 flops stay behind their gates. With no echoes (the last 2.5 us
+The memory-test column is run 9's sign-off run. The test logic costs
+0.62 mW on the workload, 0.40 mW of it in the clock tree (117 more buffers,
+most for the hold repair in both modes and the collars), while its 352 flops
+stay behind their gates. With no echoes (the last 2.5 us
 of the same run, 89,000 to 91,500 ns, after the last report as ``make
 idle-window`` shows, ``signoff run signoff/srr_mbist_idle.toml --only
-power``) the derivative takes 11.851 mW (11.946 on run 5's layout) and the
-merged-memory derivative 11.206 mW.
+power``) the derivative takes 11.647 mW on run 9's layout (11.851 on run
+6's) and the merged-memory derivative 11.206 mW.
 
 Test length
 -----------

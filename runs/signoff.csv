@@ -56,19 +56,19 @@ srr_lp,synth_cells,44365
 srr_lp,timed_endpoints,27697
 srr_lp,wire_length_um,2.8518e+06
 srr_mbist,bench_cycles_per_echo,58
-srr_mbist,cell_area_um2,885444
+srr_mbist,cell_area_um2,885890
 srr_mbist,core_area_um2,2.61191e+06
 srr_mbist,die_area_um2,2.68448e+06
 srr_mbist,excepted_endpoints,104
 srr_mbist,exceptions,17
-srr_mbist,hold_slack_ns,0.099194
+srr_mbist,hold_slack_ns,0.100274
 srr_mbist,max_delays_ns,7.3
 srr_mbist,period_ns,7.3
-srr_mbist,power_mw,29.0791
-srr_mbist,setup_slack_ns,0.50725
-srr_mbist,synth_cells,46030
+srr_mbist,power_mw,29.0024
+srr_mbist,setup_slack_ns,0.452291
+srr_mbist,synth_cells,45921
 srr_mbist,timed_endpoints,29885
-srr_mbist,wire_length_um,2.96824e+06
+srr_mbist,wire_length_um,2.91575e+06
 srr_merged,bench_cycles_per_echo,58
 srr_merged,cell_area_um2,852285
 srr_merged,core_area_um2,2.55009e+06
