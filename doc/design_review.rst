@@ -24,7 +24,7 @@ derivative's section had one review before its RTL (MT-1 to MT-4, with the
 minor items in MT-5), and MT-6 to MT-8 were found while its RTL, testbench
 and layout were built. Its state before release had one more review of the
 documents, the testbench and the settings, which ran no flow (MR-1 to MR-6).
-Each
+MR-7 was found in the derivative of release 1.6 and needed a new layout. Each
 row below is a fault that was shown with a failing case, the fix that the plan
 now carries, and the test or run that covers it. The status column says
 whether that cover exists and passes at the commit named in the README.
@@ -440,4 +440,10 @@ whether that cover exists and passes at the commit named in the README.
      - minor
      - ``make idle-window`` runs each design's workload on its RTL with a monitor bound into the testbench: the last report comes 314 ns (low-power stepping) and 294 ns (the derivatives) before the window opens, and no reset edge falls inside it. The recorded figures stand.
      - ``make idle-window`` and ``make idle-window-bad`` (a window opening at 85,000 ns fails), both in CI.
+     - passes
+   * - MR-7
+     - A request sent as the beat straight after a table-load packet's last data beat started the test while that word was still in the input unit's table port register, so every model table's ``BIST_EN`` switched at the edge at which the macro took the functional write, against the rule of a cycle idle on either side.
+     - serious
+     - A request also waits for the table port register to empty. The engines' table pin registers follow it by one edge and the enables switch two edges after the start, so the last table write ends a cycle before them (plan, Memory-test derivative, Request). The window buffers' and the report RAM's functional accesses end before the existing conditions pass.
+     - The unit testbench's ``+test=loads`` at two host periods: requests straight behind each table's full packet and behind six windows and a short load, failing where the enables rise at a table write's edge; it failed on the earlier RTL. The derivative was laid out again and signed off (``runs/mbist.rst``, runs 7 to 9).
      - passes
