@@ -306,10 +306,13 @@ The same bars passed on run 5's layout at commit 1fb21b1.
 Not run or not judged
 ---------------------
 
-* The kit's extra DRC rules ran once on run 6's GDS, from a copy of the
+* The kit's extra DRC rules ran once on run 9's GDS, from a copy of the
   configuration with ``extra_rules = true`` and a patience of 20, with
-  ``--only drc``: 862 KLayout rules, no marker, in 1,522 s. The density rules
-  were not run.
+  ``--only drc``: 862 KLayout rules, no marker, in 1,912 s (1,522 s on run
+  6's GDS, which also had none). The density rules were not run.
+* The strict antenna deck found no marker on run 9's GDS (1,592 diodes).
+* No ECO script or patch belongs to runs 7 to 9: each was a new layout from
+  synthesis.
 * The IR figure assumes the grid fed at every TopMetal2 strap.
 * The derivative passes global route only with its own Metal2 reserve of 0.5.
 * Spares are at 3.16% against the 3% floor.

@@ -348,3 +348,33 @@ stage's corner as noted. Area is standard cells plus macros unless noted.
      - 0 (DRC and router)
      - 885,444 cells + 471,677 macros, 51.96%
      - ``mbist.rst``
+   * - Memory-test derivative 7, request waits for the table port register
+     - 3bee9e0
+     - sign-off
+     - +0.415 (sign-off)
+     - 0
+     - +0.100 (sign-off, fast, both modes)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 884,921 cells + 471,677 macros; own clock-tree check failed (window buffer 2 port B lead 0.420 ns)
+     - ``mbist.rst``
+   * - Memory-test derivative 8, lead counted per port with the collars
+     - 3bee9e0 and a flow change not kept
+     - detailed route
+     - +0.330 (flow)
+     - 0
+     - +0.043 (flow)
+     - none at the end of the stage
+     - 0 (router)
+     - own clock-tree check failed (that lead 0.439 ns)
+     - ``mbist.rst``
+   * - Memory-test derivative 9, lead counted per port as the plan
+     - 6ea1fe9
+     - sign-off
+     - +0.452 (sign-off)
+     - 0
+     - +0.100 (sign-off, fast, both modes)
+     - none at the end of the stage
+     - 0 (DRC and router)
+     - 885,890 cells + 471,677 macros, 51.98%
+     - ``mbist.rst``
