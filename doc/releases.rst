@@ -113,3 +113,21 @@ sign-off runs that judged them and what stayed open.
        the report RAM's port A at a lead of 0.9 ns, density rules not run;
        the base's and the respin's views miss shift hold by 0.005 ns with the
        driving cell
+   * - 1.6.1
+     - the commit that names this entry's documents (layout of ``6ea1fe9``,
+       release runs of ``d4578ae``, documents only after them)
+     - the seven designs of 1.6, rebuilt to the same netlists and DEFs;
+       memory-test derivative ``srr_mbist`` whose request also waits for the
+       input unit's table port register, so that a request straight behind a
+       table load no longer switches the BIST enables at a table write, laid
+       out again with each SRAM clock pin's lead counted from its own port's
+       registers, layout of commit ``6ea1fe9``, rebuilt to the same netlist
+       and DEF
+     - ``make signoff`` on a clean checkout of ``d4578ae``: ``SIGNOFF PASS``
+       on all eight with record 16 of 16; ``--release`` ``SIGNOFF PASS`` on
+       all eight (``runs/signoff.rst``, section Release 1.6.1,
+       ``runs/mbist.rst``)
+     - as 1.6, and window buffer 2's port B clock pin leads by 0.489 ns,
+       0.039 ns inside the plan's band; 1.6's memory-test derivative starts a
+       request straight behind a table load at the last table write and is
+       replaced by this one

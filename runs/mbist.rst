@@ -285,9 +285,9 @@ Release bars
 ------------
 
 ``signoff run signoff/srr_mbist.toml --release`` ran on the clean clone of
-commit 5a19782 for release 1.6 (``runs/signoff.rst``, section Release 1.6):
-``SIGNOFF PASS``, 30 checks passed, with only the main testbench's runs
-counting.
+commit d4578ae for release 1.6.1, on run 9's layout rebuilt there
+(``runs/signoff.rst``, section Release 1.6.1): ``SIGNOFF PASS``, 30 checks
+passed, with only the main testbench's runs counting.
 
 ==================  =================================  ===================================
 Check               Bar                                Result
@@ -301,7 +301,8 @@ coverage, branches  at least 90%                       98.425% (375 of 381)
 record              within 2% of ``runs/signoff.csv``  every figure equal
 ==================  =================================  ===================================
 
-The same bars passed on run 5's layout at commit 1fb21b1.
+The same bars passed on run 6's layout at commit 5a19782 (release 1.6) and
+on run 5's at commit 1fb21b1.
 
 Not run or not judged
 ---------------------

@@ -663,3 +663,79 @@ with ``--only drc``, on the work tree's GDS, whose DEF equals the clean
 clone's. It passed: 862 KLayout rules, no marker, in 1,522 s. Density was not
 checked. ``make handoff`` wrote and read back the views of the eight designs
 in the work tree in 1,879 s, every read-back passing.
+
+Release 1.6.1
+-------------
+
+The memory-test derivative was laid out again on the RTL whose request also
+waits for the input unit's table port register, with each SRAM clock pin's
+lead counted from its own port's registers (commit 6ea1fe9, run 9 of
+``runs/mbist.rst``). ``signoff run signoff/srr_mbist.toml --record`` on the
+work tree's layout gave ``SIGNOFF PASS`` and rewrote its figures in
+``runs/signoff.csv``. The seven earlier designs were rebuilt in the work tree
+to their digests in ``runs/released_builds.sha256``.
+
+``make signoff`` then ran on a clean clone of commit d4578ae, beside the
+project's folder, with an empty build folder. It rebuilt the eight layouts,
+every netlist and DEF equal to ``runs/released_builds.sha256``, and passed in
+9,931 s, beside the release runs below:
+
+============================  ==================================================
+Configuration                 Verdict
+============================  ==================================================
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed, faults and record 16 of
+                              16 among them
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed, record 16 of 16
+``signoff/srr_mbist.toml``    SIGNOFF PASS, 30 passed, record 16 of 16
+============================  ==================================================
+
+The lock check passed in the clone. The own checks passed on all eight (0 of
+5 failed each), as did the respin's change equivalence, the placement checks
+and equivalence of the six later designs, the tall-outline derivative's
+netlist digest, the layer comparison, ``make released-builds-check`` and the
+strict antenna deck on the eight GDS (no marker).
+
+``signoff run --release`` ran on the eight configurations in the same clone,
+the memory-test derivative's first and the others two at a time beside
+``make signoff``:
+
+============================  ==================================  ======
+Configuration                 Verdict                             Time
+============================  ==================================  ======
+``signoff/srr.toml``          SIGNOFF PASS, 30 passed             1259 s
+``signoff/srr_respin.toml``   SIGNOFF PASS, 32 passed             2026 s
+``signoff/srr_compact.toml``  SIGNOFF PASS, 30 passed             776 s
+``signoff/srr_fast.toml``     SIGNOFF PASS, 30 passed             1105 s
+``signoff/srr_lp.toml``       SIGNOFF PASS, 30 passed             1121 s
+``signoff/srr_merged.toml``   SIGNOFF PASS, 30 passed             1190 s
+``signoff/srr_tall.toml``     SIGNOFF PASS, 30 passed             1196 s
+``signoff/srr_mbist.toml``    SIGNOFF PASS, 30 passed             780 s
+============================  ==================================  ======
+
+Each counts the bench's own runs alone. The memory-test derivative's main
+testbench catches 27 of 30 and 19 of 20 mutants and covers 99.184% of lines
+and 98.425% of branches, and every recorded figure was measured again within
+its tolerance.
+
+.. code-block:: text
+
+   mutants all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   coverage lines 99.184 % (at least 90), 1215 of 1225 covered
+   coverage branches 98.425 % (at least 90), 375 of 381 covered
+   record setup_slack_ns 0.45229, recorded as 0.45229 (within 0.146)
+   record power_mw 29.002, recorded as 29.002 (within 0.58)
+
+The kit's extra DRC rules ran once on the memory-test derivative's GDS from
+run 9, from a copy of its configuration with ``extra_rules = true`` and a
+patience of 20, with ``--only drc``, on the work tree's GDS, whose DEF equals
+the clean clone's. It passed: 862 KLayout rules, no marker, in 1,912 s.
+Density was not checked. The derivative's hand-off (``make
+build/handoff/mbist/passed``) wrote and read back its views in the work tree
+in 282 s, every read-back passing. A clean ``.ci/run`` of commit d4578ae
+passed all ten steps in 2,142 s, beside ``make signoff``.
