@@ -114,8 +114,9 @@ sign-off runs that judged them and what stayed open.
        the base's and the respin's views miss shift hold by 0.005 ns with the
        driving cell
    * - 1.6.1
-     - the commit that names this entry's documents (layout of ``6ea1fe9``,
-       release runs of ``d4578ae``, documents only after them)
+     - ``2c399450bef00fa2a543388bcf659bd69aab8c50``
+       (layout of ``6ea1fe9``, release runs of ``d4578ae``, documents only
+       after them)
      - the seven designs of 1.6, rebuilt to the same netlists and DEFs;
        memory-test derivative ``srr_mbist`` whose request also waits for the
        input unit's table port register, so that a request straight behind a
